@@ -1,0 +1,106 @@
+=============
+Design review
+=============
+
+The table holds every fault found while reviewing the plan and the design,
+with the change made for it and the bench run or flow step that covers it.
+Entries marked "not run yet" are still open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - A sample issued before an earlier sample of the same ray had merged
+       wrote the larger of its own value and the max read at IS, which
+       replaced the earlier, larger maximum.  Rays whose samples fall along
+       the ray came back too low.
+     - High
+     - MX reads the max stored in the context through its own read port
+       and merges the sample into it.
+     - ``+test=review``, ``+test=random +seed=N``
+   * - 2
+     - Rounding in the step unit could give a node count of 0, so a ray
+       stopped moving.  A step of 0.6 from x = 0.3 and a step of -0.5 at
+       x = 9.0 both hung.
+     - High
+     - Reciprocals are rounded down.  The count is the ceiling of the full
+       product for a positive step and its floor plus one for a negative
+       step, and it is at least 1.
+     - ``+test=skips``
+   * - 3
+     - A skip could carry the ray past the chunk face, wrap the 17-bit
+       position, and take the exit count below zero.
+     - High
+     - The skip count is limited to E, and E is exact because the ray
+       setup unit corrects the first count by one.
+     - ``+test=skips``, ``+test=review``
+   * - 4
+     - With the kill carried in the bank address register, bank access took
+       eight edges, one more than the limit of seven.
+     - Medium
+     - Bank access starts at AG, and a killed sample is cleared in the
+       return register.  Bank access now takes five edges at every bank.
+     - routed timing to every bank (not run yet), ``+test=skips``
+   * - 5
+     - The AXI4-Lite ready outputs could stay high while a core reset had
+       stopped ``axi_clk``, and were X at power-up, so the SoC could see a
+       transfer that the block never took.
+     - High
+     - The handshake outputs are gated by the output of the AXI4-Lite
+       reset synchronizer, which either reset clears at once.
+     - ``+test=resets``, ``+test=axi``
+   * - 6
+     - The SoC had no way to know the phase of the divided clock.
+     - Medium
+     - The block drives ``axi_clock_enable``, high in the ``clk`` cycle
+       before each ``axi_clk`` rising edge.
+     - ``+test=axi``
+   * - 7
+     - The outline had no room for a strip of AXI4-Lite logic above the
+       north row.
+     - Medium
+     - The rows are placed flush with the core edges, and the AXI4-Lite
+       slave is placed in the middle gap of the north row.
+     - placed design / floorplan check (scripts/check_floorplan.py)
+   * - 8
+     - The IR analysis counted the macro power twice, once from the power
+       report and once as added macro power.
+     - Low
+     - ``macro_mw`` only tops the reported macro power up to 2.5 mW and
+       1 mW.
+     - IR run (not run yet)
+   * - 9
+     - A ray whose last slot was a skip never retired, because the kill
+       also cleared the last-slot flag.
+     - High
+     - The kill leaves the last-slot flag alone.
+     - ``+test=skips``
+   * - 10
+     - While the result port stalled, finished rays had nowhere to go.
+     - High
+     - Done rays wait in their contexts.  The result unit reads them
+       through a third port, and a context is freed when its result is
+       taken.
+     - ``+test=random +seed=N``, ``+test=review``
+   * - 11
+     - ``axi_clock_enable`` could come out in the opposite phase to
+       ``axi_clk``, or ``axi_clk`` could have a runt pulse when a reset
+       arrived.
+     - High
+     - ``axi_clock_enable`` is driven by a twin of the divider's enable
+       register.  Both are cleared by a copy of ``rst_n`` whose assertion
+       is synchronized to ``clk``.
+     - ``+test=axi``, ``+test=resets``
+   * - 12
+     - A chunk could start with a half-written configuration, or with the
+       reset values after a reset.
+     - High
+     - The core copies only a committed set (``CTRL.COMMIT``), and
+       ``load_ready`` stays low until the first commit.
+     - ``+test=config``, ``+test=resets``

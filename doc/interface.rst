@@ -1,0 +1,294 @@
+=========================
+Ports and registers
+=========================
+
+Every port of ``rigaudon_vre`` is registered at the block edge, ready
+outputs included, because the neighbours' valid/ready paths are not
+retimed.  All streaming ports use the usual valid/ready rule: a transfer
+happens at a rising edge of ``clk`` where valid and ready are both high,
+and a valid beat with its data must be held until it is taken.
+
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Side
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - north
+     - Core clock, 0.938 ns
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - west
+     - Core reset, active low
+   * - ``axi_rst_n``
+     - in
+     - 1
+     - async
+     - north
+     - AXI4-Lite reset, active low
+   * - ``axi_clock_enable``
+     - out
+     - 1
+     - ``clk``
+     - north
+     - High in the ``clk`` cycle before each ``axi_clk`` rising edge
+   * - ``load_valid``, ``load_ready``
+     - in, out
+     - 1, 1
+     - ``clk``
+     - west
+     - Load handshake
+   * - ``load_data``
+     - in
+     - 128
+     - ``clk``
+     - west
+     - One bank word (16 voxels, voxel v in bits [8v+7:8v])
+   * - ``setup_valid``, ``setup_ready``
+     - in, out
+     - 1, 1
+     - ``clk``
+     - west
+     - Ray setup handshake
+   * - ``setup_data``
+     - in
+     - 64
+     - ``clk``
+     - west
+     - Ray, layout below
+   * - ``setup_last``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - Last ray of the chunk
+   * - ``result_valid``, ``result_ready``
+     - out, in
+     - 1, 1
+     - ``clk``
+     - east
+     - Result handshake
+   * - ``result_data``
+     - out
+     - 64
+     - ``clk``
+     - east
+     - Finished ray, layout below
+   * - ``result_last``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - Last result of the chunk
+   * - ``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_awaddr[11:0]``
+     - in, out, in
+     -
+     - ``axi_clk``
+     - north
+     - Write address
+   * - ``s_axi_wvalid``, ``s_axi_wready``, ``s_axi_wdata[31:0]``, ``s_axi_wstrb[3:0]``
+     - in, out, in, in
+     -
+     - ``axi_clk``
+     - north
+     - Write data
+   * - ``s_axi_bvalid``, ``s_axi_bready``, ``s_axi_bresp[1:0]``
+     - out, in, out
+     -
+     - ``axi_clk``
+     - north
+     - Write response
+   * - ``s_axi_arvalid``, ``s_axi_arready``, ``s_axi_araddr[11:0]``
+     - in, out, in
+     -
+     - ``axi_clk``
+     - north
+     - Read address
+   * - ``s_axi_rvalid``, ``s_axi_rready``, ``s_axi_rdata[31:0]``, ``s_axi_rresp[1:0]``
+     - out, in, out, out
+     -
+     - ``axi_clk``
+     - north
+     - Read data
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1, 1
+     - static
+     - south
+     - Test controls, 0 in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8, 8
+     - ``clk``
+     - south
+     - Scan chains; ``scan_out`` is 0 in the RTL, the chains are stitched
+       after synthesis
+
+``s_axi_awprot`` and ``s_axi_arprot`` are not ports; the slave ignores
+protection.
+
+Ray layout
+----------
+
+``setup_data`` and ``result_data`` share one layout, so a result can be
+sent into the next chunk as it is, after the scan converter has moved its
+position by the chunk stride.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Format
+   * - [63:50]
+     - position z
+     - 14-bit two's complement, 8 fraction bits
+   * - [49:36]
+     - position y
+     - same
+   * - [35:22]
+     - position x
+     - same
+   * - [21:14]
+     - running max
+     - 8-bit unsigned
+   * - [13:0]
+     - ray tag
+     - opaque; returned unchanged
+
+In a result, the position is the ray's exit position (the position after
+its last sample, truncated to 8 fraction bits) and the running max is the
+larger of the incoming maximum and every sample the ray took.
+
+
+Port behaviour
+==============
+
+Load
+----
+
+``load_ready`` is high only in the load phase, and there it stays high
+until exactly 2,048 beats have been accepted.  It is low in every other
+phase, during either reset, and after a core reset until the first commit.
+A load offered while rays drain waits until the last result of the chunk
+has been accepted.
+
+Ray setup
+---------
+
+``setup_ready`` is high only in the render phase and only while a context
+can be given to another ray.  It falls in the cycle after a beat with
+``setup_last`` is accepted and stays low until the next chunk's render
+phase.  The rays of one chunk, including the one with ``setup_last``, are
+all rendered against that chunk.  A ray whose position lies outside
+[0, 31) on any axis has exit count 0 and comes back unchanged.
+
+Result
+------
+
+Results leave in the order in which rays finish, which is not the order in
+which they arrived.  Each accepted ray produces exactly one result.  When
+both lanes have finished rays, the port alternates between the lanes;
+results of both lanes never leave in one cycle.  ``result_last`` is set on
+exactly one result per chunk, the last one to leave.  A stalled result
+port holds finished rays in their contexts, which then stay busy.
+
+AXI4-Lite
+---------
+
+The slave handles one write and one read at a time, each channel with its
+own handshake.  A write needs both its address and its data, which may
+come in either order or together.  Responses are OKAY for a register in
+the map and SLVERR for any other address.  Writes to read-only registers
+are ignored (OKAY).  ``s_axi_wstrb`` selects the bytes written.
+
+When a read and a write of the same register take effect in the same
+``axi_clk`` cycle, the read returns the value from before the write.
+Register writes during rendering change the registers only.  The chunk
+being rendered keeps its copy, and the commit flag is cleared by any step
+or reciprocal write.
+
+The handshake outputs ``s_axi_awready``, ``s_axi_wready``,
+``s_axi_bvalid``, ``s_axi_arready`` and ``s_axi_rvalid`` are low while
+either reset is asserted, including the cycles before ``axi_clk`` runs
+after power-up.  A core reset aborts a transaction in progress, and the
+master must be reset with the block.
+
+
+Registers
+=========
+
+Addresses are byte addresses on the 12-bit AXI4-Lite bus, one 32-bit
+register each.  Bits not listed read 0 and are ignored on write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x5652_4531
+     - Block identifier
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0
+     - [0] ``COMMIT``: writing 1 sets ``STATUS.COMMITTED``; reads 0
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - 0
+     - [0] ``COMMITTED``; [1] ``COPY_VALID`` (the core holds a copy);
+       [3:2] ``PHASE`` (0 load, 1 tail, 2 render, 3 drain)
+   * - 0x010
+     - ``STEP_X``
+     - RW
+     - 0
+     - [11:0] x step, 12-bit two's complement with 11 fraction bits
+   * - 0x014
+     - ``STEP_Y``
+     - RW
+     - 0
+     - [11:0] y step
+   * - 0x018
+     - ``STEP_Z``
+     - RW
+     - 0
+     - [11:0] z step
+   * - 0x020
+     - ``RECIP_X``
+     - RW
+     - 0
+     - [19:0] floor(2^19 / abs(``STEP_X``)), unsigned
+   * - 0x024
+     - ``RECIP_Y``
+     - RW
+     - 0
+     - [19:0] for y
+   * - 0x028
+     - ``RECIP_Z``
+     - RW
+     - 0
+     - [19:0] for z
+
+A write to any of ``STEP_X`` to ``RECIP_Z`` clears ``STATUS.COMMITTED``,
+whatever its strobes.  A write of 1 to ``CTRL.COMMIT`` sets it.  The
+configuration copy is described in :doc:`plan`.

@@ -1,0 +1,478 @@
+=====================================
+Rigaudon-VRE design specification
+=====================================
+
+Rigaudon-VRE renders maximum-intensity projections of ultrasound volumes.
+It holds one chunk of 32 x 32 x 32 voxels (8 bits each), takes rays that
+cross the chunk, marches each ray with trilinear samples and returns the
+largest sample that the ray saw.  A min-max octree built while the chunk
+loads lets a ray jump over any node whose maximum cannot raise its running
+maximum.  All rays of a chunk share one direction, set over AXI4-Lite.
+The block is one flat level, ``rigaudon_vre``, in ASAP7 at 1.066 GHz
+(0.938 ns).
+
+Ports and registers are specified in :doc:`interface`; clocking, resets
+and port timing as seen by the SoC are in :doc:`integration`.
+
+
+Normal operation
+================
+
+A chunk is handled in four phases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - ``STATUS.PHASE``
+     - What happens
+     - Ends when
+   * - Load
+     - 0
+     - ``load_ready`` is high and exactly 2,048 beats are accepted, one
+       per cycle while the DMA offers them.  Rendering is stalled.
+     - the 2,048th beat is accepted
+   * - Tail
+     - 1
+     - The last brick layer and the upper octree levels are finished.
+     - exactly 24 cycles after the last beat
+   * - Render
+     - 2
+     - ``setup_ready`` is high whenever a ray context is free.  Rays are
+       marched and results leave as rays finish.
+     - a setup beat with ``setup_last`` is accepted
+   * - Drain
+     - 3
+     - Rays in flight finish and leave on the result port.
+     - the chunk's last result is accepted (it carries ``result_last``)
+
+The next chunk's load can start in the cycle after the last result is
+accepted.  Software writes the configuration at any time, and the block
+copies it at the start of each chunk (see `Configuration copy`_).
+
+Example: with ``load_valid`` held high, the first beat of a chunk is
+accepted in cycle 0 and the last in cycle 2,047.  ``setup_ready`` is first
+high in cycle 2,047 + 24 = 2,071.
+
+
+Coordinates and number formats
+==============================
+
+The console streams chunks with a one-voxel overlap (a stride of 31), so
+every sample of a chunk lies in [0, 31) on each axis and reads voxels 0
+to 31.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+     - Range
+   * - Position at the ports (x, y, z)
+     - 14-bit two's complement, 8 fraction bits
+     - [-32, 32)
+   * - Position inside the engine (P)
+     - 17-bit two's complement, 11 fraction bits
+     - [-32, 32)
+   * - Step component (S), register ``STEP_X/Y/Z``
+     - 12-bit two's complement, 11 fraction bits
+     - [-1, 1)
+   * - Reciprocal (R), register ``RECIP_X/Y/Z``
+     - 20-bit unsigned, 8 fraction bits
+     - [0, 4096)
+   * - Running max, voxel, sample
+     - 8-bit unsigned
+     - 0 to 255
+   * - Exit count (E)
+     - 8-bit unsigned
+     - 0 to 255
+
+A port position enters the engine as P = p << 3 and leaves as p = P >>> 3
+(arithmetic shift, so the exit position is truncated towards minus
+infinity by at most 1/256 of a voxel).
+
+Software must write R = floor(2^19 / abs(S)) for every axis with a non-zero
+step.  R is ignored on an axis whose step is zero.  In real units that is
+the reciprocal of the step rounded down to 8 fraction bits.  The largest
+step component should be at least 0.125 in magnitude, so that a ray
+crosses the chunk in at most 248 samples.  A ray that needs more than 255
+samples leaves after 255 with its position at that point, and the scan
+converter can send it in again.
+
+
+Exit count
+==========
+
+The ray setup unit gives each ray its exit count E: the number of samples
+p, p + s, p + 2s, ... that lie inside [0, 31) on every axis, saturated at
+255.  In integer units the domain is 0 <= P < 63,488 (31 x 2,048).
+
+If P lies outside the domain on any axis, E = 0.  Otherwise E is found in
+two steps.
+
+1. For each axis a, with D the distance to the face in integer units and
+   X = D x R (an exact product):
+
+   * S > 0: D = 63,488 - P, n = ceil(X / 2^19)
+   * S < 0: D = P, n = floor(X / 2^19) + 1
+   * S = 0: n = 255
+
+   Each n is saturated at 255, and E0 is the least of the three.
+2. If E0 < 255 and P + E0 x S lies inside the domain on every axis, then
+   E = E0 + 1, otherwise E = E0.
+
+Because R is rounded down by less than one unit, X / 2^19 falls short of
+D / abs(S) by less than 1/8, so E0 is either exact or one short, and step 2
+makes E exact.
+
+Example: P = 30.5 (62,464) on x, S = +0.75 (1,536), R = 341 (floor of
+524,288 / 1,536).  D = 1,024, X = 349,184, X / 2^19 = 0.666, so n = 1.
+P + 1 x 1,536 = 64,000 is outside, so E = 1.
+
+
+Voxel store
+===========
+
+Each lane has its own copy of the chunk in eight banks of 256 words x 128
+bits, one bank for each coordinate parity class.  A voxel at (x, y, z)
+lives in bank b = {z[0], y[0], x[0]} at sub-lattice coordinates
+i = x >> 1, j = y >> 1, k = z >> 1 (0 to 15 each).  Its word address is
+{k[3:0], j[3:2], i[3:2]} and its voxel select is v = {j[1:0], i[1:0]},
+with the voxel in word bits [8v+7:8v].
+
+The eight corners of a sample fall in eight different banks.  For a sample
+with integer base (x0, y0, z0), bank b = {bz, by, bx} serves the corner
+d = b XOR {z0[0], y0[0], x0[0]}, whose coordinate on the x axis is
+x0 + dx, and whose sub-lattice coordinate is (x0 + dx) >> 1 (y and z
+alike).  This XOR is the corner permutation.
+
+Load beats come slice by slice.  Beat n (0 to 2,047) holds slice
+z = n[10:6], parity class (y[0], x[0]) = n[5:4] and word
+{j[3:2], i[3:2]} = n[3:0].  It is written to bank {n[6], n[5], n[4]} at
+address {n[10:7], n[3:0]} in both lanes.  Voxel v of the beat lies at
+x = 2 x {n[1:0], v[1:0]} + n[4] and y = 2 x {n[3:2], v[3:2]} + n[5].
+
+
+Max octree
+==========
+
+A brick is 4 x 4 x 4 voxels, 8 x 8 x 8 bricks to the chunk.  A sample in a
+brick reads voxels one step beyond its high faces, so a brick's maximum
+covers its apron too.  Brick (bx, by, bz) covers voxels with
+4 bx <= x <= min(4 bx + 4, 31), and alike on y and z.  A voxel whose
+coordinate is a non-zero multiple of four therefore counts towards two
+bricks on that axis, and up to eight bricks in all.
+
+The upper levels follow the same rule.  A node of size N (8, 16 or 32) at
+index (a, b, c) covers N a <= x <= min(N a + N, 31) and alike, which is
+exactly the maximum of its eight children.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Node size
+     - Nodes
+     - Held in
+   * - Brick
+     - 4
+     - 512
+     - Brick max table of each lane, word {bz[2:1], by[2:1], bx[2:1]},
+       byte {bz[0], by[0], bx[0]}
+   * - L3
+     - 8
+     - 64
+     - Flip-flops (the maximum of one brick table word)
+   * - L4
+     - 16
+     - 8
+     - Flip-flops
+   * - Root
+     - 32
+     - 1
+     - Flip-flops
+
+The loader builds the maxima as beats arrive.  Since beats come in slice
+order, only two brick layers are open at a time, and a layer is finished
+once slice 4 bz + 4 has arrived (slice 31 for the last layer).  Each
+finished layer is written to both brick max tables with byte masks while
+later slices stream in, and folded into L3.  The last layer, L4 and the
+root are finished in the 24-cycle tail.
+
+
+Lanes
+=====
+
+Each lane holds ``CONTEXTS`` ray contexts (default set from the first
+synthesis, range 12 to 24).  A context holds the position P (3 x 17 bits),
+running max (8), ray tag (14), exit count E (8) and its state (occupied,
+ready to issue, done).  Every issue slot is one sample of one ray, and it
+also tests the octree nodes that hold the sample.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - Node test and step
+     - Bank access
+   * - 0
+     - IS
+     - Round-robin pick of a ready context; read it
+     -
+   * - 1
+     - AG
+     - Upper maxima (L3, L4, root) compared with the running max;
+       the largest skippable upper node is chosen
+     - Base, fractions, bank addresses and selects into the lane address
+       register
+   * - 2
+     - N1
+     - Brick max table read; step unit starts
+     - B1: bank address register (edge 1)
+   * - 3
+     - N2
+     - Brick maximum selected and registered; step unit finishes
+     - B2: macro input (edge 2)
+   * - 4
+     - SD
+     - Skip decision; context written
+     - B3: bank voxel register after the 16:1 select (edge 3)
+   * - 5
+     - B4
+     -
+     - Return register; a killed sample is cleared (edge 4)
+   * - 6
+     - B5
+     -
+     - Neighbourhood register after the corner permutation (edge 5)
+   * - 7 to 12
+     - T1 to T6
+     - Trilinear interpolation, two cycles a level
+     -
+   * - 13
+     - MX
+     - Max merge into the stored context; retirement
+     -
+
+Bank access takes five edges from the lane address register to the
+permuted neighbourhood register, at every bank alike, against the limit of
+seven.  A context can issue again in the cycle after its SD, so a ray has
+at most one slot between IS and SD and any number behind SD.
+
+Node test
+---------
+
+For a sample at position P with integer base x0 = P >> 11 (and alike), the
+node of size N that holds it is the one with index x0 / N on each axis.
+With ``m`` the running max read at IS:
+
+* The root, L4 and L3 nodes are compared with ``m`` in AG.  The largest
+  whose maximum is at most ``m`` is chosen.  If none is, the brick is
+  chosen.
+* The sample is skipped if an upper node was chosen, or if the brick's
+  maximum (registered in N2) is at most ``m``.
+
+A node whose maximum equals the running max is skipped, because none of
+its samples can raise it.  The running max read at IS can be older than
+samples still in flight.  It is never higher than the true maximum, so a
+stale value only skips less.
+
+Step unit
+---------
+
+The step unit finds n, the number of steps that leave the chosen node of
+size N.  On each axis, with ``f`` the position modulo N in integer units
+(the low 11 + log2(N) bits of P) and R' = min(R, 65,535):
+
+* S > 0: D = N x 2,048 - f, X = D x R', n = ceil(X / 2^19)
+* S < 0: D = f, X = D x R', n = floor(X / 2^19) + 1
+* S = 0: n = 255
+
+Each n is saturated at 255.  The node's n is the least of the three, then
+limited to the exit count: n = max(1, min(n_node, E)).
+
+The truncated reciprocal can only make n smaller than the true count, and
+a short n only costs a second slot in the same node, which then skips the
+rest.  While R <= 65,535 the shortfall is at most one step, so no node
+costs more than two slots.  Because n is limited to E, a skip never leaves
+the chunk's sample domain, and the last skip of a ray ends exactly on its
+exit position.
+
+Skip decision (SD)
+------------------
+
+For the slot of a context with position P and exit count E:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Sample
+     - New P
+     - New E
+   * - E = 0
+     - killed
+     - P
+     - 0
+   * - Skipped
+     - killed
+     - P + n x S
+     - E - n
+   * - Not skipped
+     - kept
+     - P + S
+     - E - 1
+
+The slot is the ray's last when the new E is 0 (or E was 0).  The context
+is ready to issue again unless the slot was its last.  The last-slot flag
+travels with the slot to MX and is never cleared by the kill.
+
+Trilinear interpolation
+-----------------------
+
+The weights are the top 8 of the 11 fraction bits on each axis:
+wx = P[10:3] and alike.  With corners c(dz,dy,dx):
+
+``lerp(a, b, w) = a + floor((b - a) x w / 256)``
+
+The x pairs are interpolated first (four lerps with wx), then y (two with
+wy), then z (one with wz).  Each result is an 8-bit value between its two
+inputs, so a sample never exceeds the largest of its corners.
+
+Max merge and retirement (MX)
+-----------------------------
+
+MX reads the running max stored in the context, not the copy taken at IS,
+and writes the larger of it and a kept sample.  When the slot is the ray's
+last, MX marks the context done; the sample is merged first if it was
+kept.  The ray stays in its context until the result unit takes it, and
+the context is free for a new ray in the cycle after that.
+
+Result unit
+-----------
+
+The result unit reads done contexts through a read port of its own and
+passes them to the result port, alternating between the lanes when both
+have done rays.  Each result carries the ray's tag, its merged running max
+and its exit position.  The chunk's last result carries ``result_last``.
+While the result port stalls, finished rays wait in their contexts, and the
+lanes go on with the rays that remain.
+
+Ray setup
+---------
+
+The ray setup unit accepts at most one ray per cycle, computes its exit
+count in its own pipeline and gives it to a lane with a free context.
+Which lane a ray goes to is not specified.  A ray setup costs no issue
+slot.  ``setup_ready`` is low whenever the unit could not take another ray.
+
+
+Configuration copy
+==================
+
+The core reads the configuration registers only at the start of a chunk,
+which is the cycle in which the chunk's first load beat is accepted.  It
+copies them into its own copy if ``STATUS.COMMITTED`` is set, and otherwise
+keeps its previous copy.  Software sets the flag by writing 1 to
+``CTRL.COMMIT``.  A core or AXI4-Lite reset clears it, and so does a write
+to any step or reciprocal register.  A write that takes effect at the
+edge that starts a chunk does not reach that chunk's copy.
+
+After a core reset the copy is empty, and ``load_ready`` stays low until
+the flag is first set.  This keeps a chunk from starting with a half-written
+or reset direction.  Example: software changes the z step from 1.0 to 0.5
+and its reciprocal from 1.0 to 2.0.  If a chunk starts between the two
+writes, the flag is clear, and the chunk is rendered with the old step and
+reciprocal, which agree.
+
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Sinks
+   * - ``clk``
+     - port ``clk``
+     - 0.938 ns
+     - everything but the AXI4-Lite slave and register file
+   * - ``axi_clk``
+     - divider clock gate output, edges 1, 2 and 5 of ``clk``
+     - 1.876 ns
+     - AXI4-Lite slave and register file
+
+The divider is a clock gate whose enable register toggles every core
+cycle, so ``axi_clk`` has one high phase of ``clk`` in every two periods.
+The two clocks are one family and the paths between them are timed.  The
+output ``axi_clock_enable`` comes from a twin of the enable register and
+is high in exactly the core cycles before the ``axi_clk`` rising edges.
+
+Both resets are active low and asserted asynchronously.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Minimum low time
+   * - ``rst_n``
+     - The core, the divider (so ``axi_clk`` stops), and the AXI4-Lite
+       side
+     - 4 cycles of ``clk``
+   * - ``axi_rst_n``
+     - The AXI4-Lite slave and the register file
+     - 4 cycles of ``clk`` (2 of ``axi_clk``), with ``rst_n`` high
+
+Each is released through a two-flop synchronizer in its own domain.  The
+core uses the synchronized reset as a synchronous reset.  The divider's
+enable registers are cleared by a second copy of ``rst_n`` whose
+assertion is also synchronized to ``clk``, so that the enable never
+changes near the clock gate's latch edge and ``axi_clk`` has no runt
+pulse.  The ready and valid outputs of every port are gated by the
+synchronized reset of the logic behind them, which either reset asserts at
+once, so no port takes a transfer while its logic is in reset.
+
+``rst_n`` alone aborts any chunk, ray and AXI4-Lite transaction.  After
+it, the block is in the load phase with no copy, and ``load_ready`` waits
+for the first commit.  ``axi_rst_n`` alone resets the registers and clears
+``STATUS.COMMITTED``.  Rendering goes on with the current copy, and the
+next chunks keep that copy until software commits a new set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setting
+     - Clocks
+   * - ``func``
+     - ``scan_en`` = 0, ``test_mode`` = 0
+     - ``clk`` 0.938 ns, ``axi_clk`` 1.876 ns
+   * - ``shift``
+     - ``scan_en`` = 1, ``test_mode`` = 1
+     - ``clk`` 10 ns; ``test_mode`` opens the divider's clock gate, so the
+       AXI4-Lite side shifts on ``clk``
+
+Every flip-flop but the synchronizers and the divider's enable registers
+becomes a scan flop after synthesis, in eight chains of equal length from
+``scan_in[7:0]`` to ``scan_out[7:0]``.  Every register bank with an enable
+is clock gated by a gate whose test enable is ``scan_en``.
+
+
+Throughput
+==========
+
+Each lane issues one slot a cycle when at least five of its contexts are
+ready, so the block takes two samples a cycle (2.13 Gsamples/s) with both
+lanes full.  A skipped node costs one slot.
+
+The bench measures throughput on a chunk where no node can be skipped and
+the result port never stalls.  Samples are the sum of the rays' exit
+counts.  Cycles count from the cycle in which the first setup beat is
+accepted to the cycle in which the last result is accepted.  The bench
+prints ``FIGURE samples_per_cycle`` with their ratio, and it must be at
+least 1.95.

@@ -1,0 +1,601 @@
+// Sample lane: ray contexts, issue, octree node test, step unit, voxel banks and trilinear interpolation.
+// Every cycle a ready context issues one slot, which samples the ray at its position and tests the
+// octree nodes holding it. At SD the slot either steps by one sample or skips the node, and the
+// context can issue again. The sample itself reaches MX nine cycles later and is merged into the
+// stored running max.
+module vre_lane #(
+    parameter int CONTEXTS = 16
+) (
+    input  logic         clk,
+    input  logic         rst,
+    input  logic         scan_en,
+    input  logic [11:0]  step_x,
+    input  logic [11:0]  step_y,
+    input  logic [11:0]  step_z,
+    input  logic [19:0]  recip_x,
+    input  logic [19:0]  recip_y,
+    input  logic [19:0]  recip_z,
+    input  logic [511:0] l3_max,
+    input  logic [63:0]  l4_max,
+    input  logic [7:0]   root_max,
+    input  logic         bank_write,
+    input  logic [2:0]   bank_write_bank,
+    input  logic [7:0]   bank_write_address,
+    input  logic [127:0] bank_write_data,
+    input  logic         brick_write,
+    input  logic [5:0]   brick_write_address,
+    input  logic [63:0]  brick_write_data,
+    input  logic [7:0]   brick_write_byte_enable,
+    input  logic         ray_valid,
+    input  logic [50:0]  ray_position,
+    input  logic [7:0]   ray_max,
+    input  logic [13:0]  ray_tag,
+    input  logic [7:0]   ray_exit_count,
+    output logic [4:0]   free_contexts,
+    output logic         done_valid,
+    output logic [50:0]  done_position,
+    output logic [7:0]   done_max,
+    output logic [13:0]  done_tag,
+    input  logic         done_take
+);
+
+    localparam int INDEX_WIDTH = $clog2(CONTEXTS);
+
+    // Direction
+    logic [2:0]             positive;
+    logic [2:0]             still;
+    logic [2:0][11:0]       step;
+    logic [2:0][13:0]       step_triple;
+    logic [2:0][15:0]       recip;
+    logic [2:0][17:0]       recip_triple;
+
+    // IS
+    logic [CONTEXTS-1:0]    ready;
+    logic                   is_valid;
+    logic [CONTEXTS-1:0]    is_grant;
+    logic [INDEX_WIDTH-1:0] is_context;
+    logic [50:0]            is_position;
+    logic [7:0]             is_max;
+    logic [7:0]             is_exit;
+
+    // AG to SD
+    logic                   ag_valid;
+    logic [INDEX_WIDTH-1:0] ag_context;
+    logic [50:0]            ag_position;
+    logic [7:0]             ag_max;
+    logic [7:0]             ag_exit;
+    logic                   n1_valid;
+    logic [INDEX_WIDTH-1:0] n1_context;
+    logic [50:0]            n1_position;
+    logic [7:0]             n1_max;
+    logic [7:0]             n1_exit;
+    logic [1:0]             ag_level;
+    logic                   n2_valid;
+    logic [INDEX_WIDTH-1:0] n2_context;
+    logic [50:0]            n2_position;
+    logic [7:0]             n2_max;
+    logic [7:0]             n2_exit;
+    logic                   sd_valid;
+    logic [INDEX_WIDTH-1:0] sd_context;
+    logic [50:0]            sd_position;
+    logic [7:0]             sd_max;
+    logic [7:0]             sd_exit;
+    logic [7:0]             sd_count;
+    logic [11:0]            sd_count_digits;
+    logic                   sd_skip;
+    logic [50:0]            sd_next_sum;
+    logic [50:0]            sd_next_carry;
+    logic [7:0]             sd_next_exit;
+    logic                   sd_last;
+    logic                   sd_kept;
+
+    // B4 to MX
+    logic                   b4_valid;
+    logic [INDEX_WIDTH-1:0] b4_context;
+    logic [50:0]            b4_position_sum;
+    logic [50:0]            b4_position_carry;
+    logic [50:0]            b4_position;
+    logic                   b4_last;
+    logic                   b4_kept;
+    logic [23:0]            b4_weight;
+    logic [2:0]             b4_parity;
+    logic                   b5_valid;
+    logic [INDEX_WIDTH-1:0] b5_context;
+    logic                   b5_last;
+    logic                   b5_kept;
+    logic [23:0]            b5_weight;
+    logic [2:0]             b5_parity;
+    logic                   t1_valid;
+    logic [INDEX_WIDTH-1:0] t1_context;
+    logic                   t1_last;
+    logic                   t1_kept;
+    logic [23:0]            t1_weight;
+    logic [7:0][7:0]        t1_corner;
+    logic                   mx_valid;
+    logic [7:0]             mx_sample;
+    logic [INDEX_WIDTH-1:0] mx_context;
+    logic                   mx_last;
+    logic                   mx_kept;
+    logic [7:0]             mx_stored_max;
+    logic                   mx_write;
+    logic [7:0]             mx_merged_max;
+    logic                   mx_done;
+
+    // Banks
+    logic                   lane_read;
+    logic [3:0]             lane_low_x;
+    logic [3:0]             lane_high_x;
+    logic [3:0]             lane_low_y;
+    logic [3:0]             lane_high_y;
+    logic [3:0]             lane_low_z;
+    logic [3:0]             lane_high_z;
+    logic [5:0]             lane_group;
+    logic [63:0]            brick_word;
+    logic [127:0]           load_data;
+    logic [7:0]             macro_access;
+    logic [7:0]             macro_write;
+    logic [7:0][7:0]        macro_address;
+    logic [7:0][127:0]      macro_read_data;
+    logic [7:0]             read_issued;
+    logic [7:0][7:0]        bank_voxel;
+
+    logic                   ag_gated_clk;
+    logic                   n1_gated_clk;
+    logic                   n2_gated_clk;
+    logic                   sd_gated_clk;
+    logic                   b4_gated_clk;
+    logic                   b5_gated_clk;
+    logic                   t1_gated_clk;
+    logic                   load_gated_clk;
+
+    // Direction, copied while no context is occupied
+    vre_direction u_direction (
+        .clk          (clk),
+        .scan_en      (scan_en),
+        .load         (free_contexts == 5'(CONTEXTS)),
+        .step_x       (step_x),
+        .step_y       (step_y),
+        .step_z       (step_z),
+        .recip_x      (recip_x),
+        .recip_y      (recip_y),
+        .recip_z      (recip_z),
+        .positive     (positive),
+        .still        (still),
+        .step         (step),
+        .step_triple  (step_triple),
+        .recip        (recip),
+        .recip_triple (recip_triple)
+    );
+
+    // Contexts
+    vre_context_file #(
+        .CONTEXTS    (CONTEXTS),
+        .INDEX_WIDTH (INDEX_WIDTH)
+    ) u_context_file (
+        .clk              (clk),
+        .rst              (rst),
+        .scan_en          (scan_en),
+        .ray_valid        (ray_valid),
+        .ray_position     (ray_position),
+        .ray_max          (ray_max),
+        .ray_tag          (ray_tag),
+        .ray_exit_count   (ray_exit_count),
+        .free_contexts    (free_contexts),
+        .ready            (ready),
+        .issue_grant      (is_grant),
+        .issue_position   (is_position),
+        .issue_max        (is_max),
+        .issue_exit       (is_exit),
+        .step_write       (sd_valid),
+        .step_context     (sd_context),
+        .step_exit        (sd_next_exit),
+        .step_last        (sd_last),
+        .move_write       (b4_valid),
+        .move_context     (b4_context),
+        .move_position    (b4_position),
+        .merge_context    (mx_context),
+        .merge_stored_max (mx_stored_max),
+        .merge_write      (mx_write),
+        .merge_max        (mx_merged_max),
+        .merge_done       (mx_done),
+        .done_valid       (done_valid),
+        .done_position    (done_position),
+        .done_max         (done_max),
+        .done_tag         (done_tag),
+        .done_take        (done_take)
+    );
+
+    // IS
+    vre_round_robin #(
+        .WIDTH       (CONTEXTS),
+        .INDEX_WIDTH (INDEX_WIDTH)
+    ) u_issue (
+        .clk         (clk),
+        .rst         (rst),
+        .scan_en     (scan_en),
+        .request     (ready),
+        .advance     (1'b1),
+        .grant_valid (is_valid),
+        .grant       (is_grant),
+        .grant_index (is_context)
+    );
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            ag_valid <= 1'b0;
+            n1_valid <= 1'b0;
+            n2_valid <= 1'b0;
+            sd_valid <= 1'b0;
+            b4_valid <= 1'b0;
+            b5_valid <= 1'b0;
+            t1_valid <= 1'b0;
+        end else begin
+            ag_valid <= is_valid;
+            n1_valid <= ag_valid;
+            n2_valid <= n1_valid;
+            sd_valid <= n2_valid;
+            b4_valid <= sd_valid;
+            b5_valid <= b4_valid;
+            t1_valid <= b5_valid;
+        end
+    end
+
+    vre_clock_gate u_ag_gate (
+        .clk         (clk),
+        .enable      (is_valid),
+        .test_enable (scan_en),
+        .gated_clk   (ag_gated_clk)
+    );
+
+    always_ff @(posedge ag_gated_clk) begin
+        ag_context <= is_context;
+        ag_position <= is_position;
+        ag_max <= is_max;
+        ag_exit <= is_exit;
+    end
+
+    // AG
+    vre_node_test u_node_test (
+        .clk           (clk),
+        .scan_en       (scan_en),
+        .ag_valid      (ag_valid),
+        .ag_position   (ag_position),
+        .ag_max        (ag_max),
+        .l3_max        (l3_max),
+        .l4_max        (l4_max),
+        .root_max      (root_max),
+        .ag_level      (ag_level),
+        .n1_valid      (n1_valid),
+        .n2_valid      (n2_valid),
+        .n2_position   (n2_position),
+        .brick_word    (brick_word),
+        .sd_max        (sd_max),
+        .sd_skip       (sd_skip)
+    );
+
+    // Banks are not read for a ray that has left
+    vre_address_gen u_address_gen (
+        .clk         (clk),
+        .rst         (rst),
+        .scan_en     (scan_en),
+        .read        (ag_valid & (ag_exit != 8'd0)),
+        .position    (ag_position),
+        .lane_read   (lane_read),
+        .lane_low_x  (lane_low_x),
+        .lane_high_x (lane_high_x),
+        .lane_low_y  (lane_low_y),
+        .lane_high_y (lane_high_y),
+        .lane_low_z  (lane_low_z),
+        .lane_high_z (lane_high_z),
+        .lane_group  (lane_group)
+    );
+
+    vre_step_unit u_step_unit (
+        .clk          (clk),
+        .scan_en      (scan_en),
+        .positive     (positive),
+        .still        (still),
+        .recip        (recip),
+        .recip_triple (recip_triple),
+        .ag_valid        (ag_valid),
+        .ag_position     (ag_position),
+        .ag_level        (ag_level),
+        .n1_valid        (n1_valid),
+        .n2_valid        (n2_valid),
+        .n2_exit         (n2_exit),
+        .sd_count        (sd_count),
+        .sd_count_digits (sd_count_digits)
+    );
+
+    vre_clock_gate u_n1_gate (
+        .clk         (clk),
+        .enable      (ag_valid),
+        .test_enable (scan_en),
+        .gated_clk   (n1_gated_clk)
+    );
+
+    always_ff @(posedge n1_gated_clk) begin
+        n1_context <= ag_context;
+        n1_position <= ag_position;
+        n1_max <= ag_max;
+        n1_exit <= ag_exit;
+    end
+
+    // N1 and N2
+    vre_brick_table u_brick_table (
+        .clk               (clk),
+        .read              (lane_read),
+        .read_address      (lane_group),
+        .read_data         (brick_word),
+        .write             (brick_write),
+        .write_address     (brick_write_address),
+        .write_data        (brick_write_data),
+        .write_byte_enable (brick_write_byte_enable)
+    );
+
+    vre_clock_gate u_n2_gate (
+        .clk         (clk),
+        .enable      (n1_valid),
+        .test_enable (scan_en),
+        .gated_clk   (n2_gated_clk)
+    );
+
+    always_ff @(posedge n2_gated_clk) begin
+        n2_context <= n1_context;
+        n2_position <= n1_position;
+        n2_max <= n1_max;
+        n2_exit <= n1_exit;
+    end
+
+    vre_clock_gate u_sd_gate (
+        .clk         (clk),
+        .enable      (n2_valid),
+        .test_enable (scan_en),
+        .gated_clk   (sd_gated_clk)
+    );
+
+    always_ff @(posedge sd_gated_clk) begin
+        sd_context <= n2_context;
+        sd_position <= n2_position;
+        sd_max <= n2_max;
+        sd_exit <= n2_exit;
+    end
+
+    // SD
+    vre_skip_decision u_skip_decision (
+        .step           (step),
+        .step_triple    (step_triple),
+        .valid         (sd_valid),
+        .position      (sd_position),
+        .exit_count    (sd_exit),
+        .count         (sd_count),
+        .count_digits  (sd_count_digits),
+        .skip          (sd_skip),
+        .next_position_sum   (sd_next_sum),
+        .next_position_carry (sd_next_carry),
+        .next_exit     (sd_next_exit),
+        .last          (sd_last),
+        .kept          (sd_kept)
+    );
+
+    // B4, B5 and T1 control
+    vre_clock_gate u_b4_gate (
+        .clk         (clk),
+        .enable      (sd_valid),
+        .test_enable (scan_en),
+        .gated_clk   (b4_gated_clk)
+    );
+
+    always_ff @(posedge b4_gated_clk) begin
+        b4_context <= sd_context;
+        b4_position_sum <= sd_next_sum;
+        b4_position_carry <= sd_next_carry;
+        b4_last <= sd_last;
+        b4_kept <= sd_kept;
+        b4_weight <= {sd_position[44:37], sd_position[27:20], sd_position[10:3]};
+        b4_parity <= {sd_position[45], sd_position[28], sd_position[11]};
+    end
+
+    // Next position, written to the context at the end of B4
+    for (genvar axis = 0; axis < 3; axis++) begin : g_move
+        vre_prefix_adder #(
+            .WIDTH (17)
+        ) u_adder (
+            .a   (b4_position_sum[17*axis +: 17]),
+            .b   (b4_position_carry[17*axis +: 17]),
+            .sum (b4_position[17*axis +: 17])
+        );
+    end
+
+    vre_clock_gate u_b5_gate (
+        .clk         (clk),
+        .enable      (b4_valid),
+        .test_enable (scan_en),
+        .gated_clk   (b5_gated_clk)
+    );
+
+    always_ff @(posedge b5_gated_clk) begin
+        b5_context <= b4_context;
+        b5_last <= b4_last;
+        b5_kept <= b4_kept;
+        b5_weight <= b4_weight;
+        b5_parity <= b4_parity;
+    end
+
+    vre_clock_gate u_t1_gate (
+        .clk         (clk),
+        .enable      (b5_valid),
+        .test_enable (scan_en),
+        .gated_clk   (t1_gated_clk)
+    );
+
+    always_ff @(posedge t1_gated_clk) begin
+        t1_context <= b5_context;
+        t1_last <= b5_last;
+        t1_kept <= b5_kept;
+        t1_weight <= b5_weight;
+    end
+
+    // Loader write data, one cycle behind the bank address registers like the macro inputs
+    vre_clock_gate u_load_gate (
+        .clk         (clk),
+        .enable      (bank_write),
+        .test_enable (scan_en),
+        .gated_clk   (load_gated_clk)
+    );
+
+    always_ff @(posedge load_gated_clk) begin
+        load_data <= bank_write_data;
+    end
+
+    // Bank channels
+    for (genvar bank = 0; bank < 8; bank++) begin : g_channel
+        vre_bank_channel #(
+            .BANK (3'(bank))
+        ) u_channel (
+            .clk             (clk),
+            .rst             (rst),
+            .scan_en         (scan_en),
+            .lane_read       (lane_read),
+            .lane_low_x      (lane_low_x),
+            .lane_high_x     (lane_high_x),
+            .lane_low_y      (lane_low_y),
+            .lane_high_y     (lane_high_y),
+            .lane_low_z      (lane_low_z),
+            .lane_high_z     (lane_high_z),
+            .load_write      (bank_write & (bank_write_bank == 3'(bank))),
+            .load_address    (bank_write_address),
+            .macro_access    (macro_access[bank]),
+            .macro_write     (macro_write[bank]),
+            .macro_address   (macro_address[bank]),
+            .macro_read_data (macro_read_data[bank]),
+            .read_issued     (read_issued[bank]),
+            .voxel           (bank_voxel[bank])
+        );
+    end
+
+    // Voxel banks, bank index {z0, y0, x0}
+    vre_voxel_bank u_bank0 (
+        .clk        (clk),
+        .access     (macro_access[0]),
+        .write      (macro_write[0]),
+        .address    (macro_address[0]),
+        .write_data (load_data),
+        .read_data  (macro_read_data[0])
+    );
+
+    vre_voxel_bank u_bank1 (
+        .clk        (clk),
+        .access     (macro_access[1]),
+        .write      (macro_write[1]),
+        .address    (macro_address[1]),
+        .write_data (load_data),
+        .read_data  (macro_read_data[1])
+    );
+
+    vre_voxel_bank u_bank2 (
+        .clk        (clk),
+        .access     (macro_access[2]),
+        .write      (macro_write[2]),
+        .address    (macro_address[2]),
+        .write_data (load_data),
+        .read_data  (macro_read_data[2])
+    );
+
+    vre_voxel_bank u_bank3 (
+        .clk        (clk),
+        .access     (macro_access[3]),
+        .write      (macro_write[3]),
+        .address    (macro_address[3]),
+        .write_data (load_data),
+        .read_data  (macro_read_data[3])
+    );
+
+    vre_voxel_bank u_bank4 (
+        .clk        (clk),
+        .access     (macro_access[4]),
+        .write      (macro_write[4]),
+        .address    (macro_address[4]),
+        .write_data (load_data),
+        .read_data  (macro_read_data[4])
+    );
+
+    vre_voxel_bank u_bank5 (
+        .clk        (clk),
+        .access     (macro_access[5]),
+        .write      (macro_write[5]),
+        .address    (macro_address[5]),
+        .write_data (load_data),
+        .read_data  (macro_read_data[5])
+    );
+
+    vre_voxel_bank u_bank6 (
+        .clk        (clk),
+        .access     (macro_access[6]),
+        .write      (macro_write[6]),
+        .address    (macro_address[6]),
+        .write_data (load_data),
+        .read_data  (macro_read_data[6])
+    );
+
+    vre_voxel_bank u_bank7 (
+        .clk        (clk),
+        .access     (macro_access[7]),
+        .write      (macro_write[7]),
+        .address    (macro_address[7]),
+        .write_data (load_data),
+        .read_data  (macro_read_data[7])
+    );
+
+    // B4 and B5
+    vre_crossbar u_crossbar (
+        .clk           (clk),
+        .scan_en       (scan_en),
+        .bank_voxel    (bank_voxel),
+        .b4_valid      (b4_valid),
+        .b4_kept       (b4_kept),
+        .b5_valid      (b5_valid),
+        .b5_parity     (b5_parity),
+        .neighbourhood (t1_corner)
+    );
+
+    // T1 to T6
+    vre_trilinear #(
+        .SIDEBAND (INDEX_WIDTH + 2)
+    ) u_trilinear (
+        .clk         (clk),
+        .rst         (rst),
+        .scan_en     (scan_en),
+        .t1_valid    (t1_valid),
+        .t1_corner   (t1_corner),
+        .t1_weight_x (t1_weight[7:0]),
+        .t1_weight_y (t1_weight[15:8]),
+        .t1_weight_z (t1_weight[23:16]),
+        .t1_sideband ({t1_context, t1_last, t1_kept}),
+        .mx_valid    (mx_valid),
+        .mx_sample   (mx_sample),
+        .mx_sideband ({mx_context, mx_last, mx_kept})
+    );
+
+    // MX
+    vre_max_update u_max_update (
+        .valid      (mx_valid),
+        .kept       (mx_kept),
+        .last       (mx_last),
+        .sample     (mx_sample),
+        .stored_max (mx_stored_max),
+        .write      (mx_write),
+        .merged_max (mx_merged_max),
+        .done       (mx_done)
+    );
+
+    // Every bank read reaches the neighbourhood register four edges after the bank address register,
+    // five after the lane address register. Samples taken in reset are left out.
+    for (genvar bank = 0; bank < 8; bank++) begin : g_bank_check
+        assert property (@(posedge clk) disable iff (rst) $past(read_issued[bank] & !rst, 4) |-> t1_valid)
+            else $error("bank %0d read did not reach the neighbourhood register", bank);
+        assert property (@(posedge clk) disable iff (rst) (t1_valid & t1_kept) |-> $past(read_issued[bank] & !rst, 4))
+            else $error("kept sample without a bank %0d read four edges earlier", bank);
+    end
+
+endmodule
