@@ -6,6 +6,7 @@
     "rtl/vre_axi_slave.sv",
     "rtl/vre_bank_channel.sv",
     "rtl/vre_brick_table.sv",
+    "rtl/vre_carry_save.sv",
     "rtl/vre_chunk_control.sv",
     "rtl/vre_clock_divider.sv",
     "rtl/vre_clock_gate.sv",

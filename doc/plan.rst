@@ -203,8 +203,8 @@ root are finished in the 24-cycle tail.
 Lanes
 =====
 
-Each lane holds ``CONTEXTS`` ray contexts (default set from the first
-synthesis, range 12 to 24).  A context holds the position P (3 x 17 bits),
+Each lane holds ``CONTEXTS`` ray contexts (range 12 to 24, default 12,
+chosen from the first synthesis's cell count).  A context holds the position P (3 x 17 bits),
 running max (8), ray tag (14), exit count E (8) and its state (occupied,
 ready to issue, done).  Every issue slot is one sample of one ray, and it
 also tests the octree nodes that hold the sample.
@@ -217,55 +217,73 @@ also tests the octree nodes that hold the sample.
      - Node test and step
      - Bank access
    * - 0
-     - IS
-     - Round-robin pick of a ready context; read it
+     - IS1
+     - Round-robin pick of a ready context; its ready flag clears
      -
    * - 1
+     - IS2
+     - Context read (the position is forwarded from B5 when B5 writes the
+       same context)
+     -
+   * - 2
      - AG
-     - Upper maxima (L3, L4, root) compared with the running max;
-       the largest skippable upper node is chosen
+     - Upper maxima (L3, L4, root) compared with the running max; step
+       rows of the low position bits summed
      - Base, fractions, bank addresses and selects into the lane address
        register
-   * - 2
-     - N1
-     - Brick max table read; step unit starts
-     - B1: bank address register (edge 1)
    * - 3
-     - N2
-     - Brick maximum selected and registered; step unit finishes
-     - B2: macro input (edge 2)
+     - N1
+     - Largest skippable upper node chosen; brick max table read; rows of
+       the node-dependent position bits added
+     - B1: bank address register (edge 1)
    * - 4
-     - SD
-     - Skip decision; context written
-     - B3: bank voxel register after the 16:1 select (edge 3)
+     - N2
+     - Brick maximum selected and registered; quotients of the three axes
+     - B2: macro input (edge 2)
    * - 5
-     - B4
-     -
-     - Return register; a killed sample is cleared (edge 4)
+     - SD
+     - Skip decision, n, last and kept flags; the context is ready again
+       at the end of SD
+     - B3: bank voxel register after the 16:1 select (edge 3)
    * - 6
+     - UP
+     - New exit count written; next position formed
+     - B4: return register, where a killed sample is cleared (edge 4)
+   * - 7
      - B5
-     -
-     - Neighbourhood register after the corner permutation (edge 5)
-   * - 7 to 12
+     - Next position written to the context
+     - B5: neighbourhood register after the corner permutation (edge 5)
+   * - 8 to 13
      - T1 to T6
-     - Trilinear interpolation, two cycles a level
+     - Trilinear interpolation, two cycles a level; T6 reads the stored
+       running max
      -
-   * - 13
+   * - 14
      - MX
      - Max merge into the stored context; retirement
      -
 
 Bank access takes five edges from the lane address register to the
 permuted neighbourhood register, at every bank alike, against the limit of
-seven.  A context can issue again in the cycle after its SD, so a ray has
-at most one slot between IS and SD and any number behind SD.
+seven.  A context picked in cycle 0 can be picked again in cycle 6, so a
+ray has at most one slot between IS1 and SD and any number behind SD.  The
+running max is read in T6 for MX, which is safe because two slots of one
+ray are at least six cycles apart.  With six cycles between slots of a ray,
+a lane stays full while at least six of its contexts hold rays.
+
+The plan gave the node test and the context write one cycle less (IS at
+cycle 0, SD at cycle 4, MX at cycle 13).  Placed timing at SS showed the
+step unit, the context read and the position update each about 250 to
+370 ps over the period, so the pick and the read were split into IS1 and
+IS2 and the position write moved one cycle after SD.  Bank access is
+unchanged at five edges.
 
 Node test
 ---------
 
 For a sample at position P with integer base x0 = P >> 11 (and alike), the
 node of size N that holds it is the one with index x0 / N on each axis.
-With ``m`` the running max read at IS:
+With ``m`` the running max read at IS2:
 
 * The root, L4 and L3 nodes are compared with ``m`` in AG.  The largest
   whose maximum is at most ``m`` is chosen.  If none is, the brick is
@@ -274,7 +292,7 @@ With ``m`` the running max read at IS:
   maximum (registered in N2) is at most ``m``.
 
 A node whose maximum equals the running max is skipped, because none of
-its samples can raise it.  The running max read at IS can be older than
+its samples can raise it.  The running max read at IS2 can be older than
 samples still in flight.  It is never higher than the true maximum, so a
 stale value only skips less.
 
@@ -466,8 +484,8 @@ is clock gated by a gate whose test enable is ``scan_en``.
 Throughput
 ==========
 
-Each lane issues one slot a cycle when at least five of its contexts are
-ready, so the block takes two samples a cycle (2.13 Gsamples/s) with both
+Each lane issues one slot a cycle when at least six of its contexts hold
+rays that are still being marched, so the block takes two samples a cycle (2.13 Gsamples/s) with both
 lanes full.  A skipped node costs one slot.
 
 The bench measures throughput on a chunk where no node can be skipped and

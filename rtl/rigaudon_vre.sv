@@ -1,6 +1,6 @@
 // Rigaudon-VRE maximum-intensity-projection volume ray caster
 module rigaudon_vre #(
-    parameter int CONTEXTS = 16
+    parameter int CONTEXTS = 12
 ) (
     input  logic         clk,
     input  logic         rst_n,
@@ -51,6 +51,7 @@ module rigaudon_vre #(
     // Clocks and resets
     logic axi_clk;
     logic core_active;
+    logic core_reset;
     logic divider_active;
     logic axi_active;
     logic rst;
@@ -61,6 +62,7 @@ module rigaudon_vre #(
         .rst_n          (rst_n),
         .axi_rst_n      (axi_rst_n),
         .core_active    (core_active),
+        .core_reset     (core_reset),
         .divider_active (divider_active),
         .axi_active     (axi_active)
     );
@@ -74,7 +76,7 @@ module rigaudon_vre #(
         .axi_clock_enable (axi_clock_enable)
     );
 
-    assign rst = ~core_active;
+    assign rst = core_reset;
 
     // AXI4-Lite slave and registers on axi_clk
     logic        write_enable;
@@ -153,6 +155,7 @@ module rigaudon_vre #(
     vre_chunk_control u_chunk_control (
         .clk                (clk),
         .rst                (rst),
+        .core_active        (core_active),
         .scan_en            (scan_en),
         .load_valid         (load_valid),
         .load_ready         (load_ready),
@@ -216,6 +219,7 @@ module rigaudon_vre #(
     vre_ray_setup u_ray_setup (
         .clk            (clk),
         .rst            (rst),
+        .core_active    (core_active),
         .scan_en        (scan_en),
         .render_next    (render_next),
         .setup_valid    (setup_valid),
@@ -324,6 +328,7 @@ module rigaudon_vre #(
     ) u_result (
         .clk                (clk),
         .rst                (rst),
+        .core_active        (core_active),
         .scan_en            (scan_en),
         .ray_accepted       (setup_accept),
         .draining           (phase == 2'd3),

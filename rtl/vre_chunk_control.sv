@@ -5,6 +5,7 @@
 module vre_chunk_control (
     input  logic             clk,
     input  logic             rst,
+    input  logic             core_active,
     input  logic             scan_en,
 
     input  logic             load_valid,
@@ -34,7 +35,8 @@ module vre_chunk_control (
     localparam int TAIL_LENGTH = 24;
 
     logic load_ready_register;
-    logic final_beat;
+    logic last_beat_accept;
+    logic at_last_beat;
     logic [4:0] tail_count;
     logic [1:0] phase_next;
     logic copy_load;
@@ -44,16 +46,18 @@ module vre_chunk_control (
     logic tail_clk;
     logic copy_clk;
 
-    assign load_ready = load_ready_register & ~rst;
+    // The port is closed at once by the synchronizer, ahead of the
+    // registered reset that the logic behind it uses
+    assign load_ready = load_ready_register & core_active;
     assign load_accept = load_valid & load_ready;
-    assign final_beat = load_accept & (&beat_number);
+    assign last_beat_accept = load_accept & at_last_beat;
 
     // Phase
     always_comb begin
         phase_next = phase;
         case (phase)
             LOAD: begin
-                if (final_beat) begin
+                if (last_beat_accept) begin
                     phase_next = TAIL;
                 end
             end
@@ -97,12 +101,15 @@ module vre_chunk_control (
         .gated_clk   (beat_clk)
     );
 
+    // at_last_beat is kept in a register, so load_valid passes only a few
+    // gates on its way to the phase and load_ready
     always_ff @(posedge beat_clk) begin
         beat_number <= rst ? 11'd0 : beat_number + 11'd1;
+        at_last_beat <= ~rst & beat_number == 11'd2046;
     end
 
     // Tail counter, the last beat's cycle counts as the first of the tail
-    assign tail_load = final_beat | phase == TAIL;
+    assign tail_load = last_beat_accept | phase == TAIL;
 
     vre_clock_gate u_tail_gate (
         .clk         (clk),
@@ -112,7 +119,7 @@ module vre_chunk_control (
     );
 
     always_ff @(posedge tail_clk) begin
-        tail_count <= final_beat ? 5'd1 : tail_count + 5'd1;
+        tail_count <= last_beat_accept ? 5'd1 : tail_count + 5'd1;
     end
 
     // Configuration copy.  Without a copy the registers are taken even when

@@ -9,18 +9,15 @@ module vre_clock_divider (
 );
 
     logic enable;
-    logic enable_next;
+    logic twin;
     logic gate_enable;
 
-    assign enable_next = divider_active & ~enable;
-
     // The twin drives the port, so the port load stays off the gate enable.
-    // Keep it from being merged with the enable register.
-    (* keep *) logic twin;
-
+    // It toggles on its own state, which matches the enable register once
+    // both are cleared, and keeps synthesis from merging the two.
     always_ff @(posedge clk) begin
-        enable <= enable_next;
-        twin <= enable_next;
+        enable <= divider_active & ~enable;
+        twin <= divider_active & ~twin;
     end
 
     assign axi_clock_enable = twin;

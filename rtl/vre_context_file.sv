@@ -2,10 +2,12 @@
 // A context is taken by a new ray, issues one slot at a time, is rewritten by the skip decision and
 // by the max merge, and waits as done until the result unit takes it. The result port presents one
 // done context at a time and holds it until it is taken.
-// The next position of a slot is written one cycle after its SD. A context that issues in that
-// cycle gets the new position through the issue read port, so it still issues right after SD.
+// The skip decision makes a context ready again, its exit count is written a cycle later and its
+// position two cycles later. The issue read port is one cycle behind the pick, so it sees the new
+// exit count of a context picked right after its skip decision, and gets the new position, which
+// is being written in that cycle, by forwarding.
 module vre_context_file #(
-    parameter int CONTEXTS = 16,
+    parameter int CONTEXTS = 12,
     parameter int INDEX_WIDTH = $clog2(CONTEXTS)
 ) (
     input  logic                   clk,
@@ -20,22 +22,28 @@ module vre_context_file #(
     output logic [4:0]             free_contexts,
 
     output logic [CONTEXTS-1:0]    ready,
-    input  logic [CONTEXTS-1:0]    issue_grant,
+    input  logic [CONTEXTS-1:0]    pick,
+    input  logic [CONTEXTS-1:0]    issue_select,
+    input  logic                   issue_forward,
     output logic [50:0]            issue_position,
     output logic [7:0]             issue_max,
     output logic [7:0]             issue_exit,
 
+    input  logic                   decide_write,
+    input  logic [INDEX_WIDTH-1:0] decide_context,
+    input  logic                   decide_last,
+
     input  logic                   step_write,
     input  logic [INDEX_WIDTH-1:0] step_context,
     input  logic [7:0]             step_exit,
-    input  logic                   step_last,
 
     input  logic                   move_write,
     input  logic [INDEX_WIDTH-1:0] move_context,
     input  logic [50:0]            move_position,
 
-    input  logic [INDEX_WIDTH-1:0] merge_context,
+    input  logic [INDEX_WIDTH-1:0] merge_read_context,
     output logic [7:0]             merge_stored_max,
+    input  logic [INDEX_WIDTH-1:0] merge_context,
     input  logic                   merge_write,
     input  logic [7:0]             merge_max,
     input  logic                   merge_done,
@@ -56,11 +64,11 @@ module vre_context_file #(
 
     logic [CONTEXTS-1:0]       free_pick;
     logic [CONTEXTS-1:0]       setup_here;
+    logic [CONTEXTS-1:0]       decide_here;
     logic [CONTEXTS-1:0]       step_here;
     logic [CONTEXTS-1:0]       move_here;
     logic [CONTEXTS-1:0]       merge_here;
     logic [CONTEXTS-1:0]       take_here;
-    logic                      forward;
 
     logic                      present_valid;
     logic [CONTEXTS-1:0]       present_select;
@@ -84,6 +92,7 @@ module vre_context_file #(
     always_comb begin
         for (int index = 0; index < CONTEXTS; index++) begin
             setup_here[index] = ray_valid & free_pick[index];
+            decide_here[index] = decide_write & (decide_context == INDEX_WIDTH'(index));
             step_here[index] = step_write & (step_context == INDEX_WIDTH'(index));
             move_here[index] = move_write & (move_context == INDEX_WIDTH'(index));
             merge_here[index] = merge_write & (merge_context == INDEX_WIDTH'(index));
@@ -179,9 +188,9 @@ module vre_context_file #(
 
                 if (setup_here[index]) begin
                     ready[index] <= 1'b1;
-                end else if (issue_grant[index]) begin
+                end else if (pick[index]) begin
                     ready[index] <= 1'b0;
-                end else if (step_here[index] & !step_last) begin
+                end else if (decide_here[index] & !decide_last) begin
                     ready[index] <= 1'b1;
                 end
 
@@ -194,23 +203,22 @@ module vre_context_file #(
         end
     end
 
-    // Issue read port, with the position being written forwarded
+    // Issue read port
     always_comb begin
         logic [50:0] stored_position;
         stored_position = '0;
         issue_max = '0;
         issue_exit = '0;
         for (int index = 0; index < CONTEXTS; index++) begin
-            stored_position = stored_position | (position[index] & {51{issue_grant[index]}});
-            issue_max = issue_max | (running_max[index] & {8{issue_grant[index]}});
-            issue_exit = issue_exit | (exit_count[index] & {8{issue_grant[index]}});
+            stored_position = stored_position | (position[index] & {51{issue_select[index]}});
+            issue_max = issue_max | (running_max[index] & {8{issue_select[index]}});
+            issue_exit = issue_exit | (exit_count[index] & {8{issue_select[index]}});
         end
-        forward = (issue_grant & move_here) != '0;
-        issue_position = forward ? move_position : stored_position;
+        issue_position = issue_forward ? move_position : stored_position;
     end
 
-    // Merge read port
-    assign merge_stored_max = running_max[merge_context];
+    // Merge read port, a cycle ahead of the merge
+    assign merge_stored_max = running_max[merge_read_context];
 
     // Free count
     always_ff @(posedge clk) begin
@@ -235,6 +243,7 @@ module vre_context_file #(
         .scan_en     (scan_en),
         .request     (present_candidates),
         .advance     (present_load),
+        .last_grant  (present_grant),
         .grant_valid (present_found),
         .grant       (present_grant),
         .grant_index ()

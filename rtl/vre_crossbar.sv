@@ -1,12 +1,12 @@
 // Return register and corner permutation from banks to the neighbourhood register
 module vre_crossbar (
-    input  logic           clk,
-    input  logic           scan_en,
+    input  logic            clk,
+    input  logic            scan_en,
     input  logic [7:0][7:0] bank_voxel,
-    input  logic           b4_valid,
-    input  logic           b4_kept,
-    input  logic           b5_valid,
-    input  logic [2:0]     b5_parity,
+    input  logic            up_valid,
+    input  logic            up_kept,
+    input  logic            b5_valid,
+    input  logic [2:0]      b5_parity,
     output logic [7:0][7:0] neighbourhood
 );
 
@@ -17,13 +17,13 @@ module vre_crossbar (
     // Return register (edge 4)
     vre_clock_gate u_return_gate (
         .clk         (clk),
-        .enable      (b4_valid),
+        .enable      (up_valid),
         .test_enable (scan_en),
         .gated_clk   (return_gated_clk)
     );
 
     always_ff @(posedge return_gated_clk) begin
-        returned <= b4_kept ? bank_voxel : '0;
+        returned <= up_kept ? bank_voxel : '0;
     end
 
     // Neighbourhood register (edge 5), corner d comes from bank d ^ parity

@@ -1,4 +1,7 @@
-// Direction constants of the lane, derived from the configuration copy while the lane is empty
+// Direction constants of the lane, derived from the configuration copy while the lane is empty.
+// The copy is registered here first and the constants are derived from that register, so the
+// derivation does not start at a distant flop. Both registers load on every cycle of an empty
+// lane, and the copy only changes during the load phase, long before the first ray arrives.
 module vre_direction (
     input  logic             clk,
     input  logic             scan_en,
@@ -21,8 +24,10 @@ module vre_direction (
     logic [2:0][19:0] recip_in;
     logic             direction_gated_clk;
 
-    assign step_in = {step_z, step_y, step_x};
-    assign recip_in = {recip_z, recip_y, recip_x};
+    always_ff @(posedge direction_gated_clk) begin
+        step_in <= {step_z, step_y, step_x};
+        recip_in <= {recip_z, recip_y, recip_x};
+    end
 
     vre_clock_gate u_direction_gate (
         .clk         (clk),

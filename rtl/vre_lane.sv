@@ -1,10 +1,10 @@
 // Sample lane: ray contexts, issue, octree node test, step unit, voxel banks and trilinear interpolation.
-// Every cycle a ready context issues one slot, which samples the ray at its position and tests the
-// octree nodes holding it. At SD the slot either steps by one sample or skips the node, and the
-// context can issue again. The sample itself reaches MX nine cycles later and is merged into the
-// stored running max.
+// Every cycle a ready context is picked for one slot, which samples the ray at its position and
+// tests the octree nodes holding it. At SD, five cycles after the pick, the slot decides to step by
+// one sample or to skip the node, and the context can be picked again in the next cycle. The sample
+// itself reaches MX nine cycles after SD and is merged into the stored running max.
 module vre_lane #(
-    parameter int CONTEXTS = 16
+    parameter int CONTEXTS = 12
 ) (
     input  logic         clk,
     input  logic         rst,
@@ -49,14 +49,18 @@ module vre_lane #(
     logic [2:0][15:0]       recip;
     logic [2:0][17:0]       recip_triple;
 
-    // IS
+    // IS1 and IS2
     logic [CONTEXTS-1:0]    ready;
     logic                   is_valid;
     logic [CONTEXTS-1:0]    is_grant;
     logic [INDEX_WIDTH-1:0] is_context;
-    logic [50:0]            is_position;
-    logic [7:0]             is_max;
-    logic [7:0]             is_exit;
+    logic                   is2_valid;
+    logic [CONTEXTS-1:0]    is2_select;
+    logic [INDEX_WIDTH-1:0] is2_context;
+    logic [50:0]            is2_position;
+    logic [7:0]             is2_max;
+    logic [7:0]             is2_exit;
+    logic                   is2_forward;
 
     // AG to SD
     logic                   ag_valid;
@@ -65,11 +69,11 @@ module vre_lane #(
     logic [7:0]             ag_max;
     logic [7:0]             ag_exit;
     logic                   n1_valid;
+    logic [1:0]             n1_level;
     logic [INDEX_WIDTH-1:0] n1_context;
     logic [50:0]            n1_position;
     logic [7:0]             n1_max;
     logic [7:0]             n1_exit;
-    logic [1:0]             ag_level;
     logic                   n2_valid;
     logic [INDEX_WIDTH-1:0] n2_context;
     logic [50:0]            n2_position;
@@ -80,27 +84,33 @@ module vre_lane #(
     logic [50:0]            sd_position;
     logic [7:0]             sd_max;
     logic [7:0]             sd_exit;
-    logic [7:0]             sd_count;
-    logic [11:0]            sd_count_digits;
     logic                   sd_skip;
-    logic [50:0]            sd_next_sum;
-    logic [50:0]            sd_next_carry;
-    logic [7:0]             sd_next_exit;
+    logic                   sd_exit_reached;
     logic                   sd_last;
     logic                   sd_kept;
 
-    // B4 to MX
-    logic                   b4_valid;
-    logic [INDEX_WIDTH-1:0] b4_context;
-    logic [50:0]            b4_position_sum;
-    logic [50:0]            b4_position_carry;
-    logic [50:0]            b4_position;
-    logic                   b4_last;
-    logic                   b4_kept;
-    logic [23:0]            b4_weight;
-    logic [2:0]             b4_parity;
+    // UP
+    logic                   up_valid;
+    logic [INDEX_WIDTH-1:0] up_context;
+    logic [50:0]            up_position;
+    logic [7:0]             up_exit;
+    logic [7:0]             up_count;
+    logic [11:0]            up_count_digits;
+    logic                   up_skip;
+    logic                   up_last;
+    logic                   up_kept;
+    logic [50:0]            up_next_sum;
+    logic [50:0]            up_next_carry;
+    logic [2:0][8:0]        up_low_position;
+    logic [7:0]             up_next_exit;
+
+    // B5 to MX
     logic                   b5_valid;
     logic [INDEX_WIDTH-1:0] b5_context;
+    logic [2:0][8:0]        b5_position_sum;
+    logic [2:0][8:0]        b5_position_carry;
+    logic [2:0][8:0]        b5_low_position;
+    logic [50:0]            b5_position;
     logic                   b5_last;
     logic                   b5_kept;
     logic [23:0]            b5_weight;
@@ -111,11 +121,16 @@ module vre_lane #(
     logic                   t1_kept;
     logic [23:0]            t1_weight;
     logic [7:0][7:0]        t1_corner;
+    logic                   t6_valid;
+    logic [INDEX_WIDTH-1:0] t6_context;
+    logic                   t6_last;
+    logic                   t6_kept;
     logic                   mx_valid;
     logic [7:0]             mx_sample;
     logic [INDEX_WIDTH-1:0] mx_context;
     logic                   mx_last;
     logic                   mx_kept;
+    logic [7:0]             t6_stored_max;
     logic [7:0]             mx_stored_max;
     logic                   mx_write;
     logic [7:0]             mx_merged_max;
@@ -139,13 +154,15 @@ module vre_lane #(
     logic [7:0]             read_issued;
     logic [7:0][7:0]        bank_voxel;
 
+    logic                   is2_gated_clk;
     logic                   ag_gated_clk;
     logic                   n1_gated_clk;
     logic                   n2_gated_clk;
     logic                   sd_gated_clk;
-    logic                   b4_gated_clk;
+    logic                   up_gated_clk;
     logic                   b5_gated_clk;
     logic                   t1_gated_clk;
+    logic                   mx_gated_clk;
     logic                   load_gated_clk;
 
     // Direction, copied while no context is occupied
@@ -172,40 +189,45 @@ module vre_lane #(
         .CONTEXTS    (CONTEXTS),
         .INDEX_WIDTH (INDEX_WIDTH)
     ) u_context_file (
-        .clk              (clk),
-        .rst              (rst),
-        .scan_en          (scan_en),
-        .ray_valid        (ray_valid),
-        .ray_position     (ray_position),
-        .ray_max          (ray_max),
-        .ray_tag          (ray_tag),
-        .ray_exit_count   (ray_exit_count),
-        .free_contexts    (free_contexts),
-        .ready            (ready),
-        .issue_grant      (is_grant),
-        .issue_position   (is_position),
-        .issue_max        (is_max),
-        .issue_exit       (is_exit),
-        .step_write       (sd_valid),
-        .step_context     (sd_context),
-        .step_exit        (sd_next_exit),
-        .step_last        (sd_last),
-        .move_write       (b4_valid),
-        .move_context     (b4_context),
-        .move_position    (b4_position),
-        .merge_context    (mx_context),
-        .merge_stored_max (mx_stored_max),
-        .merge_write      (mx_write),
-        .merge_max        (mx_merged_max),
-        .merge_done       (mx_done),
-        .done_valid       (done_valid),
-        .done_position    (done_position),
-        .done_max         (done_max),
-        .done_tag         (done_tag),
-        .done_take        (done_take)
+        .clk                (clk),
+        .rst                (rst),
+        .scan_en            (scan_en),
+        .ray_valid          (ray_valid),
+        .ray_position       (ray_position),
+        .ray_max            (ray_max),
+        .ray_tag            (ray_tag),
+        .ray_exit_count     (ray_exit_count),
+        .free_contexts      (free_contexts),
+        .ready              (ready),
+        .pick               (is_grant),
+        .issue_select       (is2_select),
+        .issue_forward      (is2_forward),
+        .issue_position     (is2_position),
+        .issue_max          (is2_max),
+        .issue_exit         (is2_exit),
+        .decide_write       (sd_valid),
+        .decide_context     (sd_context),
+        .decide_last        (sd_last),
+        .step_write         (up_valid),
+        .step_context       (up_context),
+        .step_exit          (up_next_exit),
+        .move_write         (b5_valid),
+        .move_context       (b5_context),
+        .move_position      (b5_position),
+        .merge_read_context (t6_context),
+        .merge_stored_max   (t6_stored_max),
+        .merge_context      (mx_context),
+        .merge_write        (mx_write),
+        .merge_max          (mx_merged_max),
+        .merge_done         (mx_done),
+        .done_valid         (done_valid),
+        .done_position      (done_position),
+        .done_max           (done_max),
+        .done_tag           (done_tag),
+        .done_take          (done_take)
     );
 
-    // IS
+    // IS1, the pointer follows the registered pick because a picked context is no longer ready
     vre_round_robin #(
         .WIDTH       (CONTEXTS),
         .INDEX_WIDTH (INDEX_WIDTH)
@@ -214,7 +236,8 @@ module vre_lane #(
         .rst         (rst),
         .scan_en     (scan_en),
         .request     (ready),
-        .advance     (1'b1),
+        .advance     (is2_valid),
+        .last_grant  (is2_select),
         .grant_valid (is_valid),
         .grant       (is_grant),
         .grant_index (is_context)
@@ -222,55 +245,70 @@ module vre_lane #(
 
     always_ff @(posedge clk) begin
         if (rst) begin
+            is2_valid <= 1'b0;
             ag_valid <= 1'b0;
             n1_valid <= 1'b0;
             n2_valid <= 1'b0;
             sd_valid <= 1'b0;
-            b4_valid <= 1'b0;
+            up_valid <= 1'b0;
             b5_valid <= 1'b0;
             t1_valid <= 1'b0;
         end else begin
-            ag_valid <= is_valid;
+            is2_valid <= is_valid;
+            ag_valid <= is2_valid;
             n1_valid <= ag_valid;
             n2_valid <= n1_valid;
             sd_valid <= n2_valid;
-            b4_valid <= sd_valid;
-            b5_valid <= b4_valid;
+            up_valid <= sd_valid;
+            b5_valid <= up_valid;
             t1_valid <= b5_valid;
         end
     end
 
-    vre_clock_gate u_ag_gate (
+    vre_clock_gate u_is2_gate (
         .clk         (clk),
         .enable      (is_valid),
+        .test_enable (scan_en),
+        .gated_clk   (is2_gated_clk)
+    );
+
+    always_ff @(posedge is2_gated_clk) begin
+        is2_select <= is_grant;
+        is2_context <= is_context;
+    end
+
+    // IS2
+    vre_clock_gate u_ag_gate (
+        .clk         (clk),
+        .enable      (is2_valid),
         .test_enable (scan_en),
         .gated_clk   (ag_gated_clk)
     );
 
     always_ff @(posedge ag_gated_clk) begin
-        ag_context <= is_context;
-        ag_position <= is_position;
-        ag_max <= is_max;
-        ag_exit <= is_exit;
+        ag_context <= is2_context;
+        ag_position <= is2_position;
+        ag_max <= is2_max;
+        ag_exit <= is2_exit;
     end
 
     // AG
     vre_node_test u_node_test (
-        .clk           (clk),
-        .scan_en       (scan_en),
-        .ag_valid      (ag_valid),
-        .ag_position   (ag_position),
-        .ag_max        (ag_max),
-        .l3_max        (l3_max),
-        .l4_max        (l4_max),
-        .root_max      (root_max),
-        .ag_level      (ag_level),
-        .n1_valid      (n1_valid),
-        .n2_valid      (n2_valid),
-        .n2_position   (n2_position),
-        .brick_word    (brick_word),
-        .sd_max        (sd_max),
-        .sd_skip       (sd_skip)
+        .clk         (clk),
+        .scan_en     (scan_en),
+        .ag_valid    (ag_valid),
+        .ag_position (ag_position),
+        .ag_max      (ag_max),
+        .l3_max      (l3_max),
+        .l4_max      (l4_max),
+        .root_max    (root_max),
+        .n1_valid    (n1_valid),
+        .n1_level    (n1_level),
+        .n2_valid    (n2_valid),
+        .n2_position (n2_position),
+        .brick_word  (brick_word),
+        .sd_max      (sd_max),
+        .sd_skip     (sd_skip)
     );
 
     // Banks are not read for a ray that has left
@@ -291,20 +329,22 @@ module vre_lane #(
     );
 
     vre_step_unit u_step_unit (
-        .clk          (clk),
-        .scan_en      (scan_en),
-        .positive     (positive),
-        .still        (still),
-        .recip        (recip),
-        .recip_triple (recip_triple),
+        .clk             (clk),
+        .scan_en         (scan_en),
+        .positive        (positive),
+        .still           (still),
+        .recip           (recip),
+        .recip_triple    (recip_triple),
         .ag_valid        (ag_valid),
         .ag_position     (ag_position),
-        .ag_level        (ag_level),
         .n1_valid        (n1_valid),
+        .n1_level        (n1_level),
         .n2_valid        (n2_valid),
         .n2_exit         (n2_exit),
-        .sd_count        (sd_count),
-        .sd_count_digits (sd_count_digits)
+        .sd_valid        (sd_valid),
+        .sd_exit_reached (sd_exit_reached),
+        .up_count        (up_count),
+        .up_count_digits (up_count_digits)
     );
 
     vre_clock_gate u_n1_gate (
@@ -362,65 +402,88 @@ module vre_lane #(
     end
 
     // SD
-    vre_skip_decision u_skip_decision (
-        .step           (step),
-        .step_triple    (step_triple),
-        .valid         (sd_valid),
-        .position      (sd_position),
-        .exit_count    (sd_exit),
-        .count         (sd_count),
-        .count_digits  (sd_count_digits),
-        .skip          (sd_skip),
-        .next_position_sum   (sd_next_sum),
-        .next_position_carry (sd_next_carry),
-        .next_exit     (sd_next_exit),
-        .last          (sd_last),
-        .kept          (sd_kept)
-    );
+    assign sd_last = (sd_exit == 8'd0) | (sd_skip ? sd_exit_reached : (sd_exit == 8'd1));
+    assign sd_kept = (sd_exit != 8'd0) & !sd_skip;
 
-    // B4, B5 and T1 control
-    vre_clock_gate u_b4_gate (
+    vre_clock_gate u_up_gate (
         .clk         (clk),
         .enable      (sd_valid),
         .test_enable (scan_en),
-        .gated_clk   (b4_gated_clk)
+        .gated_clk   (up_gated_clk)
     );
 
-    always_ff @(posedge b4_gated_clk) begin
-        b4_context <= sd_context;
-        b4_position_sum <= sd_next_sum;
-        b4_position_carry <= sd_next_carry;
-        b4_last <= sd_last;
-        b4_kept <= sd_kept;
-        b4_weight <= {sd_position[44:37], sd_position[27:20], sd_position[10:3]};
-        b4_parity <= {sd_position[45], sd_position[28], sd_position[11]};
+    always_ff @(posedge up_gated_clk) begin
+        up_context <= sd_context;
+        up_position <= sd_position;
+        up_exit <= sd_exit;
+        up_skip <= sd_skip;
+        up_last <= sd_last;
+        up_kept <= sd_kept;
     end
 
-    // Next position, written to the context at the end of B4
-    for (genvar axis = 0; axis < 3; axis++) begin : g_move
+    // UP
+    vre_skip_decision u_skip_decision (
+        .step                (step),
+        .step_triple         (step_triple),
+        .position            (up_position),
+        .exit_count          (up_exit),
+        .count               (up_count),
+        .count_digits        (up_count_digits),
+        .skip                (up_skip),
+        .next_position_sum   (up_next_sum),
+        .next_position_carry (up_next_carry),
+        .next_exit           (up_next_exit)
+    );
+
+    // Low 8 bits of each axis added already, with their carry out
+    for (genvar axis = 0; axis < 3; axis++) begin : g_low
         vre_prefix_adder #(
-            .WIDTH (17)
+            .WIDTH (9)
         ) u_adder (
-            .a   (b4_position_sum[17*axis +: 17]),
-            .b   (b4_position_carry[17*axis +: 17]),
-            .sum (b4_position[17*axis +: 17])
+            .a   ({1'b0, up_next_sum[17*axis +: 8]}),
+            .b   ({1'b0, up_next_carry[17*axis +: 8]}),
+            .sum (up_low_position[axis])
         );
     end
 
+    // B5 and T1 control
     vre_clock_gate u_b5_gate (
         .clk         (clk),
-        .enable      (b4_valid),
+        .enable      (up_valid),
         .test_enable (scan_en),
         .gated_clk   (b5_gated_clk)
     );
 
     always_ff @(posedge b5_gated_clk) begin
-        b5_context <= b4_context;
-        b5_last <= b4_last;
-        b5_kept <= b4_kept;
-        b5_weight <= b4_weight;
-        b5_parity <= b4_parity;
+        b5_context <= up_context;
+        for (int axis = 0; axis < 3; axis++) begin
+            b5_position_sum[axis] <= up_next_sum[17*axis+8 +: 9];
+            b5_position_carry[axis] <= up_next_carry[17*axis+8 +: 9];
+        end
+        b5_low_position <= up_low_position;
+        b5_last <= up_last;
+        b5_kept <= up_kept;
+        b5_weight <= {up_position[44:37], up_position[27:20], up_position[10:3]};
+        b5_parity <= {up_position[45], up_position[28], up_position[11]};
     end
+
+    // Next position, written to the context at the end of B5 and forwarded to a pick of the same
+    // context in the cycle before. The low carry enters beside a constant one at the bottom.
+    for (genvar axis = 0; axis < 3; axis++) begin : g_move
+        logic [9:0] high;
+
+        vre_prefix_adder #(
+            .WIDTH (10)
+        ) u_adder (
+            .a   ({b5_position_sum[axis], 1'b1}),
+            .b   ({b5_position_carry[axis], b5_low_position[axis][8]}),
+            .sum (high)
+        );
+
+        assign b5_position[17*axis +: 17] = {high[9:1], b5_low_position[axis][7:0]};
+    end
+
+    assign is2_forward = b5_valid & (b5_context == is2_context);
 
     vre_clock_gate u_t1_gate (
         .clk         (clk),
@@ -547,13 +610,13 @@ module vre_lane #(
         .read_data  (macro_read_data[7])
     );
 
-    // B4 and B5
+    // Edges 4 and 5
     vre_crossbar u_crossbar (
         .clk           (clk),
         .scan_en       (scan_en),
         .bank_voxel    (bank_voxel),
-        .b4_valid      (b4_valid),
-        .b4_kept       (b4_kept),
+        .up_valid      (up_valid),
+        .up_kept       (up_kept),
         .b5_valid      (b5_valid),
         .b5_parity     (b5_parity),
         .neighbourhood (t1_corner)
@@ -572,10 +635,25 @@ module vre_lane #(
         .t1_weight_y (t1_weight[15:8]),
         .t1_weight_z (t1_weight[23:16]),
         .t1_sideband ({t1_context, t1_last, t1_kept}),
+        .t6_valid    (t6_valid),
+        .t6_sideband ({t6_context, t6_last, t6_kept}),
         .mx_valid    (mx_valid),
         .mx_sample   (mx_sample),
         .mx_sideband ({mx_context, mx_last, mx_kept})
     );
+
+    // Stored running max, read in T6. No other slot of the ray can merge in between, because its
+    // slots are at least a reissue loop apart.
+    vre_clock_gate u_mx_gate (
+        .clk         (clk),
+        .enable      (t6_valid),
+        .test_enable (scan_en),
+        .gated_clk   (mx_gated_clk)
+    );
+
+    always_ff @(posedge mx_gated_clk) begin
+        mx_stored_max <= t6_stored_max;
+    end
 
     // MX
     vre_max_update u_max_update (

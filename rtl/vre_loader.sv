@@ -32,6 +32,18 @@ module vre_loader (
         return first > second ? first : second;
     endfunction
 
+    // Three compares side by side, one level shallower than two maxima in a row
+    function automatic logic [7:0] maximum_of_three(input logic [7:0] first, input logic [7:0] second,
+                                            input logic [7:0] third);
+        if (first >= second & first >= third) begin
+            return first;
+        end else if (second >= third) begin
+            return second;
+        end else begin
+            return third;
+        end
+    endfunction
+
     // Beat register at the port
     logic beat_valid;
     logic [10:0] beat;
@@ -81,8 +93,7 @@ module vre_loader (
     always_comb begin
         for (int row = 0; row < 4; row++) begin
             row_max[row][0] = x_apron ? voxel[4 * row] : 8'd0;
-            row_max[row][1] = maximum(maximum(voxel[4 * row], voxel[4 * row + 1]),
-                                      x_odd ? 8'd0 : voxel[4 * row + 2]);
+            row_max[row][1] = maximum_of_three(voxel[4 * row], voxel[4 * row + 1], x_odd ? 8'd0 : voxel[4 * row + 2]);
             row_max[row][2] = maximum(voxel[4 * row + 2], voxel[4 * row + 3]);
         end
     end
@@ -122,8 +133,8 @@ module vre_loader (
     always_comb begin
         for (int column = 0; column < 3; column++) begin
             brick_max[0][column] = y_apron ? stage_a_row[0][column] : 8'd0;
-            brick_max[1][column] = maximum(maximum(stage_a_row[0][column], stage_a_row[1][column]),
-                                           y_odd ? 8'd0 : stage_a_row[2][column]);
+            brick_max[1][column] = maximum_of_three(stage_a_row[0][column], stage_a_row[1][column],
+                                            y_odd ? 8'd0 : stage_a_row[2][column]);
             brick_max[2][column] = maximum(stage_a_row[2][column], stage_a_row[3][column]);
         end
     end
@@ -185,21 +196,24 @@ module vre_loader (
     logic [1:0][3:0][7:0] updated_head;
 
     for (genvar slot = 0; slot < 2; slot++) begin : g_slot
-        logic [3:0][7:0] head;
+        logic [3:0][7:0] head_brick;
         logic [15:0][3:0][7:0] ring_next;
         logic ring_clk;
 
-        assign head = slot_overwrite[slot] ? 32'd0 : ring[slot][0];
+        assign head_brick = {brick[2][2], brick[2][1], brick[1][2], brick[1][1]};
 
         always_comb begin
             for (int position = 0; position < 16; position++) begin
                 ring_next[position] = ring[slot][(position + 1) % 16];
             end
 
-            updated_head[slot][0] = maximum(head[0], brick[1][1]);
-            updated_head[slot][1] = maximum(head[1], brick[1][2]);
-            updated_head[slot][2] = maximum(head[2], brick[2][1]);
-            updated_head[slot][3] = maximum(head[3], brick[2][2]);
+            for (int byte_index = 0; byte_index < 4; byte_index++) begin
+                if (slot_overwrite[slot] | head_brick[byte_index] > ring[slot][0][byte_index]) begin
+                    updated_head[slot][byte_index] = head_brick[byte_index];
+                end else begin
+                    updated_head[slot][byte_index] = ring[slot][0][byte_index];
+                end
+            end
             ring_next[15] = updated_head[slot];
 
             ring_next[14][1] = maximum(ring[slot][15][1], brick[1][0]);

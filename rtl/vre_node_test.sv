@@ -1,6 +1,6 @@
-// Octree node test. The upper maxima are compared with the running max in AG and the largest
-// skippable node is chosen. The brick maximum arrives from the brick table in N2 and is compared
-// at SD, where the skip decision is made.
+// Octree node test. The upper maxima are compared with the running max in AG, and N1 chooses the
+// largest skippable node for the step unit. The brick maximum arrives from the brick table in N2
+// and is compared at SD, where the skip decision is made.
 module vre_node_test (
     input  logic         clk,
     input  logic         scan_en,
@@ -11,9 +11,10 @@ module vre_node_test (
     input  logic [511:0] l3_max,
     input  logic [63:0]  l4_max,
     input  logic [7:0]   root_max,
-    output logic [1:0]   ag_level,
 
     input  logic         n1_valid,
+    output logic [1:0]   n1_level,
+
     input  logic         n2_valid,
     input  logic [50:0]  n2_position,
     input  logic [63:0]  brick_word,
@@ -27,11 +28,9 @@ module vre_node_test (
     logic [4:0] base_z;
     logic [7:0] node_l3;
     logic [7:0] node_l4;
-    logic       skip_l3;
-    logic       skip_l4;
-    logic       skip_root;
-    logic       ag_upper_skip;
-    logic       n1_upper_skip;
+    logic       n1_skip_l3;
+    logic       n1_skip_l4;
+    logic       n1_skip_root;
     logic       n2_upper_skip;
     logic       sd_upper_skip;
     logic [2:0] brick_byte;
@@ -47,23 +46,6 @@ module vre_node_test (
     // Upper nodes in AG
     assign node_l3 = l3_max[8*{base_z[4:3], base_y[4:3], base_x[4:3]} +: 8];
     assign node_l4 = l4_max[8*{base_z[4], base_y[4], base_x[4]} +: 8];
-    assign skip_root = root_max <= ag_max;
-    assign skip_l4 = node_l4 <= ag_max;
-    assign skip_l3 = node_l3 <= ag_max;
-
-    always_comb begin
-        if (skip_root) begin
-            ag_level = 2'd3;
-        end else if (skip_l4) begin
-            ag_level = 2'd2;
-        end else if (skip_l3) begin
-            ag_level = 2'd1;
-        end else begin
-            ag_level = 2'd0;
-        end
-    end
-
-    assign ag_upper_skip = skip_root | skip_l4 | skip_l3;
 
     vre_clock_gate u_n1_gate (
         .clk         (clk),
@@ -73,7 +55,22 @@ module vre_node_test (
     );
 
     always_ff @(posedge n1_gated_clk) begin
-        n1_upper_skip <= ag_upper_skip;
+        n1_skip_root <= (root_max <= ag_max);
+        n1_skip_l4 <= (node_l4 <= ag_max);
+        n1_skip_l3 <= (node_l3 <= ag_max);
+    end
+
+    // Largest skippable node in N1
+    always_comb begin
+        if (n1_skip_root) begin
+            n1_level = 2'd3;
+        end else if (n1_skip_l4) begin
+            n1_level = 2'd2;
+        end else if (n1_skip_l3) begin
+            n1_level = 2'd1;
+        end else begin
+            n1_level = 2'd0;
+        end
     end
 
     vre_clock_gate u_n2_gate (
@@ -84,7 +81,7 @@ module vre_node_test (
     );
 
     always_ff @(posedge n2_gated_clk) begin
-        n2_upper_skip <= n1_upper_skip;
+        n2_upper_skip <= n1_skip_root | n1_skip_l4 | n1_skip_l3;
     end
 
     // Brick maximum in N2

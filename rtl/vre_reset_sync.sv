@@ -5,6 +5,7 @@ module vre_reset_sync (
     input  logic rst_n,
     input  logic axi_rst_n,
     output logic core_active,
+    output logic core_reset,
     output logic divider_active,
     output logic axi_active
 );
@@ -18,6 +19,12 @@ module vre_reset_sync (
         .d       (1'b1),
         .q       (core_active)
     );
+
+    // The synchronous reset of the core is registered once more, so the port
+    // gates see the synchronizer output on a net of their own
+    always_ff @(posedge clk) begin
+        core_reset <= ~core_active;
+    end
 
     // Divider enable registers must never change near the clock gate's latch
     // edge, so rst_n goes through a plain synchronizer with no clear here.

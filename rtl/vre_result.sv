@@ -7,6 +7,7 @@ module vre_result #(
 ) (
     input  logic        clk,
     input  logic        rst,
+    input  logic        core_active,
     input  logic        scan_en,
 
     input  logic        ray_accepted,
@@ -48,7 +49,9 @@ module vre_result #(
     logic output_clk;
     logic skid_clk;
 
-    assign result_valid = output_valid & ~rst;
+    // The port is closed at once by the synchronizer, ahead of the
+    // registered reset that the logic behind it uses
+    assign result_valid = output_valid & core_active;
     assign result_last_accept = result_valid & result_ready & result_last;
 
     // Alternate when both lanes have a ray

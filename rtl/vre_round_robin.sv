@@ -1,4 +1,7 @@
-// Round-robin arbiter with a thermometer pointer
+// Round-robin arbiter with a thermometer pointer.
+// The pointer moves past last_grant, which the user may feed from a register of the grant so that
+// the pointer update leaves the request-to-grant path. Any grant already taken must then be dropped
+// from the requests by the user, or it would win again.
 module vre_round_robin #(
     parameter int WIDTH = 16,
     parameter int INDEX_WIDTH = $clog2(WIDTH)
@@ -8,6 +11,7 @@ module vre_round_robin #(
     input  logic                   scan_en,
     input  logic [WIDTH-1:0]       request,
     input  logic                   advance,
+    input  logic [WIDTH-1:0]       last_grant,
     output logic                   grant_valid,
     output logic [WIDTH-1:0]       grant,
     output logic [INDEX_WIDTH-1:0] grant_index
@@ -59,11 +63,11 @@ module vre_round_robin #(
     end
 
     // Pointer
-    assign after_last_next = prefix_or(grant) << 1;
+    assign after_last_next = prefix_or(last_grant) << 1;
 
     vre_clock_gate u_pointer_gate (
         .clk         (clk),
-        .enable      (rst | (advance & grant_valid)),
+        .enable      (rst | (advance & (last_grant != '0))),
         .test_enable (scan_en),
         .gated_clk   (pointer_gated_clk)
     );

@@ -1,9 +1,8 @@
-// Skip decision at SD: exit count and last-slot flag of the issued context, and its next position
-// in carry-save form, which B4 adds up
+// Context update in UP, after the skip decision: exit count of the issued context, and its next
+// position in carry-save form, which B5 adds up
 module vre_skip_decision (
     input  logic [2:0][11:0] step,
     input  logic [2:0][13:0] step_triple,
-    input  logic             valid,
     input  logic [50:0]      position,
     input  logic [7:0]       exit_count,
     input  logic [7:0]       count,
@@ -11,9 +10,7 @@ module vre_skip_decision (
     input  logic             skip,
     output logic [50:0]      next_position_sum,
     output logic [50:0]      next_position_carry,
-    output logic [7:0]       next_exit,
-    output logic             last,
-    output logic             kept
+    output logic [7:0]       next_exit
 );
 
     logic [50:0] skip_sum;
@@ -59,15 +56,11 @@ module vre_skip_decision (
             next_position_sum = skip_sum;
             next_position_carry = skip_carry;
             next_exit = exit_count - count;
-            last = count == exit_count;
         end else begin
             next_position_sum = position;
             next_position_carry = finished ? 51'd0 : {17'(signed'(step[2])), 17'(signed'(step[1])), 17'(signed'(step[0]))};
             next_exit = finished ? 8'd0 : exit_count - 8'd1;
-            last = exit_count <= 8'd1;
         end
     end
-
-    assign kept = valid & !finished & !skip;
 
 endmodule

@@ -1,9 +1,9 @@
 // Step unit: n, the number of steps that leave the chosen node, limited to the exit count.
 // On each axis X = D x R' is summed from radix-4 digits of D, each selecting 0, R', 2R' or 3R'.
 // The position bits below 13 do not depend on the node size, so AG reduces their rows to
-// carry-save form. N1 adds bits 13 to 15 as far as the node reaches and propagates the carries.
-// N2 saturates, takes the least of the three axes and the exit count, and splits it into the
-// radix-4 digits that the skip decision multiplies the step by.
+// carry-save form. N1 adds the rows of bits 13 to 15 as far as the node reaches and finds the
+// carry into the quotient bits, N2 adds the quotient bits and SD takes the least of the three axes and the exit count, with the radix-4
+// digits that the context update multiplies the step by.
 module vre_step_unit (
     input  logic             clk,
     input  logic             scan_en,
@@ -15,34 +15,42 @@ module vre_step_unit (
 
     input  logic             ag_valid,
     input  logic [50:0]      ag_position,
-
-    input  logic [1:0]       ag_level,
-
     input  logic             n1_valid,
-
+    input  logic [1:0]       n1_level,
     input  logic             n2_valid,
     input  logic [7:0]       n2_exit,
+    input  logic             sd_valid,
+    output logic             sd_exit_reached,
 
-    output logic [7:0]       sd_count,
-    output logic [11:0]      sd_count_digits
+    output logic [7:0]       up_count,
+    output logic [11:0]      up_count_digits
 );
 
     logic [2:0][29:0] ag_sum;
     logic [2:0][29:0] ag_carry;
+    logic [2:0][2:0]  ag_high_distance;
     logic [2:0][29:0] n1_sum;
     logic [2:0][29:0] n1_carry;
-    logic [2:0][3:0]  ag_high_select;
-    logic [2:0][3:0]  n1_high_select;
-    logic [3:0][11:0] candidate_digits;
-    logic [11:0]      count_digits;
-    logic [2:0][13:0] n1_quotient;
+    logic [2:0][2:0]  n1_high_distance;
+    logic [2:0][32:0] n1_total_sum;
+    logic [2:0][32:0] n1_total_carry;
+    logic [2:0]       n1_fraction_carry;
+    logic [2:0][13:0] n2_total_sum;
+    logic [2:0][13:0] n2_total_carry;
+    logic [2:0]       n2_fraction_carry;
     logic [2:0][13:0] n2_quotient;
-    logic [3:0][7:0]  candidate;
+    logic [7:0]       n2_exit_limit;
+    logic [2:0][13:0] sd_quotient;
+    logic [7:0]       sd_exit_limit;
+    logic [3:0][14:0] candidate;
+    logic [3:0][11:0] candidate_digits;
     logic [3:0]       least;
     logic [7:0]       count;
+    logic [11:0]      count_digits;
     logic             n1_gated_clk;
     logic             n2_gated_clk;
     logic             sd_gated_clk;
+    logic             up_gated_clk;
 
     // Every row is non-negative and every total is below 2^33, so no carry is lost at the top
     function automatic logic [65:0] compress(input logic [32:0] a, input logic [32:0] b, input logic [32:0] c);
@@ -95,12 +103,7 @@ module vre_step_unit (
             // Bits 12 and below of D: the total stays below 2^30
             ag_sum[axis] = sum[29:0];
             ag_carry[axis] = carry[29:0];
-
-            // Bits 13 to 15 inside the node: bit 13 alone, then one radix-4 digit
-            ag_high_select[axis][0] = distance[13] & (ag_level != 2'd0);
-            ag_high_select[axis][1] = (distance[15:14] & {ag_level == 2'd3, ag_level[1]}) == 2'd1;
-            ag_high_select[axis][2] = (distance[15:14] & {ag_level == 2'd3, ag_level[1]}) == 2'd2;
-            ag_high_select[axis][3] = (distance[15:14] & {ag_level == 2'd3, ag_level[1]}) == 2'd3;
+            ag_high_distance[axis] = distance[15:13];
         end
     end
 
@@ -114,37 +117,43 @@ module vre_step_unit (
     always_ff @(posedge n1_gated_clk) begin
         n1_sum <= ag_sum;
         n1_carry <= ag_carry;
-        n1_high_select <= ag_high_select;
+        n1_high_distance <= ag_high_distance;
     end
 
-    // N1: node-dependent rows, then the carry-propagate add
-    for (genvar axis = 0; axis < 3; axis++) begin : g_axis
-        logic [32:0] single_row;
-        logic [32:0] digit_row;
-        logic [32:0] partial_sum;
-        logic [32:0] partial_carry;
-        logic [32:0] final_sum;
-        logic [32:0] final_carry;
-        logic [32:0] total;
+    // N1: bits 13 to 15 inside the node, bit 13 alone and then one radix-4 digit
+    always_comb begin
+        for (int axis = 0; axis < 3; axis++) begin
+            logic        single_select;
+            logic [1:0]  digit;
+            logic [32:0] single_row;
+            logic [32:0] digit_row;
+            logic [32:0] partial_sum;
+            logic [32:0] partial_carry;
 
-        always_comb begin
-            single_row = (33'(recip[axis]) << 13) & {33{n1_high_select[axis][0]}};
-            digit_row = ((33'(recip[axis]) << 14) & {33{n1_high_select[axis][1]}})
-                | ((33'(recip[axis]) << 15) & {33{n1_high_select[axis][2]}})
-                | ((33'(recip_triple[axis]) << 14) & {33{n1_high_select[axis][3]}});
+            single_select = n1_high_distance[axis][0] & (n1_level != 2'd0);
+            digit = n1_high_distance[axis][2:1] & {n1_level == 2'd3, n1_level[1]};
+            single_row = (33'(recip[axis]) << 13) & {33{single_select}};
+            digit_row = ((33'(recip[axis]) << 14) & {33{digit == 2'd1}})
+                | ((33'(recip[axis]) << 15) & {33{digit == 2'd2}})
+                | ((33'(recip_triple[axis]) << 14) & {33{digit == 2'd3}});
             {partial_carry, partial_sum} = compress(33'(n1_sum[axis]), 33'(n1_carry[axis]), single_row);
-            {final_carry, final_sum} = compress(partial_sum, partial_carry, digit_row);
+            {n1_total_carry[axis], n1_total_sum[axis]} = compress(partial_sum, partial_carry, digit_row);
         end
+    end
+
+    // Only the carry out of the 19 fraction bits is kept
+    for (genvar axis = 0; axis < 3; axis++) begin : g_fraction
+        logic [19:0] fraction;
 
         vre_prefix_adder #(
-            .WIDTH (33)
+            .WIDTH (20)
         ) u_adder (
-            .a   (final_sum),
-            .b   (final_carry),
-            .sum (total)
+            .a   ({1'b0, n1_total_sum[axis][18:0]}),
+            .b   ({1'b0, n1_total_carry[axis][18:0]}),
+            .sum (fraction)
         );
 
-        assign n1_quotient[axis] = total[32:19];
+        assign n1_fraction_carry[axis] = fraction[19];
     end
 
     vre_clock_gate u_n2_gate (
@@ -155,19 +164,51 @@ module vre_step_unit (
     );
 
     always_ff @(posedge n2_gated_clk) begin
-        n2_quotient <= n1_quotient;
+        for (int axis = 0; axis < 3; axis++) begin
+            n2_total_sum[axis] <= n1_total_sum[axis][32:19];
+            n2_total_carry[axis] <= n1_total_carry[axis][32:19];
+        end
+        n2_fraction_carry <= n1_fraction_carry;
     end
 
-    // N2: saturation, then all six comparisons at once
+    // N2: quotient bits, the fraction carry entering beside a constant one at the bottom. Also the
+    // exit count raised to one.
+    for (genvar axis = 0; axis < 3; axis++) begin : g_axis
+        logic [14:0] total;
+
+        vre_prefix_adder #(
+            .WIDTH (15)
+        ) u_adder (
+            .a   ({n2_total_sum[axis], 1'b1}),
+            .b   ({n2_total_carry[axis], n2_fraction_carry[axis]}),
+            .sum (total)
+        );
+
+        assign n2_quotient[axis] = total[14:1];
+    end
+
+    assign n2_exit_limit = (n2_exit == 8'd0) ? 8'd1 : n2_exit;
+
+    vre_clock_gate u_sd_gate (
+        .clk         (clk),
+        .enable      (n2_valid),
+        .test_enable (scan_en),
+        .gated_clk   (sd_gated_clk)
+    );
+
+    always_ff @(posedge sd_gated_clk) begin
+        sd_quotient <= n2_quotient;
+        sd_exit_limit <= n2_exit_limit;
+    end
+
+    // SD: least of the four candidates, all six comparisons at once. The exit limit is at most 255
+    // and always a candidate, so a quotient above 255 is never chosen and needs no saturation, and
+    // an axis without a step is left out by its top bit.
     always_comb begin
         for (int axis = 0; axis < 3; axis++) begin
-            if (still[axis] || (n2_quotient[axis][13:8] != 6'd0)) begin
-                candidate[axis] = 8'd255;
-            end else begin
-                candidate[axis] = n2_quotient[axis][7:0];
-            end
+            candidate[axis] = {still[axis], sd_quotient[axis]};
         end
-        candidate[3] = (n2_exit == 8'd0) ? 8'd1 : n2_exit;
+        candidate[3] = 15'(sd_exit_limit);
 
         for (int first = 0; first < 4; first++) begin
             least[first] = 1'b1;
@@ -189,24 +230,30 @@ module vre_step_unit (
             end
         end
 
+        // A skip reaches the exit when no axis leaves the node sooner
+        sd_exit_reached = 1'b1;
+        for (int axis = 0; axis < 3; axis++) begin
+            sd_exit_reached = sd_exit_reached & (candidate[3] <= candidate[axis]);
+        end
+
         count = '0;
         count_digits = '0;
         for (int index = 0; index < 4; index++) begin
-            count = count | (candidate[index] & {8{least[index]}});
+            count = count | (candidate[index][7:0] & {8{least[index]}});
             count_digits = count_digits | (candidate_digits[index] & {12{least[index]}});
         end
     end
 
-    vre_clock_gate u_sd_gate (
+    vre_clock_gate u_up_gate (
         .clk         (clk),
-        .enable      (n2_valid),
+        .enable      (sd_valid),
         .test_enable (scan_en),
-        .gated_clk   (sd_gated_clk)
+        .gated_clk   (up_gated_clk)
     );
 
-    always_ff @(posedge sd_gated_clk) begin
-        sd_count <= count;
-        sd_count_digits <= count_digits;
+    always_ff @(posedge up_gated_clk) begin
+        up_count <= count;
+        up_count_digits <= count_digits;
     end
 
 endmodule

@@ -14,6 +14,8 @@ module vre_trilinear #(
     input  logic [7:0]          t1_weight_y,
     input  logic [7:0]          t1_weight_z,
     input  logic [SIDEBAND-1:0] t1_sideband,
+    output logic                t6_valid,
+    output logic [SIDEBAND-1:0] t6_sideband,
     output logic                mx_valid,
     output logic [7:0]          mx_sample,
     output logic [SIDEBAND-1:0] mx_sideband
@@ -169,6 +171,8 @@ module vre_trilinear #(
 
     // T6: z sum
     assign z_result = lerp_result(t6_z_partial);
+    assign t6_valid = valid[6];
+    assign t6_sideband = sideband[6];
 
     always_ff @(posedge mx_gated_clk) begin
         mx_sample <= z_result;
