@@ -46,8 +46,8 @@ A chunk is handled in four phases.
      - Rays in flight finish and leave on the result port.
      - the chunk's last result is accepted (it carries ``result_last``)
 
-The next chunk's load can start in the cycle after the last result is
-accepted.  Software writes the configuration at any time, and the block
+``load_ready`` for the next chunk rises two cycles after the cycle in
+which the last result is accepted.  Software writes the configuration at any time, and the block
 copies it at the start of each chunk (see `Configuration copy`_).
 
 Example: with ``load_valid`` held high, the first beat of a chunk is
@@ -398,7 +398,10 @@ to any step or reciprocal register.  A write that takes effect at the
 edge that starts a chunk does not reach that chunk's copy.
 
 After a core reset the copy is empty, and ``load_ready`` stays low until
-the flag is first set.  This keeps a chunk from starting with a half-written
+the flag is first set.  If a step or reciprocal write clears the flag after
+``load_ready`` has risen but before the first beat, a block without a
+copy takes the registers as they stand, because it has no older set to
+keep.  This keeps a chunk from starting with a half-written
 or reset direction.  Example: software changes the z step from 1.0 to 0.5
 and its reciprocal from 1.0 to 2.0.  If a chunk starts between the two
 writes, the flag is clear, and the chunk is rendered with the old step and
@@ -494,3 +497,25 @@ counts.  Cycles count from the cycle in which the first setup beat is
 accepted to the cycle in which the last result is accepted.  The bench
 prints ``FIGURE samples_per_cycle`` with their ratio, and it must be at
 least 1.95.
+
+Latency
+-------
+
+A lone ray is one sent into an idle block, with no other ray in flight and
+``result_ready`` held high.  If it takes s issue slots, its result is first
+valid exactly
+
+    L = 29 + 6 x (s - 1)
+
+cycles after the cycle in which its setup beat is accepted.  The 29 cycles
+cover the ray setup pipeline, one pass from IS1 to MX and the result unit,
+and every further slot adds one reissue loop.  A ray with exit count 0
+takes one killed slot, so it comes back after 29 cycles.  Example: a ray
+that skips the root in its first slot and a second slot that ends on its
+exit position needs two slots and 35 cycles.
+
+The slot count depends on the running max that each slot reads at IS2,
+which can be older than the samples still in flight.  For a ray whose
+running max never changes (its incoming max is at least every sample it
+takes) the count is exact, and the bench checks L for such rays to the
+cycle.

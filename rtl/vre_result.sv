@@ -52,7 +52,6 @@ module vre_result #(
     // The port is closed at once by the synchronizer, ahead of the
     // registered reset that the logic behind it uses
     assign result_valid = output_valid & core_active;
-    assign result_last_accept = result_valid & result_ready & result_last;
 
     // Alternate when both lanes have a ray
     assign pick_lane1 = done_valid1 & (~done_valid0 | ~last_lane);
@@ -100,7 +99,11 @@ module vre_result #(
             skid_valid <= 1'b0;
             last_lane <= 1'b0;
             outstanding <= '0;
+            result_last_accept <= 1'b0;
         end else begin
+            // Registered because result_ready arrives late at the east edge
+            // and the chunk control sits at the west edge
+            result_last_accept <= result_valid & result_ready & result_last;
             if (output_free) begin
                 output_valid <= skid_valid | take;
                 skid_valid <= 1'b0;
