@@ -1,0 +1,47 @@
+# rigaudon_vre scan shift mode (ps, fF)
+
+# shift clock
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# AXI4-Lite side
+# test_mode holds the divider's gate open, so the AXI4-Lite registers shift on every clk edge. The clock is
+# named on the gate output because OpenSTA passes no edge through a gate whose test enable is held high.
+set divider_gate [get_cells -hierarchical -filter "ref_name =~ ICG*" *divider*]
+create_generated_clock -name axi_clk -source [get_ports clk] -divide_by 1 \
+    [get_pins -of_objects $divider_gate -filter "direction == output"]
+set_clock_uncertainty -setup 28 [get_clocks axi_clk]
+set_clock_uncertainty -hold 8 [get_clocks axi_clk]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The macros have only a typical view, so they get twice the cell derate.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x128 */fakeregfile_64x64}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x128 */fakeregfile_64x64}]
+
+# test controls
+# Shift holds scan_en and test_mode high for the whole test.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# port budgets against the mean clock arrival
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set inputs [all_inputs -no_clocks]
+set_input_delay {*}$outside -max 3000 $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max 3000 [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]
+
+# asynchronous resets
+# Both resets are asserted without a clock, so their paths to the synchronizers are only bounded to one period.
+set reset_synchronizers [get_pins -of_objects [get_cells u_reset_sync.u_*_sync.*] -filter "direction == input && name != CLK"]
+set_max_delay 938 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}] -to $reset_synchronizers
+# Release is synchronized on the far side, so there is no hold or removal requirement.
+set_false_path -hold -from [get_ports {rst_n axi_rst_n}] -to $reset_synchronizers

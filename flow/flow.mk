@@ -1,0 +1,88 @@
+# Synthesis and placement of rigaudon_vre (included by the top Makefile, or make -f flow/flow.mk)
+
+FLOW_BUILD   ?= build/flow
+FLOW_THREADS ?= 4
+FLOW_VT      ?= RVT
+FLOW_HOME    ?= /opt/orfs/flow
+FLOW_CORE_SIZE ?=
+export FLOW_BUILD FLOW_VT FLOW_HOME FLOW_CORE_SIZE
+
+FLOW_SCRIPTS  := flow/scripts
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+FLOW_RTL      := $(sort $(wildcard rtl/*.sv))
+FLOW_SDC      := constraints/func.sdc constraints/shift.sdc
+FLOW_ORFS_RESULTS := $(FLOW_BUILD)/orfs/results/asap7/rigaudon_vre
+
+# DONT_USE_CELLS goes on the command line because the platform overwrites it.
+FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+    WORK_HOME=$(abspath $(FLOW_BUILD)/orfs) NUM_CORES=$(FLOW_THREADS) ASAP7_USE_VT="$(FLOW_VT)" \
+    DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+# One openroad session a stage, timed into logs/times.txt.
+define flow_stage
+$(FLOW_BUILD)/$(1).odb: $(FLOW_SCRIPTS)/$(2).tcl $(FLOW_SCRIPTS)/settings.tcl $(3)
+	@mkdir -p $(FLOW_BUILD)/logs
+	/usr/bin/time -a -o $(FLOW_BUILD)/logs/times.txt -f "$(1) %e s %M kB" \
+	    openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit $(FLOW_SCRIPTS)/$(2).tcl \
+	    > $(FLOW_BUILD)/logs/$(1).log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/$(1).log; exit 1; }
+endef
+
+.PHONY: synth synth-stat floorplan place check-floorplan check-flow check-faults
+
+synth: $(FLOW_BUILD)/synth.v
+
+$(FLOW_BUILD)/synth.v: $(FLOW_RTL) flow/config.mk constraints/func.sdc
+	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
+	$(FLOW_ORFS) clean_synth > /dev/null
+	/usr/bin/time -a -o $(FLOW_BUILD)/logs/times.txt -f "1_synth %e s %M kB" \
+	    $(FLOW_ORFS) synth > $(FLOW_BUILD)/logs/1_synth.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/1_synth.log; exit 1; }
+	cp $(FLOW_BUILD)/orfs/reports/asap7/rigaudon_vre/base/synth_stat.txt $(FLOW_BUILD)/reports/synth_stat.txt
+	cp $(FLOW_ORFS_RESULTS)/base/1_2_yosys.v $@
+
+# cell count by module, from a separate hierarchical run
+synth-stat: $(FLOW_BUILD)/reports/synth_stat_hier.txt
+
+$(FLOW_BUILD)/reports/synth_stat_hier.txt: $(FLOW_RTL) flow/config.mk constraints/func.sdc
+	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
+	$(FLOW_ORFS) FLOW_VARIANT=hier SYNTH_HIERARCHICAL=1 clean_synth > /dev/null
+	$(FLOW_ORFS) FLOW_VARIANT=hier SYNTH_HIERARCHICAL=1 do-yosys-canonicalize do-yosys \
+	    > $(FLOW_BUILD)/logs/1_synth_hier.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/1_synth_hier.log; exit 1; }
+	cp $(FLOW_BUILD)/orfs/reports/asap7/rigaudon_vre/hier/synth_stat.txt $@
+	awk '/^=== /{name=$$2; sub(/\$$.*/, "", name)} / cells$$/{if (name != "") {cells[name] += $$1; \
+	    count[name]++; name = ""}} END{for (n in cells) printf "%-20s %4d instances %7d cells\n", n, count[n], cells[n]}' \
+	    $@ | sort -k4 -n -r > $(FLOW_BUILD)/reports/synth_cells_by_module.txt
+
+$(eval $(call flow_stage,2_1_floorplan,floorplan,$(FLOW_BUILD)/synth.v))
+$(eval $(call flow_stage,2_2_macro_place,macro_place,$(FLOW_BUILD)/2_1_floorplan.odb))
+$(eval $(call flow_stage,2_3_pins,pins,$(FLOW_BUILD)/2_2_macro_place.odb))
+$(eval $(call flow_stage,2_4_pdn,pdn,$(FLOW_BUILD)/2_3_pins.odb))
+$(eval $(call flow_stage,2_5_taps,taps,$(FLOW_BUILD)/2_4_pdn.odb))
+$(eval $(call flow_stage,3_1_scan_swap,scan_swap,$(FLOW_BUILD)/2_5_taps.odb))
+$(eval $(call flow_stage,3_2_global_place,global_place,$(FLOW_BUILD)/3_1_scan_swap.odb constraints/func.sdc))
+$(eval $(call flow_stage,3_3_scan_stitch,scan_stitch,$(FLOW_BUILD)/3_2_global_place.odb))
+$(eval $(call flow_stage,placed,detail_place,$(FLOW_BUILD)/3_3_scan_stitch.odb))
+
+floorplan: $(FLOW_BUILD)/2_5_taps.odb
+
+place: $(FLOW_BUILD)/placed.odb $(FLOW_BUILD)/reports/placed_summary.txt
+
+$(FLOW_BUILD)/reports/placed_summary.txt: $(FLOW_SCRIPTS)/report_timing.tcl $(FLOW_BUILD)/placed.odb constraints/func.sdc
+	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$$USER \
+	/usr/bin/time -a -o $(FLOW_BUILD)/logs/times.txt -f "report_timing %e s %M kB" \
+	    openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit $(FLOW_SCRIPTS)/report_timing.tcl \
+	    > $(FLOW_BUILD)/logs/report_timing.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/report_timing.log; exit 1; }
+
+# checks on the placed database
+check-floorplan: $(FLOW_BUILD)/placed.odb
+	CHECK_DB=$(FLOW_BUILD)/placed.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+check-flow: $(FLOW_BUILD)/placed.odb $(FLOW_SDC)
+	CHECK_DB=$(FLOW_BUILD)/placed.odb CHECK_MODE=func openroad -no_init -no_splash -exit $(FLOW_SCRIPTS)/check_flow.tcl
+	CHECK_DB=$(FLOW_BUILD)/placed.odb CHECK_MODE=shift openroad -no_init -no_splash -exit $(FLOW_SCRIPTS)/check_flow.tcl
+
+# Each check must fail on a database or constraint spoilt on purpose.
+check-faults: $(FLOW_BUILD)/placed.odb
+	@mkdir -p $(FLOW_BUILD)/faults
+	openroad -no_init -no_splash -exit $(FLOW_SCRIPTS)/faults.tcl > $(FLOW_BUILD)/faults/faults.log 2>&1 \
+	    || { tail -5 $(FLOW_BUILD)/faults/faults.log; exit 1; }
+	xargs -P $(FLOW_THREADS) -n 1 $(FLOW_SCRIPTS)/fault_check.sh < $(FLOW_BUILD)/faults/list.txt
