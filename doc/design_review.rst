@@ -43,7 +43,7 @@ Entries marked "not run yet" are still open.
    * - 4
      - With the kill carried in the bank address register, bank access took
        eight edges, one more than the limit of seven.
-     - Medium
+     - High
      - Bank access starts at AG, and a killed sample is cleared in the
        return register.  Bank access now takes five edges at every bank.
      - routed timing to every bank (not run yet), ``+test=skips``
@@ -57,21 +57,21 @@ Entries marked "not run yet" are still open.
      - ``+test=resets``, ``+test=axi``
    * - 6
      - The SoC had no way to know the phase of the divided clock.
-     - Medium
+     - High
      - The block drives ``axi_clock_enable``, high in the ``clk`` cycle
        before each ``axi_clk`` rising edge.
      - ``+test=axi``
    * - 7
      - The outline had no room for a strip of AXI4-Lite logic above the
        north row.
-     - Medium
+     - High
      - The rows are placed flush with the core edges, and the AXI4-Lite
        slave is placed in the middle gap of the north row.
-     - placed design / floorplan check (scripts/check_floorplan.py)
+     - placed design / floorplan check (scripts/check_floorplan.tcl)
    * - 8
      - The IR analysis counted the macro power twice, once from the power
        report and once as added macro power.
-     - Low
+     - Medium
      - ``macro_mw`` only tops the reported macro power up to 2.5 mW and
        1 mW.
      - IR run (not run yet)
@@ -104,3 +104,13 @@ Entries marked "not run yet" are still open.
      - The core copies only a committed set (``CTRL.COMMIT``), and
        ``load_ready`` stays low until the first commit.
      - ``+test=config``, ``+test=resets``
+   * - 13
+     - The lane pipeline split for timing (IS1 and IS2, position written
+       one cycle after SD) lets a ray issue again before its new position
+       is written, so it could march from its old position.
+     - High
+     - The position is forwarded from B5 to the context read in IS2, and
+       the reissue loop is six cycles.  A lane stays full while six of its
+       twelve contexts are marching.
+     - ``+test=workload`` (throughput), ``+test=random +seed=N``,
+       ``+test=review``

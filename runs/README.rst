@@ -1,0 +1,66 @@
+====
+Runs
+====
+
+Each run of the flow that decided something is listed here, with a short
+record beside it.  Slack is at SS (0.63 V, 100 C) with 5% OCV, 10% on the
+macros and 28 ps of setup uncertainty, with ideal clocks before the clock
+tree.  Nothing has been routed yet, so overflow and DRC are not available.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - P1
+     - 44e30e7, with edits
+     - global placement
+     - -428.6
+     - -117,966
+     - 20.9
+     - not routed
+     - not routed
+     - 9,444
+     - ``p1_first_placement.rst``
+   * - P2
+     - lane split, before 0eccee7
+     - global placement
+     - -44.1
+     - -119
+     - 20.9
+     - not routed
+     - not routed
+     - 8,432
+     - ``p1_first_placement.rst``
+   * - P3
+     - 0eccee7
+     - global placement
+     - -73.4
+     - -620
+     - 20.9
+     - not routed
+     - not routed
+     - 7,907
+     - ``p1_first_placement.rst``
+   * - P4
+     - f16c846
+     - global placement
+     - -43.5
+     - -294
+     - 20.9
+     - not routed
+     - not routed
+     - 7,901
+     - ``p4_placement_contexts12.rst``
+
+Bench figures come from ``signoff run signoff/rigaudon_vre.toml --only
+lock,design,bench`` on the same commits: 1.99 samples per cycle at
+fe4bb64.
