@@ -3,6 +3,7 @@
 
 import argparse
 import filecmp
+import itertools
 import random
 import shutil
 import sys
@@ -20,7 +21,7 @@ PORT_INSIDE = 31 << 8
 PORT_LOW = -(1 << 13)
 PORT_HIGH = (1 << 13) - 1
 RAY_BUDGET = 2500
-CHUNK_BUDGET = 16
+CHUNK_BUDGET = 24
 MAX_RAYS = 512
 
 README = """\
@@ -36,10 +37,12 @@ and compare the committed files with a fresh run with
 Each case folder holds case.hex (number of chunks) and one folder a chunk
 (00, 01, ...) with config.hex (STEP_X/Y/Z, RECIP_X/Y/Z), volume.hex (2,048
 load beats), rays.hex (setup_data in sending order, the last one with
-setup_last), results.hex (expected result_data, same order) and info.hex
-(rays, samples, issue slots, most slots of a ray, most slots of a node
-skip, then three zeros).  Slot counts assume the true running max at every
-slot.  The hardware reads an older max and can take more slots.
+setup_last), results.hex (expected result_data, same order), slots.hex
+(issue slots of each ray, same order) and info.hex (rays, samples, issue
+slots, most slots of a ray, most slots of a node skip, then three zeros).
+Slot counts assume the true running max at every slot.  The hardware reads
+an older max and can take more slots, except on a ray whose running max
+never changes, as in every ray of the latency case.
 
 config.hex holds the direction that a chunk is rendered with.  In
 config/02 that is the direction committed for config/01, because the bench
@@ -179,6 +182,38 @@ def corrected(trace, config):
     return trace.count and model.first_count(position, config) < trace.count
 
 
+def top_row_bits(trace, config):
+    """(axis, bit) where a skip's last carry-save level adds a top-digit bit to zero sum and carry.
+
+    The skip decision forms P + n x S from the radix-4 digits of n.  Rows of
+    the three low digits are merged with P first, and the row of the top
+    digit (n of 64 or more) comes in at the last 3:2 level.  A bit set in
+    that row while sum and carry are clear is where a stuck input of the
+    last level's carry term shows, and random rays rarely make one.
+    """
+    mask = (1 << model.POSITION_BITS) - 1
+
+    def compress(a, b, c):
+        return ((a & b) | (a & c) | (b & c)) << 1 & mask, a ^ b ^ c
+
+    found = set()
+    position = start(trace)
+    for slot in trace.slots:
+        if slot.kind == "killed":
+            continue
+        if slot.kind == "skip" and slot.steps >= 64:
+            for axis, (value, step) in enumerate(zip(position, config.steps)):
+                multiples = (0, step, 2 * step, 3 * step)
+                rows = [(multiples[(slot.steps >> (2 * digit)) & 3] << (2 * digit)) & mask
+                        for digit in range(4)]
+                carry, total = compress(value & mask, rows[0], rows[1])
+                carry, total = compress(total, carry, rows[2])
+                alone = rows[3] & ~total & ~carry
+                found |= {(axis, bit) for bit in range(model.POSITION_BITS - 1) if alone >> bit & 1}
+        position = [value + slot.steps * step for value, step in zip(position, config.steps)]
+    return found
+
+
 def select(rng, chunk, config, pool, wanted, total):
     """Rays from a pool that cover every wanted group, topped up with others."""
     traces = [model.render_ray(chunk, config, model.pack_ray(*ray, 0)) for ray in pool]
@@ -188,6 +223,27 @@ def select(rng, chunk, config, pool, wanted, total):
                  if index not in chosen and accept(trace)][:count]
         if len(found) < count:
             raise SystemExit(f"gen_cases: only {len(found)} of {count} rays for '{name}'")
+        chosen += found
+    rest = [index for index in range(len(pool)) if index not in chosen]
+    chosen += rng.sample(rest, max(0, total - len(chosen)))
+    rng.shuffle(chosen)
+    return [pool[index] for index in chosen]
+
+
+def cover(rng, chunk, config, pool, wanted, total):
+    """Rays from a pool so that every wanted group holds its count, topped up with others.
+
+    Rays chosen for one group count towards the others.  A group named with
+    a leading '?' takes what the pool has.
+    """
+    traces = [model.render_ray(chunk, config, model.pack_ray(*ray, 0)) for ray in pool]
+    chosen = []
+    for name, count, accept in wanted:
+        have = sum(accept(traces[index]) for index in chosen)
+        found = [index for index, trace in enumerate(traces)
+                 if index not in chosen and accept(trace)][:max(0, count - have)]
+        if have + len(found) < count and not name.startswith("?"):
+            raise SystemExit(f"gen_cases: only {have + len(found)} of {count} rays for '{name}'")
         chosen += found
     rest = [index for index in range(len(pool)) if index not in chosen]
     chosen += rng.sample(rest, max(0, total - len(chosen)))
@@ -236,6 +292,21 @@ def random_case(rng):
              rng.choice((-1, 1)) * rng.randint(20, 150)]
     rng.shuffle(steps)
     chunks.append((Config.from_steps(steps), Chunk(voxels), tagged(rng, random_rays(rng, 100))))
+
+    # Slow rays on every axis, so that root and L4 skips take 64 steps or more
+    config = Config.from_real((0.14, -0.13, 0.128))
+    voxels = fill(lambda x, y, z: 0)
+    for _ in range(4):
+        corner = [rng.randint(2, 26) for _ in range(3)]
+        add_box(voxels, corner, [c + 2 for c in corner], rng.randint(60, 250))
+    chunk = Chunk(voxels)
+    pool = [(inside_position(rng), rng.choice((0, 0, 255))) for _ in range(1500)]
+    wanted = [(f"?top digit row alone, axis {axis} bit {bit}", 8,
+               lambda t, axis=axis, bit=bit: (axis, bit) in top_row_bits(t, config))
+              for axis in range(3) for bit in range(6, model.POSITION_BITS - 1)]
+    wanted += [("skip of 64 steps or more", 80,
+                lambda t: any(slot.kind == "skip" and slot.steps >= 64 for slot in t.slots))]
+    chunks.append((config, chunk, tagged(rng, cover(rng, chunk, config, pool, wanted, 96))))
     return chunks
 
 
@@ -389,6 +460,90 @@ def small(rng):
              tagged(rng, random_rays(rng, 16)))]
 
 
+def latency_volume(rng, brightest):
+    """Levels by L3 node and brick with a little noise, and a few bright voxels.
+
+    The one 255 voxel sits in the given L4 octant, which can then never be
+    skipped at L4 because the root is chosen first.
+    """
+    upper = [[[rng.randint(30, 200) for _ in range(4)] for _ in range(4)] for _ in range(4)]
+    bricks = [[[upper[a // 2][b // 2][c // 2] - rng.choice((0, 0, rng.randint(1, 60)))
+                for c in range(8)] for b in range(8)] for a in range(8)]
+    voxels = fill(lambda x, y, z: bricks[x // 4][y // 4][z // 4] - rng.randint(0, 12))
+    for _ in range(30):
+        x, y, z = (rng.randint(0, 31) for _ in range(3))
+        voxels[x][y][z] = rng.randint(150, 240)
+    x, y, z = (16 * half + rng.randint(2, 13) for half in brightest)
+    voxels[x][y][z] = 255
+    return voxels
+
+
+def path_maxima(chunk, config, trace):
+    """Maxima of every node that holds a sample of the ray."""
+    position = start(trace)
+    maxima = set()
+    for index in range(trace.count):
+        base = [(value + index * step) >> model.FRACTION_BITS
+                for value, step in zip(position, config.steps)]
+        maxima.update(chunk.node_max(level, base) for level in model.LEVELS)
+    return maxima
+
+
+def steady_ray(rng, chunk, config, position):
+    """A ray whose incoming max is at least every sample it takes.
+
+    The max is the ray's own largest sample or the maximum of a node on its
+    path, so that some nodes hold exactly the running max.
+    """
+    trace = model.render_ray(chunk, config, model.pack_ray(position, 0, 0))
+    largest = model.unpack_ray(trace.result)[1]
+    above = sorted(value for value in path_maxima(chunk, config, trace) if value > largest)
+    running_max = largest if not above or rng.random() < 0.4 else rng.choice(above)
+    return position, running_max
+
+
+def skipped_nodes(trace, level):
+    return {slot.node for slot in trace.slots if slot.kind == "skip" and slot.level == level}
+
+
+def skipped_at_max(trace, chunk, level):
+    """A node of the level skipped whose maximum equals the running max."""
+    running_max = entering_max(trace)
+    return any(slot.kind == "skip" and slot.level == level
+               and chunk.maxima[level][slot.node[0]][slot.node[1]][slot.node[2]] == running_max
+               for slot in trace.slots)
+
+
+def latency(rng):
+    """Rays that the bench sends one at a time, each into an idle block."""
+    chunks = []
+    for steps, brightest in (((0.45, -0.3, 0.25), (0, 1, 1)), ((-0.6, 0.35, -0.2), (1, 0, 1)),
+                             ((0.2, 0.5, -0.7), (0, 0, 0))):
+        config = Config.from_real(steps)
+        chunk = Chunk(latency_volume(rng, brightest))
+        pool = [steady_ray(rng, chunk, config, inside_position(rng)) for _ in range(1200)]
+        wanted = [(f"?L4 node {node}", 1, lambda t, node=node: node in skipped_nodes(t, "l4"))
+                  for node in itertools.product(range(2), repeat=3)]
+        wanted += [(f"?L3 node {node}", 1, lambda t, node=node: node in skipped_nodes(t, "l3"))
+                   for node in itertools.product(range(4), repeat=3)]
+        wanted += [(f"brick layer {layer}", 1,
+                    lambda t, layer=layer: layer in {node[2] for node in skipped_nodes(t, "brick")})
+                   for layer in range(8)]
+        wanted += [(f"brick parity {parity}", 1,
+                    lambda t, parity=parity: parity in {tuple(value % 2 for value in node)
+                                                        for node in skipped_nodes(t, "brick")})
+                   for parity in itertools.product(range(2), repeat=3)]
+        wanted += [(f"{level} node at the running max", 1,
+                    lambda t, level=level: skipped_at_max(t, chunk, level))
+                   for level in model.LEVELS]
+        wanted += [("no skip", 1, lambda t: t.count >= 3 and t.skips == 0),
+                   ("twenty slots", 1, lambda t: len(t.slots) >= 20)]
+        rays = cover(rng, chunk, config, pool, wanted, 40)
+        rays += [((PORT_INSIDE, 2000, 2000), 0), ((3000, -5, 3000), 99)]
+        chunks.append((config, chunk, tagged(rng, rays)))
+    return chunks
+
+
 CASES_BUILT = (
     ("workload", workload, 1),
     ("random", random_case, 2),
@@ -396,6 +551,7 @@ CASES_BUILT = (
     ("review", review, 4),
     ("config", config_case, 5),
     ("small", small, 6),
+    ("latency", latency, 7),
 )
 
 
@@ -436,8 +592,21 @@ def check_config(rendered):
         assert changed >= len(traces) * 3 // 4, "direction A gives the same results"
 
 
+def check_latency(rendered):
+    l3_nodes = set()
+    l4_nodes = set()
+    for _, chunk, traces in rendered:
+        for trace in traces:
+            assert model.unpack_ray(trace.result)[1] == entering_max(trace), "latency ray raises its max"
+            l3_nodes |= skipped_nodes(trace, "l3")
+            l4_nodes |= skipped_nodes(trace, "l4")
+        assert any(trace.count == 0 for trace in traces)
+        assert all(any(skipped_at_max(trace, chunk, level) for trace in traces) for level in model.LEVELS)
+    assert len(l3_nodes) == 64 and len(l4_nodes) == 8
+
+
 CHECKS = {"workload": check_workload, "skips": check_skips,
-          "review": check_review, "config": check_config}
+          "review": check_review, "config": check_config, "latency": check_latency}
 
 
 # Output
@@ -462,6 +631,7 @@ def write_case(folder, name, chunks):
         write_words(chunk_folder / "volume.hex", chunk.beats(), 32)
         write_words(chunk_folder / "rays.hex", setups, 16)
         write_words(chunk_folder / "results.hex", [trace.result for trace in traces], 16)
+        write_words(chunk_folder / "slots.hex", [len(trace.slots) for trace in traces], 8)
         write_words(chunk_folder / "info.hex", model.chunk_info(traces), 8)
     if name in CHECKS:
         CHECKS[name](rendered)

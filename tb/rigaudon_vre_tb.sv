@@ -20,6 +20,8 @@ module rigaudon_vre_tb;
     localparam int          MAX_RAYS     = 512;
     localparam int          IDLE_LIMIT   = 8000;
     localparam int          CYCLE_LIMIT  = 600000;
+    localparam int          REISSUE      = 6;
+    localparam int          LATENCY      = 29;
 
     // configuration registers in config.hex order
     localparam logic [11:0] CONFIG_ADDR [6] = '{ADDR_STEP_X, ADDR_STEP_Y, ADDR_STEP_Z,
@@ -193,6 +195,7 @@ module rigaudon_vre_tb;
     logic [63:0]  rays [2][MAX_RAYS];
     logic [63:0]  expected [2][MAX_RAYS];
     logic [31:0]  info [2][8];
+    int           ray_slots [2][MAX_RAYS];
     logic [31:0]  config_regs [2][6];
     int           tag_index [2][16384];
     int           slot_chunk [2] = '{-1, -1};
@@ -274,6 +277,7 @@ module rigaudon_vre_tb;
         logic [63:0]  results_file [MAX_RAYS];
         logic [31:0]  info_file [8];
         logic [31:0]  config_file [6];
+        logic [31:0]  slots_file [MAX_RAYS];
         string        folder;
         int           count;
 
@@ -293,12 +297,14 @@ module rigaudon_vre_tb;
             return;
         end
         if (!require_lines({folder, "/config.hex"}, 6, 8) || !require_lines({folder, "/volume.hex"}, BEATS, 32)
-            || !require_lines({folder, "/rays.hex"}, count, 16) || !require_lines({folder, "/results.hex"}, count, 16))
+            || !require_lines({folder, "/rays.hex"}, count, 16) || !require_lines({folder, "/results.hex"}, count, 16)
+            || !require_lines({folder, "/slots.hex"}, count, 8))
             return;
         $readmemh({folder, "/config.hex"}, config_file);
         $readmemh({folder, "/volume.hex"}, volume_file);
         $readmemh({folder, "/rays.hex"}, rays_file, 0, count - 1);
         $readmemh({folder, "/results.hex"}, results_file, 0, count - 1);
+        $readmemh({folder, "/slots.hex"}, slots_file, 0, count - 1);
 
         for (int i = 0; i < 8; i++)
             info[slot][i] = info_file[i];
@@ -311,6 +317,7 @@ module rigaudon_vre_tb;
         for (int i = 0; i < count; i++) begin
             rays[slot][i] = rays_file[i];
             expected[slot][i] = results_file[i];
+            ray_slots[slot][i] = slots_file[i];
             if (tag_index[slot][rays_file[i][13:0]] >= 0)
                 fail($sformatf("%s: tag 0x%04h appears twice", folder, rays_file[i][13:0]));
             if (results_file[i][13:0] != rays_file[i][13:0])
@@ -373,6 +380,8 @@ module rigaudon_vre_tb;
     int          load_slot = 0;
     bit          sent [16384];
     bit          returned [16384];
+    int          setup_cycle [16384];
+    int          result_cycle [16384];
     int          chunks_started = 0;
     int          chunks_loaded = 0;
     int          chunks_done = 0;
@@ -491,6 +500,7 @@ module rigaudon_vre_tb;
                 else if (sent[tag])
                     fail($sformatf("ray tag 0x%04h taken twice", tag));
                 sent[tag] = 1'b1;
+                setup_cycle[tag] = cycle;
                 rays_in++;
                 if (rays_in == 1)
                     first_setup = cycle;
@@ -503,6 +513,8 @@ module rigaudon_vre_tb;
                 fail("result dropped or changed before result_ready");
             if (mon.result_valid && in_flight <= 0)
                 fail($sformatf("result_valid with no ray in flight (data 0x%016h)", mon.result_data));
+            if (mon.result_valid && !prev_result_stall)
+                result_cycle[mon.result_data[13:0]] = cycle;
             if (result_taken && in_flight > 0) begin
                 tag = mon.result_data[13:0];
                 index = tag_index[render_slot][tag];
@@ -657,6 +669,28 @@ module rigaudon_vre_tb;
                 result_stall_left = $urandom_range(300, 200);
         end
         if (traffic_epoch == my_epoch) begin
+            next_setup_valid = 1'b0;
+            next_setup_last = 1'b0;
+        end
+    endtask
+
+    // One ray at a time, each offered two cycles after the block has
+    // returned every earlier ray
+    task automatic send_lone(input int slot);
+        int my_epoch;
+        int count;
+
+        my_epoch = traffic_epoch;
+        count = info[slot][0];
+        for (int i = 0; i < count && traffic_epoch == my_epoch; i++) begin
+            @(cb);
+            while (traffic_epoch == my_epoch && !(phase_now == 2 && rays_in == results_out))
+                @(cb);
+            repeat (2) @(cb);
+            next_setup_valid = 1'b1;
+            next_setup_data = rays[slot][i];
+            next_setup_last = (i == count - 1);
+            do @(cb); while (!cb.setup_ready && traffic_epoch == my_epoch);
             next_setup_valid = 1'b0;
             next_setup_last = 1'b0;
         end
@@ -907,8 +941,8 @@ module rigaudon_vre_tb;
                 fail($sformatf("skips chunk %0d: info.hex is not consistent (%0d rays, %0d slots, longest ray %0d)",
                                c, info[c % 2][0], slots, longest));
             // two lanes at one slot a cycle, plus the longest ray at one slot
-            // in five cycles once it runs alone, plus setup and result latency
-            budget = (slots + 1) / 2 + 5 * longest + 100;
+            // a reissue loop once it runs alone, plus setup and result latency
+            budget = (slots + 1) / 2 + REISSUE * longest + 100;
             $display("skips chunk %0d: %0d cycles for %0d slots (%0d samples), budget %0d",
                      c, last_window, slots, info[c % 2][1], budget);
             if (last_window > budget)
@@ -917,6 +951,50 @@ module rigaudon_vre_tb;
         end
         if (chunks_done != case_chunks)
             fail($sformatf("%0d of %0d chunks finished", chunks_done, case_chunks));
+    endtask
+
+    // Lone rays, whose running max never changes, so that the model's slot
+    // count is exact.  Every ray must take LATENCY + REISSUE x (slots - 1)
+    // cycles from its setup beat to its first valid result.
+    task automatic test_latency();
+        int done_before;
+        int slot;
+        int tag;
+        int measured;
+        int wanted;
+        int longest;
+
+        read_case("latency");
+        quiet_traffic();
+        for (int c = 0; c < case_chunks; c++) begin
+            slot = c % 2;
+            read_chunk(slot, c);
+            program_config(slot, 1'b0);
+            commit();
+            done_before = chunks_done;
+            fork
+                load_chunk(slot);
+                send_lone(slot);
+            join
+            wait_chunks(done_before + 1);
+            if (chunks_done != done_before + 1) begin
+                fail($sformatf("latency chunk %0d did not finish", c));
+                return;
+            end
+
+            longest = 0;
+            for (int i = 0; i < info[slot][0]; i++) begin
+                tag = rays[slot][i][13:0];
+                measured = result_cycle[tag] - setup_cycle[tag];
+                wanted = LATENCY + REISSUE * (ray_slots[slot][i] - 1);
+                if (ray_slots[slot][i] > longest)
+                    longest = ray_slots[slot][i];
+                if (measured != wanted)
+                    fail($sformatf("latency chunk %0d ray %0d tag 0x%04h: %0d cycles for %0d slots, expected %0d",
+                                   c, i, tag, measured, ray_slots[slot][i], wanted));
+            end
+            $display("latency chunk %0d: %0d lone rays of 1 to %0d slots checked", c, info[slot][0], longest);
+        end
     endtask
 
     // one AXI4-Lite channel left waiting, then a core reset
@@ -1357,8 +1435,11 @@ module rigaudon_vre_tb;
             test_workload();
         else if (test_name == "random")
             test_random();
-        else if (test_name == "skips")
+        else if (test_name == "skips") begin
             test_skips();
+            test_latency();
+        end else if (test_name == "latency")
+            test_latency();
         else if (test_name == "review")
             test_review();
         else if (test_name == "resets")
