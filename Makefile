@@ -8,6 +8,7 @@ SIGNOFF_OUT    ?= build/signoff
 all: place
 
 include flow/flow.mk
+include scripts/checks.mk
 
 # reference model and vectors
 model-test:
@@ -20,8 +21,8 @@ check-cases:
 	python3 model/gen_cases.py --check
 
 # the README's test command
-test: model-test check-cases
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/test
+test: model-test check-cases fourstate fourstate-fault
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/test
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench

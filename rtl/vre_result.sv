@@ -73,13 +73,18 @@ module vre_result #(
 
     vre_clock_gate u_output_gate (
         .clk         (clk),
-        .enable      (output_load),
+        .enable      (output_load | rst),
         .test_enable (scan_en),
         .gated_clk   (output_clk)
     );
 
+    // result_last is cleared in reset so that it is never unknown while
+    // result_valid is low
     always_ff @(posedge output_clk) begin
         {result_last, result_data} <= skid_valid ? skid : incoming;
+        if (rst) begin
+            result_last <= 1'b0;
+        end
     end
 
     vre_clock_gate u_skid_gate (

@@ -1,0 +1,26 @@
+# Four-state reset and scan shift simulations (included by the top Makefile, or make -f scripts/checks.mk)
+
+.PHONY: fourstate fourstate-fault scan-shift scan-shift-fault
+
+fourstate:
+	tests/fourstate/run.sh
+
+# Without a reset the control outputs must be reported unknown.
+fourstate-fault:
+	@if tests/fourstate/run.sh --no-reset; then \
+	    echo "fourstate-fault: FAIL (the run without reset passed)"; exit 1; fi
+	@grep -q '^fourstate: load_ready wrong in .* first x' build/checks/fourstate/no_reset/run.log \
+	    || { echo "fourstate-fault: FAIL (the run without reset did not report an unknown load_ready)"; exit 1; }
+	@echo "fourstate-fault: PASS (the run without reset reports unknown control outputs)"
+
+scan-shift:
+	tests/scan/run.sh
+
+# A chain 0 one flop longer than traced must fail on chain 0 alone.
+scan-shift-fault:
+	@if tests/scan/run.sh --wrong-length; then \
+	    echo "scan-shift-fault: FAIL (a wrong chain length passed)"; exit 1; fi
+	@grep -q '^scan chain 0: FAIL' build/checks/scan/wrong_length/shift.log \
+	    && [ "$$(grep -c '^scan chain [1-7]: PASS' build/checks/scan/wrong_length/shift.log)" -eq 7 ] \
+	    || { echo "scan-shift-fault: FAIL (chain 0 alone was expected to fail)"; exit 1; }
+	@echo "scan-shift-fault: PASS (the wrong length of chain 0 is caught)"
