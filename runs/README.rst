@@ -60,7 +60,17 @@ tree.  Nothing has been routed yet, so overflow and DRC are not available.
      - not routed
      - 7,901
      - ``p4_placement_contexts12.rst``
+   * - P5
+     - a750da5
+     - global placement
+     - -8.6
+     - -10
+     - 20.9
+     - not routed
+     - not routed
+     - 7,914
+     - ``p5_placement_head.rst``
 
 Bench figures come from ``signoff run signoff/rigaudon_vre.toml --only
 lock,design,bench`` on the same commits: 1.99 samples per cycle at
-fe4bb64.
+fe4bb64 and a750da5.
