@@ -5,7 +5,7 @@ FLOW_THREADS ?= 4
 FLOW_VT      ?= RVT
 FLOW_HOME    ?= /opt/orfs/flow
 FLOW_CORE_SIZE ?=
-export FLOW_BUILD FLOW_VT FLOW_HOME FLOW_CORE_SIZE
+export FLOW_BUILD FLOW_VT FLOW_HOME FLOW_CORE_SIZE FLOW_THREADS
 
 FLOW_SCRIPTS  := flow/scripts
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -27,7 +27,7 @@ $(FLOW_BUILD)/$(1).odb: $(FLOW_SCRIPTS)/$(2).tcl $(FLOW_SCRIPTS)/settings.tcl $(
 	    > $(FLOW_BUILD)/logs/$(1).log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/$(1).log; exit 1; }
 endef
 
-.PHONY: synth synth-stat floorplan place check-floorplan check-flow check-faults
+.PHONY: synth synth-stat floorplan place check-floorplan check-flow check-faults cts route final
 
 synth: $(FLOW_BUILD)/synth.v
 
@@ -86,3 +86,27 @@ check-faults: $(FLOW_BUILD)/placed.odb
 	openroad -no_init -no_splash -exit $(FLOW_SCRIPTS)/faults.tcl > $(FLOW_BUILD)/faults/faults.log 2>&1 \
 	    || { tail -5 $(FLOW_BUILD)/faults/faults.log; exit 1; }
 	xargs -P $(FLOW_THREADS) -n 1 $(FLOW_SCRIPTS)/fault_check.sh < $(FLOW_BUILD)/faults/list.txt
+
+# clock tree, routing and final views
+$(eval $(call flow_stage,4_1_clock_tree,cts,$(FLOW_BUILD)/placed.odb constraints/func.sdc))
+$(eval $(call flow_stage,cts,hold,$(FLOW_BUILD)/4_1_clock_tree.odb constraints/func.sdc))
+$(eval $(call flow_stage,routed,route,$(FLOW_BUILD)/cts.odb constraints/func.sdc))
+
+cts: $(FLOW_BUILD)/cts.odb
+
+route: $(FLOW_BUILD)/routed.odb
+
+final: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/reports/final_ss_summary.txt $(FLOW_BUILD)/reports/final_ff_summary.txt
+
+$(FLOW_BUILD)/final.gds: $(FLOW_SCRIPTS)/final.tcl $(FLOW_SCRIPTS)/settings.tcl $(FLOW_BUILD)/routed.odb
+	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$$USER \
+	/usr/bin/time -a -o $(FLOW_BUILD)/logs/times.txt -f "final %e s %M kB" \
+	    openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit $(FLOW_SCRIPTS)/final.tcl \
+	    > $(FLOW_BUILD)/logs/final.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/final.log; exit 1; }
+
+# one session a corner
+$(FLOW_BUILD)/reports/final_%_summary.txt: $(FLOW_SCRIPTS)/final_timing.tcl $(FLOW_SCRIPTS)/settings.tcl \
+    $(FLOW_BUILD)/routed.odb constraints/func.sdc
+	FLOW_CORNER=$* /usr/bin/time -a -o $(FLOW_BUILD)/logs/times.txt -f "final_$* %e s %M kB" \
+	    openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit $(FLOW_SCRIPTS)/final_timing.tcl \
+	    > $(FLOW_BUILD)/logs/final_$*.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/final_$*.log; exit 1; }

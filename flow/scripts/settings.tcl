@@ -5,6 +5,8 @@ set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "bui
 set report_dir $build_dir/reports
 set vt_list [expr {[info exists ::env(FLOW_VT)] ? $::env(FLOW_VT) : "RVT"}]
 set design rigaudon_vre
+# Liberty releases as in the platform's corner lists (the kit also holds a newer SIMPLE FF release).
+set liberty_releases {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
 set func_sdc constraints/func.sdc
 set shift_sdc constraints/shift.sdc
 file mkdir $report_dir
@@ -38,23 +40,55 @@ set place_density 0.60
 set signal_layers M2-M7
 set clock_layers M4-M7
 
+# clock tree
+# Buffers come in the primary flavour. Hold repair aims 10 ps past the Liberty windows (50 ps at the macros)
+# to leave room for the few ps that flat timing in a top loses inside a block.
+set primary_flavour [string map {VT ""} [lindex $vt_list 0]]
+set clock_buffers [list BUFx8_ASAP7_75t_$primary_flavour BUFx12f_ASAP7_75t_$primary_flavour]
+set clock_root_buffer BUFx12f_ASAP7_75t_$primary_flavour
+set clock_pins {clk rclk wclk}
+set hold_margin 10
+set thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
+
+# routing
+set layer_adjustments {M2 0.3 M3 0.25 M4 0.25 M5 0.2 M6 0.2 M7 0.2}
+set congestion_iterations 50
+# Decap is left out because it would be placed against finished wires.
+set fill_cells [list FILLERxp5_ASAP7_75t_$primary_flavour FILLER_ASAP7_75t_$primary_flavour]
+
 # scan
 set scan_chains 8
 set scan_enable_port scan_en
 # Synchronizer stages and the divider's enable registers stay out of the chains.
 set scan_excluded {u_reset_sync.u_*_sync.* u_clock_divider.*}
 
-proc read_timing_views {} {
-    global platform_dir vt_list
+proc read_timing_views {{tag SS}} {
+    global platform_dir vt_list liberty_releases
     source $platform_dir/liberty_suppressions.tcl
     foreach vt $vt_list {
-        foreach group {AO INVBUF OA SIMPLE} {
-            read_liberty [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
+        dict for {group release} $liberty_releases {
+            read_liberty [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_${release}.lib*]
         }
-        read_liberty [glob $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_*.lib]
     }
     read_liberty $platform_dir/lib/NLDM/fakeram_256x128.lib
     read_liberty $platform_dir/lib/NLDM/fakeregfile_64x64.lib
+}
+
+# Slow and fast views for the stages after placement. The macros have only a typical view, read at both.
+proc read_corner_views {} {
+    global platform_dir vt_list liberty_releases
+    source $platform_dir/liberty_suppressions.tcl
+    define_corners slow fast
+    foreach {corner tag} {slow SS fast FF} {
+        foreach vt $vt_list {
+            dict for {group release} $liberty_releases {
+                set file [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_${release}.lib*]
+                read_liberty -corner $corner $file
+            }
+        }
+        read_liberty -corner $corner $platform_dir/lib/NLDM/fakeram_256x128.lib
+        read_liberty -corner $corner $platform_dir/lib/NLDM/fakeregfile_64x64.lib
+    }
 }
 
 proc read_physical_views {} {
@@ -68,10 +102,23 @@ proc read_physical_views {} {
     read_lef $platform_dir/lef/fakeregfile_64x64.lef
 }
 
-proc load_stage {name} {
+proc load_stage {name {tag SS}} {
     global build_dir
-    read_timing_views
+    read_timing_views $tag
     read_db $build_dir/$name.odb
+}
+
+proc load_stage_corners {name} {
+    global build_dir
+    read_corner_views
+    read_db $build_dir/$name.odb
+}
+
+# The SDC measures the port budgets from the propagated tree once this is set.
+proc read_built_sdc {} {
+    global func_sdc
+    set ::clock_tree_built 1
+    read_sdc $func_sdc
 }
 
 proc save_stage {name} {
@@ -92,4 +139,42 @@ proc set_layer_parasitics {} {
 
 proc um {value} {
     return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Worst setup and hold over the loaded corners, and the cell count, into reports/NAME_summary.txt.
+proc report_stage_timing {name} {
+    global report_dir
+    set cells 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock] && ![string match FILLER* [$master getName]] && ![string match TAPCELL* [$master getName]]} {
+            incr cells
+        }
+    }
+    set summary [open $report_dir/${name}_summary.txt w]
+    foreach {label value} [list \
+        "setup WNS (ps)" [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] \
+        "setup TNS (ps)" [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] \
+        "hold WNS (ps)" [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] \
+        "hold TNS (ps)" [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd min]]] \
+        "standard cells" $cells] {
+        puts $summary [format "%-16s %s" $label $value]
+    }
+    close $summary
+    puts "$name: [read [open $report_dir/${name}_summary.txt]]"
+}
+
+# Clock latency and skew of both clocks.
+proc report_clock_figures {file {corners {slow fast}}} {
+    set report [open $file w]
+    foreach corner $corners {
+        foreach clock {clk axi_clk} {
+            set mean [mean_clock_arrival $clock [expr {[llength $corners] > 1 ? $corner : ""}]]
+            puts $report [format "%-8s %-8s mean insertion %.1f ps" $clock $corner $mean]
+        }
+    }
+    close $report
+    report_clock_latency >> $file
+    report_clock_skew >> $file
+    puts [read [open $file]]
 }

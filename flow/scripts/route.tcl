@@ -1,0 +1,58 @@
+# Global and detailed routing, fill
+source [file join [file dirname [info script]] settings.tcl]
+
+load_stage_corners cts
+read_built_sdc
+set_layer_parasitics
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set_thread_count $thread_count
+
+# global route
+# M8 and M9 carry only the supply mesh, so signals stop at M7.
+dict for {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+if {[catch {
+    global_route -congestion_iterations $congestion_iterations \
+        -congestion_report_file $report_dir/congestion.rpt -verbose
+} message]} {
+    write_db $build_dir/route_failed.odb
+    error "global route overflows ($message): see $report_dir/congestion.rpt and route_failed.odb"
+}
+
+estimate_parasitics -global_routing
+report_stage_timing global_route
+
+# setup repair on global route parasitics
+# Hold is left to the fast-corner session before, since both corners are loaded here.
+global_route -start_incremental
+repair_timing -setup -repair_tns 100
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
+estimate_parasitics -global_routing
+report_stage_timing global_route_repaired
+
+# antennas
+# The ASAP7 technology LEF has no antenna rules, so repair_antennas finds nothing to mend here. It is
+# kept so that the stage stays right if the rules appear.
+repair_antennas
+
+# detailed route
+detailed_route -output_drc $report_dir/route_drc.rpt \
+    -drc_report_iter_step 5 -verbose 1
+check_antennas
+set drc_report $report_dir/route_drc.rpt
+set markers [expr {[file exists $drc_report] ? [regexp -all -line {^\s*violation type} [read [open $drc_report]]] : "unknown (no report)"}]
+puts "detailed route: $markers DRC markers"
+
+# routed.odb is renamed into place last, so that make takes the stage as done only once final.odb is written.
+write_db $build_dir/routed.odb.tmp
+
+# fill
+filler_placement $fill_cells
+check_placement
+global_connect
+
+save_stage final
+file rename -force $build_dir/routed.odb.tmp $build_dir/routed.odb

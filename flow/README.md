@@ -7,7 +7,7 @@ Everything is in ASAP7 at the slow corner (SS, RVT first) unless a table says ot
 ## Running it
 
 The top Makefile includes `flow/flow.mk`. Its variables are `FLOW_BUILD` (build folder, default `build/flow`),
-`FLOW_THREADS` (threads for yosys and openroad, default 4) and `FLOW_VT` (Vt flavours, primary first, default
+`FLOW_THREADS` (threads for yosys, openroad and the detailed router, default 4) and `FLOW_VT` (Vt flavours, primary first, default
 `RVT`).
 
 | Target | Result |
@@ -19,6 +19,9 @@ The top Makefile includes `flow/flow.mk`. Its variables are `FLOW_BUILD` (build 
 | `check-floorplan` | `scripts/check_floorplan.tcl` on `placed.odb` |
 | `check-flow` | `flow/scripts/check_flow.tcl` on `placed.odb`, once for each mode |
 | `check-faults` | spoilt copies of `placed.odb` in `faults/`, each of which one of the two checks must reject |
+| `cts` | `4_1_clock_tree.odb` and `cts.odb` |
+| `route` | `routed.odb` and `final.odb` (with fill) |
+| `final` | `final.gds`, `final.def`, `final.v`, `final.lef`, `final_SS.spef`, `final_FF.spef` and the final timing reports |
 
 The stages are, in order:
 
@@ -35,6 +38,11 @@ The stages are, in order:
 | scan stitching | `scripts/scan_stitch.tcl` | `3_3_scan_stitch.odb` |
 | detailed placement | `scripts/detail_place.tcl` | `placed.odb` |
 | timing, area, picture | `scripts/report_timing.tcl` | `reports/` |
+| clock tree and setup repair | `scripts/cts.tcl` | `4_1_clock_tree.odb` |
+| hold repair at FF | `scripts/hold.tcl` | `cts.odb` |
+| global and detailed routing, fill | `scripts/route.tcl` | `routed.odb`, `final.odb` |
+| DEF, netlist, abstract, GDS, picture | `scripts/final.tcl` | `final.gds` |
+| extracted timing, one corner a session | `scripts/final_timing.tcl` | `reports/final_*` |
 
 Each stage logs to `logs/STAGE.log`, and `logs/times.txt` collects the time and peak memory of each.
 
@@ -131,6 +139,47 @@ corner, first `repair_design`, then `repair_timing -setup` with the case analysi
 functional constraints as written, ideal clocks with the clock wire estimate on M5, 5 % derates and 28 ps of
 setup uncertainty.
 
+## Clock tree
+
+The stages from here on load the SS and FF views together, except where a table says otherwise. The tree is
+built from `BUFx8` and `BUFx12f` with a `BUFx12f` root, and its wires are estimated on M5 like the placement's.
+The 242 clock gates on `clk` are the tree's sinks for almost all registers, and each gate gets a small tree of
+its own. The builder's balancing of gated against ungated registers is turned off (`-no_insertion_delay`),
+because it put a chain of 22 delay buffers (480 ps at SS) ahead of the divider's gate. Without it, the 189
+ungated registers are clocked about one gate and one buffer earlier than the gated ones, and hold repair
+pays for that.
+
+The macros' clock pins are taken off the clock net before the tree is built, so that the builder does not give
+them a tree of their own, and afterwards each is connected to the nearest net of the tree that feeds clock gates.
+A bank then sees the clock at about the time its channel's gates do, which is a gate delay ahead of its address
+and select registers. That helps its 50 ps hold windows and costs the one-cell paths into it a little setup.
+
+After the tree, `func.sdc` is read again with `clock_tree_built` set, so that the port budgets count from the
+propagated tree. Setup is repaired with both corners loaded. Hold is repaired in a session of its own with only
+the FF views, with 10 ps of margin over the Liberty's windows and `scan_en` and `test_mode` left free. With both
+corners loaded, OpenSTA takes the slow latency up to the divider's gate at the fast corner too, and then reports
+AXI4-Lite hold misses of about 250 ps that a single-corner timer does not see. For the same reason, the hold
+figures of the later two-corner sessions (global route) are pessimistic on `axi_clk`, and the per-corner final
+reports are the ones to trust.
+
+## Routing
+
+Signals and clocks are routed on M2 to M7, clocks from M4, and M8 and M9 carry only the supply mesh. The global
+router's capacity is reduced by 0.3 on M2, 0.25 on M3 and M4 and 0.2 above. The stage stops with an error and
+writes `route_failed.odb` if the global route overflows after 50 congestion iterations. Setup is repaired once
+more on the global route's parasitics. The ASAP7 technology LEF has no antenna rules, so `repair_antennas` and
+`check_antennas` find nothing. The detailed router runs with `FLOW_THREADS` threads and writes its markers to
+`reports/route_drc.rpt`. Fill is `FILLER` and `FILLERxp5` only, because decap placed after routing can sit
+against wires.
+
+## Final views
+
+`final.tcl` writes the DEF, the netlist and an abstract LEF from `final.odb`, and streams `final.gds` with the
+platform's KLayout setup. The `.lyt` is generated into the build folder, because its LEF paths count from the
+DEF's folder, and `GDS_ALLOW_EMPTY` is `fake.*` because neither macro has a GDS. KLayout returns success even
+when it loses vias or cells, so the stage fails on any error or warning in its log other than the DEF's units. `final_timing.tcl` runs once for SS and once for FF, each session with only
+that corner's Liberty, parasitics extracted with the platform's RCX rules.
+
 ## Checks
 
 `check_floorplan` holds `placed.odb` and the flow settings to the targets below, and `check_flow` fails on an
@@ -192,3 +241,43 @@ slack     depth  endpoint                                  startpoint
 edge through ten cells, so it is not registered at the block edge as the port rules ask. Global placement
 ended at -70 ps, so detailed placement costs little. Hold is not repaired before the clock tree, and all of
 this is with ideal clocks.
+
+## Run record, clock tree to GDS
+
+The first tree was built with the builder's balancing on, as the stock flow does. It hung a chain of 22
+`BUFx12f` ahead of the divider's gate, and the AXI4-Lite registers ended up 600 ps after the core ones:
+
+```
+  21.8  840.5 ^ delaybuf_75_clk/Y (BUFx12f_ASAP7_75t_R)
+  28.6  869.1 ^ delaybuf_76_clk/Y (BUFx12f_ASAP7_75t_R)
+  80.8  949.9 ^ u_clock_divider.u_axi_clock_gate.u_icg/GCLK (ICGx1_ASAP7_75t_R)
+```
+
+With `-no_insertion_delay` the chain is gone. The price is that the 189 ungated registers are clocked about
+200 ps (SS) ahead of the gated ones, and the port inputs that end on them (`load_valid`, `setup_valid`,
+`rst_n`) lead the setup misses. Removing only the divider's chain and keeping the rest of the balancing gave a
+worse setup slack before repair (-224 ps against -201), so it was not taken. The same run with `BUFx16f` and a
+`BUFx24` root, or with larger sink clusters, did not lower the latency.
+
+| Stage (this RTL, 8 threads) | Setup WNS (ps) | TNS (ps) | Hold WNS (ps) | Cells | Time (s) |
+| --- | --- | --- | --- | --- | --- |
+| tree, before repair (SS and FF) | -201.2 | -8,622 | -251.9 (see below) | 53,755 | |
+| tree and setup repair | -148.4 | -2,682 | | 53,918 | 128 |
+| hold repair, FF alone | +117.2 (FF) | 0 | +9.2 | 59,665 | 80 |
+| global route | -211.3 | -8,123 | -187.9 (two corners) | 59,665 | |
+| global route, setup repaired | -176.7 | -3,904 | -187.9 (two corners) | 59,920 | |
+
+Hold repair at FF found 2,767 endpoints below margin and inserted 5,747 buffers, most of them on scan inputs
+(1,134 `SI` pins against 459 `D` pins and 45 macro inputs in a sample of the worst 1,700). The hold figures of
+two-corner sessions carry the divided clock's corner mixing and are not repaired from.
+
+| Clock figure | SS | FF |
+| --- | --- | --- |
+| `clk`, mean latency at the registers | 432 ps | 235 ps |
+| `axi_clk`, mean latency at the registers | 460 ps | 301 ps (FF alone) |
+| `clk`, latest register (`u_lane0.u_trilinear.t2_x_partial`) | 536 ps | |
+| clock buffers | 1,672 | |
+
+The global route had no overflow after four extra iterations, with 11.6 % of the M2 to M7 capacity in use (18 %
+on M2, 17 % on M3) and 540,404 um of wire.
+
