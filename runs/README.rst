@@ -5,7 +5,8 @@ Runs
 Each run of the flow that decided something is listed here, with a short
 record beside it.  Slack is at SS (0.63 V, 100 C) with 5% OCV, 10% on the
 macros and 28 ps of setup uncertainty, with ideal clocks before the clock
-tree.  Nothing has been routed yet, so overflow and DRC are not available.
+tree.  R1 is the first run past placement; its figures after the tree use
+propagated clocks.
 
 .. list-table::
    :header-rows: 1
@@ -70,6 +71,16 @@ tree.  Nothing has been routed yet, so overflow and DRC are not available.
      - not routed
      - 7,914
      - ``p5_placement_head.rst``
+   * - R1
+     - P4's database, 20b02ca
+     - global route (detailed route running)
+     - -176.7
+     - not read
+     - -187.9 (two corners loaded)
+     - 0
+     - not finished
+     - not read
+     - ``r1_first_clock_tree_and_route.rst``
 
 Bench figures come from ``signoff run signoff/rigaudon_vre.toml --only
 lock,design,bench`` on the same commits: 1.99 samples per cycle at
