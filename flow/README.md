@@ -281,3 +281,17 @@ two-corner sessions carry the divided clock's corner mixing and are not repaired
 The global route had no overflow after four extra iterations, with 11.6 % of the M2 to M7 capacity in use (18 %
 on M2, 17 % on M3) and 540,404 um of wire.
 
+The detailed router (8 threads, about 27 GB) was still running at the end of this record. Its iterations so far:
+
+| Iteration | Markers after it | Time (min) |
+| --- | --- | --- |
+| 0 | 18,034 | 22 |
+| 1 | 2,259 | 29 |
+| 2 | about 1,400 at 90 % | 16 so far |
+
+Most markers after the first pass were on M2 (5,118 end-of-line keep-outs, 1,485 shorts), where the 5,747 hold
+buffers crowd the pin access. The final DRC count, the fill, the GDS and the extracted SS and FF timing of this
+run are not recorded yet. `final.tcl` and `final_timing.tcl` were run only on an unrouted database, which showed
+that the stream, the abstract, the picture and the reports work, and that a DEF streamed with the LEFs at the
+wrong place fails the stage. The overflow stop was seen to fail a global route whose capacity was cut to 3 %.
+
