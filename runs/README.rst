@@ -73,7 +73,7 @@ propagated clocks.
      - ``p5_placement_head.rst``
    * - R1
      - P4's database, 20b02ca
-     - global route (detailed route running)
+     - global route (detailed route stopped in pass 3)
      - -176.7
      - not read
      - -187.9 (two corners loaded)

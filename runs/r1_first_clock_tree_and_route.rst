@@ -4,9 +4,9 @@ R1: first clock tree and global route
 
 Placement P4's database (f16c846), then ``make FLOW_THREADS=8 cts route``
 with the stages of 20b02ca (``flow/scripts/cts.tcl``,
-``hold.tcl``, ``route.tcl``).  Detailed routing was still running when
-this record was written, so no DRC figure, GDS or extracted timing exists
-for it.
+``hold.tcl``, ``route.tcl``).  Detailed routing stopped in its third pass,
+at about 1,400 markers, when the session that ran it ended, so no DRC
+figure, GDS or extracted timing exists for it.
 
 .. list-table::
    :header-rows: 1
@@ -44,7 +44,8 @@ for it.
 
 Global routing on M2 to M7 has no overflow (11.6% of the resources used,
 M7 at 0.2%), with 540 mm of wire.  The first detailed routing iterations
-went from about 18,000 to 2,300 violations.
+went from about 18,000 to 2,300 violations, mostly on M2 where the 5,747
+hold buffers crowd the pin access.
 
 The tree misses its target.  Its mean insertion at SS is 432 ps on ``clk``
 and 460 ps on ``axi_clk``, against 350 and 420 ps, and the skew reaches

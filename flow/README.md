@@ -281,7 +281,7 @@ two-corner sessions carry the divided clock's corner mixing and are not repaired
 The global route had no overflow after four extra iterations, with 11.6 % of the M2 to M7 capacity in use (18 %
 on M2, 17 % on M3) and 540,404 um of wire.
 
-The detailed router (8 threads, about 27 GB) was still running at the end of this record. Its iterations so far:
+The detailed router (8 threads, about 27 GB) was stopped in its third pass, before it finished. Its iterations so far:
 
 | Iteration | Markers after it | Time (min) |
 | --- | --- | --- |
