@@ -1,9 +1,10 @@
 # Rigaudon-VRE: simulation, flow and sign-off entry points
 
+SHELL := /bin/bash
 SIGNOFF_CONFIG := signoff/rigaudon_vre.toml
 SIGNOFF_OUT    ?= build/signoff
 
-.PHONY: all test model-test cases bench mutants early ci-flow signoff clean
+.PHONY: all test model-test cases bench mutants early ci-flow signoff check-targets check-targets-fault clean
 
 all: place
 
@@ -33,6 +34,32 @@ early: $(FLOW_BUILD)/placed.odb
 
 # what CI runs on the physical side
 ci-flow: place check-flow check-floorplan check-faults early
+
+# targets that signoff does not measure, on the final layout
+TARGET_CHECK = CHECK_DB=$(FLOW_BUILD)/final.odb CHECK_SPEF=$(FLOW_BUILD)/final_SS.spef CHECK_SYNTH=$(FLOW_BUILD)/synth.v \
+    openroad -no_init -no_splash -exit scripts/check_targets.tcl
+
+check-targets: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/reports/final_ss_summary.txt
+	@mkdir -p build/checks/targets
+	$(TARGET_CHECK) 2>&1 | tee build/checks/targets/check.log | grep -E '^(PASS|FAIL|targets)'; exit $${PIPESTATUS[0]}
+
+# Each fault spoils one input and must fail its check.
+check-targets-fault: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/reports/final_ss_summary.txt
+	@for fault in slvt:'SLVT share' outline:'core ' insertion:'insertion delay of clk' bank:'bank access: worst'; do \
+	    name=$${fault%%:*}; line=$${fault#*:}; out=build/checks/targets_$$name; mkdir -p $$out; \
+	    if CHECK_FAULT=$$name CHECK_OUT=$$out $(TARGET_CHECK) > $$out/check.log 2>&1; then \
+	        echo "check-targets-fault $$name: FAIL (passed)"; exit 1; fi; \
+	    grep -q "^FAIL: $$line" $$out/check.log || { echo "check-targets-fault $$name: FAIL (no failing '$$line' line)"; exit 1; }; \
+	    echo "check-targets-fault $$name: PASS (caught)"; \
+	done
+
+# Whole sign-off from the committed files: layout, signoff and the project's own checks. Outside CI.
+signoff: final
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full || status=1; \
+	$(MAKE) check-targets check-targets-fault fourstate fourstate-fault || status=1; \
+	SCAN_DB=$(FLOW_BUILD)/final.odb $(MAKE) scan-shift scan-shift-fault || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/flow build/signoff

@@ -36,3 +36,9 @@ scheme = "reset"
 from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "asynchronous resets, released through two-flop synchronizers in their own domain"
+
+# Each macro's power is the specification's assumption, added to its instances.
+[power]
+mode = "func"
+macro_mw.fakeram_256x128 = 2.5
+macro_mw.fakeregfile_64x64 = 1.0

@@ -13,14 +13,14 @@ write_abstract_lef -bloat_occupied_layers $build_dir/final.lef
 # read with the LEFs missing streams without vias and only warns.
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set lefs [list $tech_lef]
-foreach vt $vt_list {
+foreach vt [view_flavours] {
     lappend lefs $platform_dir/lef/asap7sc7p5t_28_[string map {VT ""} $vt]_1x_220121a.lef
 }
 lappend lefs $platform_dir/lef/fakeram_256x128.lef $platform_dir/lef/fakeregfile_64x64.lef
 exec python3 $::env(FLOW_HOME)/util/generate_klayout_tech.py --template $platform_dir/KLayout/asap7.lyt \
     --output $build_dir/klayout.lyt --lef-files {*}$lefs --reference-dir $build_dir
 set gds_files {}
-foreach vt $vt_list {
+foreach vt [view_flavours] {
     lappend gds_files $platform_dir/gds/asap7sc7p5t_28_[string map {VT ""} $vt]_220121a.gds
 }
 # The macros have no GDS (fakeregfile not even a stub), so their cells are allowed to stay empty.

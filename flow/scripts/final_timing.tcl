@@ -19,3 +19,9 @@ report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/${name}_electrical.rpt
 report_clock_figures $report_dir/${name}_clock.txt $corner
 report_stage_timing $name
+
+# hand-off views
+write_sdc -no_timestamp $build_dir/final.sdc
+# The clock port's driving cell would be counted into every arc of the model.
+set_input_transition 0 [get_ports clk]
+write_timing_model -library_name ${design}_[string tolower $corner] $build_dir/${design}_[string tolower $corner].lib

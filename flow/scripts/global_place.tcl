@@ -8,7 +8,7 @@ unset_case_analysis [get_ports $scan_enable_port]
 unset_case_analysis [get_ports test_mode]
 set_layer_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set_dont_use $repair_dont_use
 
 # ties and buffers
 # Ties are split per load here, once they can be placed on rows.

@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] settings.tcl]
 load_stage 4_1_clock_tree FF
 read_built_sdc
 set_layer_parasitics
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set_dont_use $repair_dont_use
 estimate_parasitics -placement
 report_stage_timing hold_before
 

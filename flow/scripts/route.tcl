@@ -1,11 +1,12 @@
 # Global and detailed routing, fill
 source [file join [file dirname [info script]] settings.tcl]
 
-load_stage_corners cts
+# SS alone: hold was repaired at FF before routing, and one corner keeps the divided clock's latency clean.
+load_stage cts SS
 read_built_sdc
 set_layer_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set_dont_use $repair_dont_use
 set_thread_count $thread_count
 
 # global route
@@ -25,7 +26,6 @@ estimate_parasitics -global_routing
 report_stage_timing global_route
 
 # setup repair on global route parasitics
-# Hold is left to the fast-corner session before, since both corners are loaded here.
 global_route -start_incremental
 repair_timing -setup -repair_tns 100
 detailed_placement
@@ -38,8 +38,11 @@ report_stage_timing global_route_repaired
 # kept so that the stage stays right if the rules appear.
 repair_antennas
 
+write_db $build_dir/global_route.odb
+
 # detailed route
-detailed_route -output_drc $report_dir/route_drc.rpt \
+# Thirty iterations bound the run; markers left after them are listed, not hidden.
+detailed_route -droute_end_iter 30 -output_drc $report_dir/route_drc.rpt \
     -drc_report_iter_step 5 -verbose 1
 check_antennas
 set drc_report $report_dir/route_drc.rpt

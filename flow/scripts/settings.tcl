@@ -14,8 +14,8 @@ file mkdir $report_dir
 # floorplan
 set utilization 0.52
 set aspect 1.4
-# A fixed core {width height} in um (FLOW_CORE_SIZE) overrides the one derived from the synthesized area.
-set core_size [expr {[info exists ::env(FLOW_CORE_SIZE)] ? $::env(FLOW_CORE_SIZE) : {}}]
+# The core outline was fixed at RTL freeze from the netlist of a750da5 at 52% and 1.4:1. It never grows.
+set core_size {283.122 203.040}
 set core_margin 2.16
 set site asap7sc7p5t
 
@@ -44,14 +44,20 @@ set clock_layers M4-M7
 # Buffers come in the primary flavour. Hold repair aims 10 ps past the Liberty windows (50 ps at the macros)
 # to leave room for the few ps that flat timing in a top loses inside a block.
 set primary_flavour [string map {VT ""} [lindex $vt_list 0]]
-set clock_buffers [list BUFx8_ASAP7_75t_$primary_flavour BUFx12f_ASAP7_75t_$primary_flavour]
-set clock_root_buffer BUFx12f_ASAP7_75t_$primary_flavour
+# The tree and its gates are SLVT, read beside the mapped flavour, to stay under the 350 ps insertion cap.
+# Repair after the tree may not use SLVT.
+set clock_vt SLVT
+set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_gate_master ICGx2_ASAP7_75t_SL
+set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL}
 set clock_pins {clk rclk wclk}
 set hold_margin 10
 set thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
 
 # routing
-set layer_adjustments {M2 0.3 M3 0.25 M4 0.25 M5 0.2 M6 0.2 M7 0.2}
+# M2 is held to half its tracks, because crowded pin access there made the detailed route slow.
+set layer_adjustments {M2 0.5 M3 0.35 M4 0.25 M5 0.2 M6 0.2 M7 0.2}
 set congestion_iterations 50
 # Decap is left out because it would be placed against finished wires.
 set fill_cells [list FILLERxp5_ASAP7_75t_$primary_flavour FILLER_ASAP7_75t_$primary_flavour]
@@ -62,10 +68,15 @@ set scan_enable_port scan_en
 # Synchronizer stages and the divider's enable registers stay out of the chains.
 set scan_excluded {u_reset_sync.u_*_sync.* u_clock_divider.*}
 
+proc view_flavours {} {
+    global vt_list clock_vt
+    return [lsort -unique [concat $vt_list [list $clock_vt]]]
+}
+
 proc read_timing_views {{tag SS}} {
-    global platform_dir vt_list liberty_releases
+    global platform_dir liberty_releases
     source $platform_dir/liberty_suppressions.tcl
-    foreach vt $vt_list {
+    foreach vt [view_flavours] {
         dict for {group release} $liberty_releases {
             read_liberty [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_${release}.lib*]
         }
@@ -76,11 +87,11 @@ proc read_timing_views {{tag SS}} {
 
 # Slow and fast views for the stages after placement. The macros have only a typical view, read at both.
 proc read_corner_views {} {
-    global platform_dir vt_list liberty_releases
+    global platform_dir liberty_releases
     source $platform_dir/liberty_suppressions.tcl
     define_corners slow fast
     foreach {corner tag} {slow SS fast FF} {
-        foreach vt $vt_list {
+        foreach vt [view_flavours] {
             dict for {group release} $liberty_releases {
                 set file [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_${release}.lib*]
                 read_liberty -corner $corner $file
@@ -92,9 +103,9 @@ proc read_corner_views {} {
 }
 
 proc read_physical_views {} {
-    global platform_dir vt_list
+    global platform_dir
     read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-    foreach vt $vt_list {
+    foreach vt [view_flavours] {
         set tag [string map {VT ""} $vt]
         read_lef $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
     }

@@ -22,6 +22,9 @@ CHECK_DB=$out/placed.odb CHECK_OUT=$out openroad -no_init -no_splash -exit tests
     > "$out/chains.log" 2>&1 || { tail -5 "$out/chains.log"; echo "scan shift: FAIL (chain trace)"; exit 1; }
 grep '^scan chain' "$out/chains.log"
 
+# The kit ships RVT models only, and the other flavours have the same function.
+sed -i -E 's/_ASAP7_75t_(SL|L)( |$)/_ASAP7_75t_R\2/' "$out/placed.v"
+
 chains=$out/chains.txt
 if [[ $mode == wrong_length ]]; then
     # chain 0 one flop longer than traced
