@@ -39,6 +39,12 @@ module vre_chunk_control (
     logic at_last_beat;
     logic [4:0] tail_count;
     logic [1:0] phase_next;
+    logic [1:0] phase_if_idle;
+    logic [1:0] phase_if_valid;
+    logic tail_done;
+    logic ready_if_idle;
+    logic ready_if_valid;
+    logic copy_armed;
     logic copy_load;
     logic beat_load;
     logic beat_clk;
@@ -53,33 +59,50 @@ module vre_chunk_control (
     assign last_beat_accept = load_accept & at_last_beat;
 
     // Phase
-    always_comb begin
-        phase_next = phase;
-        case (phase)
+    // Each next state is formed twice from registers, for load_valid low
+    // and high, and load_valid only selects.  The port's input delay leaves
+    // no room for the phase logic behind it.
+    function automatic logic [1:0] next_phase(
+        input logic [1:0] current,
+        input logic       tail_end,
+        input logic       setup_last,
+        input logic       result_last,
+        input logic       last_beat
+    );
+        next_phase = current;
+        case (current)
             LOAD: begin
-                if (last_beat_accept) begin
-                    phase_next = TAIL;
+                if (last_beat) begin
+                    next_phase = TAIL;
                 end
             end
             TAIL: begin
-                if (tail_count == 5'(TAIL_LENGTH - 1)) begin
-                    phase_next = RENDER;
+                if (tail_end) begin
+                    next_phase = RENDER;
                 end
             end
             RENDER: begin
-                if (setup_last_accept) begin
-                    phase_next = DRAIN;
+                if (setup_last) begin
+                    next_phase = DRAIN;
                 end
             end
             default: begin
-                if (result_last_accept) begin
-                    phase_next = LOAD;
+                if (result_last) begin
+                    next_phase = LOAD;
                 end
             end
         endcase
-    end
+    endfunction
 
-    assign render_next = phase_next == RENDER;
+    assign tail_done = tail_count == 5'(TAIL_LENGTH - 1);
+    assign phase_if_idle = next_phase(phase, tail_done, setup_last_accept, result_last_accept, 1'b0);
+    assign phase_if_valid = next_phase(phase, tail_done, setup_last_accept, result_last_accept, load_ready & at_last_beat);
+    assign phase_next = load_valid ? phase_if_valid : phase_if_idle;
+    assign ready_if_idle = phase_if_idle == LOAD & (copy_valid | committed);
+    assign ready_if_valid = phase_if_valid == LOAD & (copy_valid | committed);
+
+    // A beat never moves the phase into or out of RENDER
+    assign render_next = phase_if_idle == RENDER;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -87,7 +110,7 @@ module vre_chunk_control (
             load_ready_register <= 1'b0;
         end else begin
             phase <= phase_next;
-            load_ready_register <= phase_next == LOAD & (copy_valid | committed);
+            load_ready_register <= load_valid ? ready_if_valid : ready_if_idle;
         end
     end
 
@@ -125,7 +148,8 @@ module vre_chunk_control (
     // Configuration copy.  Without a copy the registers are taken even when
     // uncommitted, which can only happen if a step write lands between the
     // commit and the first beat.
-    assign copy_load = load_accept & beat_number == 11'd0 & (committed | ~copy_valid);
+    assign copy_armed = load_ready & beat_number == 11'd0 & (committed | ~copy_valid);
+    assign copy_load = load_valid & copy_armed;
 
     always_ff @(posedge clk) begin
         if (rst) begin
