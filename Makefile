@@ -56,7 +56,7 @@ check-targets-fault: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/reports/final_ss_summ
 # Whole sign-off from the committed files: layout, signoff and the project's own checks. Outside CI.
 signoff: final
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_BUILD) --out $(SIGNOFF_OUT)/full || status=1; \
 	$(MAKE) check-targets check-targets-fault fourstate fourstate-fault || status=1; \
 	SCAN_DB=$(FLOW_BUILD)/final.odb $(MAKE) scan-shift scan-shift-fault || status=1; \
 	exit $$status

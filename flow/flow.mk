@@ -17,9 +17,21 @@ FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
     WORK_HOME=$(abspath $(FLOW_BUILD)/orfs) NUM_CORES=$(FLOW_THREADS) ASAP7_USE_VT="$(FLOW_VT)" \
     DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
+# Stages follow the content of their sources, not their dates: each source has a checksum file that is
+# rewritten only when the source changes.
+sum = $(patsubst %,$(FLOW_BUILD)/sums/%.sha,$(1))
+
+$(FLOW_BUILD)/sums/%.sha: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
+
 # One openroad session a stage, timed into logs/times.txt.
 define flow_stage
-$(FLOW_BUILD)/$(1).odb: $(FLOW_SCRIPTS)/$(2).tcl $(FLOW_SCRIPTS)/settings.tcl $(3)
+$(FLOW_BUILD)/$(1).odb: $(call sum,$(FLOW_SCRIPTS)/$(2).tcl $(FLOW_SCRIPTS)/settings.tcl) $(3)
 	@mkdir -p $(FLOW_BUILD)/logs
 	/usr/bin/time -a -o $(FLOW_BUILD)/logs/times.txt -f "$(1) %e s %M kB" \
 	    openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit $(FLOW_SCRIPTS)/$(2).tcl \
@@ -30,7 +42,7 @@ endef
 
 synth: $(FLOW_BUILD)/synth.v
 
-$(FLOW_BUILD)/synth.v: $(FLOW_RTL) flow/config.mk constraints/func.sdc
+$(FLOW_BUILD)/synth.v: $(call sum,$(FLOW_RTL) flow/config.mk constraints/func.sdc)
 	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
 	$(FLOW_ORFS) clean_synth > /dev/null
 	/usr/bin/time -a -o $(FLOW_BUILD)/logs/times.txt -f "1_synth %e s %M kB" \
@@ -41,7 +53,7 @@ $(FLOW_BUILD)/synth.v: $(FLOW_RTL) flow/config.mk constraints/func.sdc
 # cell count by module, from a separate hierarchical run
 synth-stat: $(FLOW_BUILD)/reports/synth_stat_hier.txt
 
-$(FLOW_BUILD)/reports/synth_stat_hier.txt: $(FLOW_RTL) flow/config.mk constraints/func.sdc
+$(FLOW_BUILD)/reports/synth_stat_hier.txt: $(call sum,$(FLOW_RTL) flow/config.mk constraints/func.sdc)
 	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
 	$(FLOW_ORFS) FLOW_VARIANT=hier SYNTH_HIERARCHICAL=1 clean_synth > /dev/null
 	$(FLOW_ORFS) FLOW_VARIANT=hier SYNTH_HIERARCHICAL=1 do-yosys-canonicalize do-yosys \
@@ -57,7 +69,7 @@ $(eval $(call flow_stage,2_3_pins,pins,$(FLOW_BUILD)/2_2_macro_place.odb))
 $(eval $(call flow_stage,2_4_pdn,pdn,$(FLOW_BUILD)/2_3_pins.odb))
 $(eval $(call flow_stage,2_5_taps,taps,$(FLOW_BUILD)/2_4_pdn.odb))
 $(eval $(call flow_stage,3_1_scan_swap,scan_swap,$(FLOW_BUILD)/2_5_taps.odb))
-$(eval $(call flow_stage,3_2_global_place,global_place,$(FLOW_BUILD)/3_1_scan_swap.odb constraints/func.sdc))
+$(eval $(call flow_stage,3_2_global_place,global_place,$(FLOW_BUILD)/3_1_scan_swap.odb $(call sum,constraints/func.sdc)))
 $(eval $(call flow_stage,3_3_scan_stitch,scan_stitch,$(FLOW_BUILD)/3_2_global_place.odb))
 $(eval $(call flow_stage,placed,detail_place,$(FLOW_BUILD)/3_3_scan_stitch.odb))
 
@@ -65,7 +77,7 @@ floorplan: $(FLOW_BUILD)/2_5_taps.odb
 
 place: $(FLOW_BUILD)/placed.odb $(FLOW_BUILD)/reports/placed_summary.txt
 
-$(FLOW_BUILD)/reports/placed_summary.txt: $(FLOW_SCRIPTS)/report_timing.tcl $(FLOW_BUILD)/placed.odb constraints/func.sdc
+$(FLOW_BUILD)/reports/placed_summary.txt: $(call sum,$(FLOW_SCRIPTS)/report_timing.tcl constraints/func.sdc) $(FLOW_BUILD)/placed.odb
 	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$$USER \
 	/usr/bin/time -a -o $(FLOW_BUILD)/logs/times.txt -f "report_timing %e s %M kB" \
 	    openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit $(FLOW_SCRIPTS)/report_timing.tcl \
@@ -87,9 +99,9 @@ check-faults: $(FLOW_BUILD)/placed.odb
 	xargs -P $(FLOW_THREADS) -n 1 $(FLOW_SCRIPTS)/fault_check.sh < $(FLOW_BUILD)/faults/list.txt
 
 # clock tree, routing and final views
-$(eval $(call flow_stage,4_1_clock_tree,cts,$(FLOW_BUILD)/placed.odb constraints/func.sdc))
-$(eval $(call flow_stage,cts,hold,$(FLOW_BUILD)/4_1_clock_tree.odb constraints/func.sdc))
-$(eval $(call flow_stage,routed,route,$(FLOW_BUILD)/cts.odb constraints/func.sdc))
+$(eval $(call flow_stage,4_1_clock_tree,cts,$(FLOW_BUILD)/placed.odb $(call sum,constraints/func.sdc)))
+$(eval $(call flow_stage,cts,hold,$(FLOW_BUILD)/4_1_clock_tree.odb $(call sum,constraints/func.sdc)))
+$(eval $(call flow_stage,routed,route,$(FLOW_BUILD)/cts.odb $(call sum,constraints/func.sdc)))
 
 cts: $(FLOW_BUILD)/cts.odb
 
@@ -97,15 +109,15 @@ route: $(FLOW_BUILD)/routed.odb
 
 final: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/reports/final_ss_summary.txt $(FLOW_BUILD)/reports/final_ff_summary.txt
 
-$(FLOW_BUILD)/final.gds: $(FLOW_SCRIPTS)/final.tcl $(FLOW_SCRIPTS)/settings.tcl $(FLOW_BUILD)/routed.odb
+$(FLOW_BUILD)/final.gds: $(call sum,$(FLOW_SCRIPTS)/final.tcl $(FLOW_SCRIPTS)/settings.tcl) $(FLOW_BUILD)/routed.odb
 	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$$USER \
 	/usr/bin/time -a -o $(FLOW_BUILD)/logs/times.txt -f "final %e s %M kB" \
 	    openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit $(FLOW_SCRIPTS)/final.tcl \
 	    > $(FLOW_BUILD)/logs/final.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/final.log; exit 1; }
 
 # one session a corner
-$(FLOW_BUILD)/reports/final_%_summary.txt: $(FLOW_SCRIPTS)/final_timing.tcl $(FLOW_SCRIPTS)/settings.tcl \
-    $(FLOW_BUILD)/routed.odb constraints/func.sdc
+$(FLOW_BUILD)/reports/final_%_summary.txt: $(call sum,$(FLOW_SCRIPTS)/final_timing.tcl $(FLOW_SCRIPTS)/settings.tcl \
+    constraints/func.sdc) $(FLOW_BUILD)/routed.odb
 	FLOW_CORNER=$* /usr/bin/time -a -o $(FLOW_BUILD)/logs/times.txt -f "final_$* %e s %M kB" \
 	    openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit $(FLOW_SCRIPTS)/final_timing.tcl \
 	    > $(FLOW_BUILD)/logs/final_$*.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/final_$*.log; exit 1; }

@@ -69,6 +69,9 @@ verdict [expr {abs($utilization - $target_utilization) <= $utilization_tolerance
 set aspect [expr {$core_width / $core_height}]
 verdict [expr {abs($aspect - $target_aspect) <= $aspect_tolerance}] \
     [format "core %.2f x %.2f um, aspect %.3f, target %.1f" $core_width $core_height $aspect $target_aspect]
+set frozen_core {283.122 203.040}
+verdict [expr {abs($core_width - [lindex $frozen_core 0]) < 0.001 && abs($core_height - [lindex $frozen_core 1]) < 0.001}] \
+    [format "core outline %.3f x %.3f um, frozen at %.3f x %.3f um" $core_width $core_height {*}$frozen_core]
 verdict [expr {$flow_utilization == $target_utilization && $flow_aspect == $target_aspect}] \
     "flow settings: utilization $flow_utilization, aspect $flow_aspect"
 

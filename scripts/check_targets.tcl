@@ -50,7 +50,9 @@ switch -- $fault {
     }
     outline {
         set core [$block getCoreArea]
-        $block setCoreArea [$core xMin] [$core yMin] [expr {[$core xMax] + 5 * $units}] [$core yMax]
+        set grown [odb::Rect]
+        $grown init [$core xMin] [$core yMin] [expr {[$core xMax] + 5 * $units}] [$core yMax]
+        $block setCoreArea $grown
     }
     insertion {}
     bank {}

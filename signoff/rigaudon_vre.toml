@@ -3,10 +3,14 @@ include = "signoff/rigaudon_vre.limits.toml"
 design = "design.json"
 patience = 4
 
+# the flow's build folder, as FLOW_BUILD
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+synth = "$flow/synth.v"
+odb = "$flow/final.odb"
+gds = "$flow/final.gds"
 
 [[mode]]
 name = "func"

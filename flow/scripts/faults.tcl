@@ -47,6 +47,18 @@ fault floorplan moved_bank {
     $bank setOrigin {*}$origin
 }
 
+set core [$block getCoreArea]
+set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+set grown [odb::Rect]
+$grown init [lindex $core_box 0] [lindex $core_box 1] [expr {[lindex $core_box 2] + [um 5.4]}] [lindex $core_box 3]
+set frozen [odb::Rect]
+$frozen init {*}$core_box
+fault floorplan grown_outline {
+    $block setCoreArea $grown
+} {
+    $block setCoreArea $frozen
+}
+
 set pin [lindex [[$block findBTerm load_valid] getBPins] 0]
 set pin_box [$pin getBBox]
 set pin_layer [[[lindex [$pin getBoxes] 0] getTechLayer] getName]

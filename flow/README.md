@@ -6,6 +6,9 @@ Everything is in ASAP7 at the slow corner (SS, RVT first) unless a table says ot
 
 ## Running it
 
+A stage is redone when the content of its scripts, constraints or RTL changes, not their dates: each source
+has a checksum file under `sums/` in the build folder that is rewritten only when the source changes.
+
 The top Makefile includes `flow/flow.mk`. Its variables are `FLOW_BUILD` (build folder, default `build/flow`),
 `FLOW_THREADS` (threads for yosys, openroad and the detailed router, default 4) and `FLOW_VT` (Vt flavours, primary first, default
 `RVT`).
@@ -21,7 +24,7 @@ The top Makefile includes `flow/flow.mk`. Its variables are `FLOW_BUILD` (build 
 | `check-faults` | spoilt copies of `placed.odb` in `faults/`, each of which one of the two checks must reject |
 | `cts` | `4_1_clock_tree.odb` and `cts.odb` |
 | `route` | `routed.odb` and `final.odb` (with fill) |
-| `final` | `final.gds`, `final.def`, `final.v`, `final.lef`, `final_SS.spef`, `final_FF.spef` and the final timing reports |
+| `final` | `final.gds`, `final.def`, `final.v`, `final.lef`, `final_SS.spef`, `final_FF.spef`, `rigaudon_vre_ss.lib`, `rigaudon_vre_ff.lib`, `final.sdc` and the final timing reports |
 
 The stages are, in order:
 
@@ -68,8 +71,8 @@ The core is sized from the synthesized area at 52 % utilization and a 1.4:1 aspe
 | margin from die to core on every side | 2.16 um |
 
 The height is kept to whole 2.16 um steps. A bank in the north row is flush with the top edge, and its M4 pins
-then sit on the M4 track grid (0.048 um) while the rows still end on the core edge (0.27 um). The outline can
-be fixed with `FLOW_CORE_SIZE="W H"`.
+then sit on the M4 track grid (0.048 um) while the rows still end on the core edge (0.27 um). The outline was
+fixed at RTL freeze to the figures above (`core_size` in `settings.tcl`) and never grows.
 
 Scan flops and repair buffers grow the cell area after the core is sized, so the placed utilization comes out
 about two points above the target (53.7 % on the current RTL).
@@ -141,36 +144,35 @@ setup uncertainty.
 
 ## Clock tree
 
-The stages from here on load the SS and FF views together, except where a table says otherwise. The tree is
-built from `BUFx8` and `BUFx12f` with a `BUFx12f` root, and its wires are estimated on M5 like the placement's.
-The 242 clock gates on `clk` are the tree's sinks for almost all registers, and each gate gets a small tree of
-its own. The builder's balancing of gated against ungated registers is turned off (`-no_insertion_delay`),
-because it put a chain of 22 delay buffers (480 ps at SS) ahead of the divider's gate. Without it, the 189
-ungated registers are clocked about one gate and one buffer earlier than the gated ones, and hold repair
-pays for that.
+The tree stage loads only the SS views, because the measured arrivals below decide where the divider's gate
+and the macros hang, and a second loaded corner mixes its latency into the divided clock. The tree is SLVT,
+built from `BUFx8` and `BUFx12f` with a `BUFx16f` root, its wires estimated on M5, and every clock gate becomes
+`ICGx2` in SLVT. Those cells are read beside the mapped flavour and are barred from every repair, so the SLVT
+share stays at the tree's few hundred cells.
 
-The macros' clock pins are taken off the clock net before the tree is built, so that the builder does not give
-them a tree of their own, and afterwards each is connected to the nearest net of the tree that feeds clock gates.
-A bank then sees the clock at about the time its channel's gates do, which is a gate delay ahead of its address
-and select registers. That helps its 50 ps hold windows and costs the one-cell paths into it a little setup.
+| Step | What is done | Why |
+| --- | --- | --- |
+| macro pins off | the 20 macro clock pins are disconnected before the builder runs | it would balance them as a tree apart from the registers |
+| builder | `clock_tree_synthesis` with sink clustering and `-balance_levels` | the gates are sinks of a gate tree that is balanced against the ungated registers' tree |
+| trunk | the root buffer is moved from the middle of the core to just under the `clk` pin | the port's driver then sees a short wire, and the root drives the trunk down the north row's middle gap |
+| divider | the divider's gate is taken off the net that the builder chose and the delay chain ahead of it is removed; it is hung on the ungated net, nearest within 20 ps, whose arrival leaves the AXI4-Lite registers level with the core's mean | the builder put about 480 ps of delay buffers ahead of the gate |
+| macros | each macro clock pin gets a `BUFx12f` of its own beside the pin, driven from the nearest ungated net whose arrival is within 25 ps of one buffer ahead of the core's mean | a pin hung straight on a leaf net was up to 100 um away and 200 ps late |
 
 After the tree, `func.sdc` is read again with `clock_tree_built` set, so that the port budgets count from the
-propagated tree. Setup is repaired with both corners loaded. Hold is repaired in a session of its own with only
-the FF views, with 10 ps of margin over the Liberty's windows and `scan_en` and `test_mode` left free. With both
-corners loaded, OpenSTA takes the slow latency up to the divider's gate at the fast corner too, and then reports
-AXI4-Lite hold misses of about 250 ps that a single-corner timer does not see. For the same reason, the hold
-figures of the later two-corner sessions (global route) are pessimistic on `axi_clk`, and the per-corner final
-reports are the ones to trust.
+propagated tree, and setup is repaired at SS. Hold is repaired in a session of its own with only the FF views,
+with 10 ps of margin over the Liberty's windows and `scan_en` and `test_mode` left free. Most hold buffers sit
+at the banks' inputs, whose Liberty asks 50 ps of hold.
 
 ## Routing
 
 Signals and clocks are routed on M2 to M7, clocks from M4, and M8 and M9 carry only the supply mesh. The global
-router's capacity is reduced by 0.3 on M2, 0.25 on M3 and M4 and 0.2 above. The stage stops with an error and
-writes `route_failed.odb` if the global route overflows after 50 congestion iterations. Setup is repaired once
-more on the global route's parasitics. The ASAP7 technology LEF has no antenna rules, so `repair_antennas` and
-`check_antennas` find nothing. The detailed router runs with `FLOW_THREADS` threads and writes its markers to
-`reports/route_drc.rpt`. Fill is `FILLER` and `FILLERxp5` only, because decap placed after routing can sit
-against wires.
+router's capacity is reduced by 0.5 on M2, 0.35 on M3, 0.25 on M4 and 0.2 above, because pin access on a
+crowded M2 made the first detailed route slow. The stage loads the SS views only, stops with an error and
+writes `route_failed.odb` if the global route overflows after 50 congestion iterations, repairs setup once more
+on the global route's parasitics and saves `global_route.odb`. The ASAP7 technology LEF has no antenna rules,
+so `repair_antennas` and `check_antennas` find nothing. The detailed router runs at most 30 iterations with
+`FLOW_THREADS` threads and writes its markers to `reports/route_drc.rpt`. Fill is `FILLER` and `FILLERxp5`
+only, because decap placed after routing can sit against wires.
 
 ## Final views
 
@@ -178,7 +180,8 @@ against wires.
 platform's KLayout setup. The `.lyt` is generated into the build folder, because its LEF paths count from the
 DEF's folder, and `GDS_ALLOW_EMPTY` is `fake.*` because neither macro has a GDS. KLayout returns success even
 when it loses vias or cells, so the stage fails on any error or warning in its log other than the DEF's units. `final_timing.tcl` runs once for SS and once for FF, each session with only
-that corner's Liberty, parasitics extracted with the platform's RCX rules.
+that corner's Liberty, parasitics extracted with the platform's RCX rules. It writes that corner's SPEF, its
+Liberty timing model (with no driving cell on `clk`, which would be counted into every arc) and `final.sdc`.
 
 ## Checks
 
