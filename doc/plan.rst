@@ -484,6 +484,33 @@ becomes a scan flop after synthesis, in eight chains of equal length from
 is clock gated by a gate whose test enable is ``scan_en``.
 
 
+Clock tree
+----------
+
+The ``clk`` pin sits at the middle of the north edge, over the gap that
+splits lane 0's bank row.  The root buffer stands just inside the pin and
+drives a trunk down that gap to an H-tree, which reaches the clock gates
+and the few ungated registers through balanced levels.  Each gate drives a
+small tree of its own, and the builder delays the ungated branches to match
+the gated ones.  Buffers and gates are SLVT, and the wires are estimated on
+M5, which has about a third of the resistance of the platform's default
+clock estimate.
+
+Two kinds of sink are hung by hand after the tree is built, on measured
+arrivals at SS:
+
+* The divider's clock gate drives the whole ``axi_clk`` tree.  It is moved
+  to the net of the ``clk`` tree whose arrival puts the AXI4-Lite
+  registers level with the mean of the core registers, so the two clocks
+  stay one family with little skew between them.
+* Every macro clock pin gets a buffer of its own beside the pin, fed from
+  an ungated net one buffer ahead of the mean register arrival.  A bank
+  then sees the clock at the same time as its channel registers, which
+  keeps its 50 ps hold windows to a few buffers an input.
+
+The targets are an insertion delay of at most 350 ps at SS on ``clk`` and
+420 ps on ``axi_clk``, at every sink, macros included.
+
 Throughput
 ==========
 

@@ -38,7 +38,7 @@ $(FLOW_BUILD)/$(1).odb: $(call sum,$(FLOW_SCRIPTS)/$(2).tcl $(FLOW_SCRIPTS)/sett
 	    > $(FLOW_BUILD)/logs/$(1).log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/$(1).log; exit 1; }
 endef
 
-.PHONY: synth synth-stat floorplan place check-floorplan check-flow check-faults cts route final
+.PHONY: synth synth-stat floorplan place check-floorplan check-flow check-faults cts route eco final
 
 synth: $(FLOW_BUILD)/synth.v
 
@@ -102,22 +102,26 @@ check-faults: $(FLOW_BUILD)/placed.odb
 $(eval $(call flow_stage,4_1_clock_tree,cts,$(FLOW_BUILD)/placed.odb $(call sum,constraints/func.sdc)))
 $(eval $(call flow_stage,cts,hold,$(FLOW_BUILD)/4_1_clock_tree.odb $(call sum,constraints/func.sdc)))
 $(eval $(call flow_stage,routed,route,$(FLOW_BUILD)/cts.odb $(call sum,constraints/func.sdc)))
+$(eval $(call flow_stage,eco_ss,eco,$(FLOW_BUILD)/routed.odb $(call sum,constraints/func.sdc)))
+$(eval $(call flow_stage,final,eco_hold,$(FLOW_BUILD)/eco_ss.odb $(call sum,constraints/func.sdc)))
 
 cts: $(FLOW_BUILD)/cts.odb
 
 route: $(FLOW_BUILD)/routed.odb
 
+eco: $(FLOW_BUILD)/final.odb
+
 final: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/reports/final_ss_summary.txt $(FLOW_BUILD)/reports/final_ff_summary.txt
 
-$(FLOW_BUILD)/final.gds: $(call sum,$(FLOW_SCRIPTS)/final.tcl $(FLOW_SCRIPTS)/settings.tcl) $(FLOW_BUILD)/routed.odb
+$(FLOW_BUILD)/final.gds: $(call sum,$(FLOW_SCRIPTS)/final.tcl $(FLOW_SCRIPTS)/settings.tcl) $(FLOW_BUILD)/final.odb
 	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$$USER \
-	/usr/bin/time -a -o $(FLOW_BUILD)/logs/times.txt -f "final %e s %M kB" \
+	/usr/bin/time -a -o $(FLOW_BUILD)/logs/times.txt -f "final_views %e s %M kB" \
 	    openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit $(FLOW_SCRIPTS)/final.tcl \
-	    > $(FLOW_BUILD)/logs/final.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/final.log; exit 1; }
+	    > $(FLOW_BUILD)/logs/final_views.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/final_views.log; exit 1; }
 
 # one session a corner
 $(FLOW_BUILD)/reports/final_%_summary.txt: $(call sum,$(FLOW_SCRIPTS)/final_timing.tcl $(FLOW_SCRIPTS)/settings.tcl \
-    constraints/func.sdc) $(FLOW_BUILD)/routed.odb
+    constraints/func.sdc) $(FLOW_BUILD)/final.odb
 	FLOW_CORNER=$* /usr/bin/time -a -o $(FLOW_BUILD)/logs/times.txt -f "final_$* %e s %M kB" \
 	    openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit $(FLOW_SCRIPTS)/final_timing.tcl \
 	    > $(FLOW_BUILD)/logs/final_$*.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/final_$*.log; exit 1; }

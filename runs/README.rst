@@ -81,6 +81,16 @@ propagated clocks.
      - not finished
      - not read
      - ``r1_first_clock_tree_and_route.rst``
+   * - R2
+     - P5's netlist, a170c2d
+     - detailed route (stopped in iteration 0)
+     - -55.7 (global route, after repair)
+     - -187
+     - +6.5 at FF (after repair, 2,745 buffers)
+     - 0
+     - not finished
+     - not read
+     - ``r2_clock_tree_from_floorplan.rst``
 
 Bench figures come from ``signoff run signoff/rigaudon_vre.toml --only
 lock,design,bench`` on the same commits: 1.99 samples per cycle at

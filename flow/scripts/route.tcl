@@ -11,9 +11,7 @@ set_thread_count $thread_count
 
 # global route
 # M8 and M9 carry only the supply mesh, so signals stop at M7.
-dict for {layer adjustment} $layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
+set_layer_adjustments
 if {[catch {
     global_route -congestion_iterations $congestion_iterations \
         -congestion_report_file $report_dir/congestion.rpt -verbose
@@ -49,13 +47,4 @@ set drc_report $report_dir/route_drc.rpt
 set markers [expr {[file exists $drc_report] ? [regexp -all -line {^\s*violation type} [read [open $drc_report]]] : "unknown (no report)"}]
 puts "detailed route: $markers DRC markers"
 
-# routed.odb is renamed into place last, so that make takes the stage as done only once final.odb is written.
-write_db $build_dir/routed.odb.tmp
-
-# fill
-filler_placement $fill_cells
-check_placement
-global_connect
-
-save_stage final
-file rename -force $build_dir/routed.odb.tmp $build_dir/routed.odb
+save_stage routed

@@ -60,7 +60,13 @@ set thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS)
 set layer_adjustments {M2 0.5 M3 0.35 M4 0.25 M5 0.2 M6 0.2 M7 0.2}
 set congestion_iterations 50
 # Decap is left out because it would be placed against finished wires.
-set fill_cells [list FILLERxp5_ASAP7_75t_$primary_flavour FILLER_ASAP7_75t_$primary_flavour]
+# Each flavour needs fillers of its own implant next to its cells.
+set fill_cells {}
+foreach flavour {R L SL} {
+    if {[lsearch [concat $vt_list [list $clock_vt]] [string map {R RVT L LVT SL SLVT} $flavour]] >= 0} {
+        lappend fill_cells FILLERxp5_ASAP7_75t_$flavour FILLER_ASAP7_75t_$flavour
+    }
+}
 
 # scan
 set scan_chains 8
@@ -188,4 +194,73 @@ proc report_clock_figures {file {corners {slow fast}}} {
     report_clock_latency >> $file
     report_clock_skew >> $file
     puts [read [open $file]]
+}
+
+# ECO helpers
+proc set_layer_adjustments {} {
+    global layer_adjustments
+    dict for {layer adjustment} $layer_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+}
+
+proc cell_masters {} {
+    set masters {}
+    foreach inst [[ord::get_db_block] getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+    return $masters
+}
+
+# Places the cells that are new or resized since masters_before with every other cell locked, takes the wires
+# off the nets whose pins changed (and off touched_nets), and routes them again. Call global_route
+# -start_incremental (after set_layer_adjustments) before the edits.
+proc route_changes {masters_before touched_nets drc_report} {
+    set block [ord::get_db_block]
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+            lappend changed $inst
+        } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} { $inst setPlacementStatus PLACED }
+    }
+    foreach inst $changed {
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend touched_nets $net }
+        }
+    }
+    set touched_nets [lsort -unique $touched_nets]
+    foreach net $touched_nets {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    # The incremental router rebuilds its grid from the guides of the routed nets and then reports
+    # congestion that the detailed route of those nets does not have, so it is allowed here and the
+    # detailed router's markers decide.
+    global_route -end_incremental -allow_congestion
+    puts "eco: [llength $changed] cells added or resized, [llength $touched_nets] nets routed again"
+    if {![llength $touched_nets]} return
+    detailed_route -output_drc $drc_report -verbose 1
+    set markers [expr {[file exists $drc_report] ? [regexp -all -line {^\s*violation type} [read [open $drc_report]]] : 0}]
+    puts "eco detailed route: $markers DRC markers"
+}
+
+# Hold repair with the test controls free, so that shift paths are repaired as well.
+proc repair_hold {} {
+    global hold_margin scan_enable_port
+    unset_case_analysis [get_ports $scan_enable_port]
+    unset_case_analysis [get_ports test_mode]
+    repair_timing -hold -hold_margin $hold_margin
+    set_case_analysis 0 [get_ports $scan_enable_port]
+    set_case_analysis 0 [get_ports test_mode]
+}
+
+proc extract_routed {} {
+    global platform_dir
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 }

@@ -23,7 +23,8 @@ The top Makefile includes `flow/flow.mk`. Its variables are `FLOW_BUILD` (build 
 | `check-flow` | `flow/scripts/check_flow.tcl` on `placed.odb`, once for each mode |
 | `check-faults` | spoilt copies of `placed.odb` in `faults/`, each of which one of the two checks must reject |
 | `cts` | `4_1_clock_tree.odb` and `cts.odb` |
-| `route` | `routed.odb` and `final.odb` (with fill) |
+| `route` | `routed.odb` |
+| `eco` | `eco_ss.odb` and `final.odb`, the routed database after the timing ECO, with fill |
 | `final` | `final.gds`, `final.def`, `final.v`, `final.lef`, `final_SS.spef`, `final_FF.spef`, `rigaudon_vre_ss.lib`, `rigaudon_vre_ff.lib`, `final.sdc` and the final timing reports |
 
 The stages are, in order:
@@ -43,7 +44,9 @@ The stages are, in order:
 | timing, area, picture | `scripts/report_timing.tcl` | `reports/` |
 | clock tree and setup repair | `scripts/cts.tcl` | `4_1_clock_tree.odb` |
 | hold repair at FF | `scripts/hold.tcl` | `cts.odb` |
-| global and detailed routing, fill | `scripts/route.tcl` | `routed.odb`, `final.odb` |
+| global and detailed routing | `scripts/route.tcl` | `global_route.odb`, `routed.odb` |
+| timing ECO at SS: port skew, sizing, hold | `scripts/eco.tcl` | `eco_ss.odb` |
+| hold ECO at FF, fill | `scripts/eco_hold.tcl` | `final.odb` |
 | DEF, netlist, abstract, GDS, picture | `scripts/final.tcl` | `final.gds` |
 | extracted timing, one corner a session | `scripts/final_timing.tcl` | `reports/final_*` |
 
@@ -171,8 +174,24 @@ crowded M2 made the first detailed route slow. The stage loads the SS views only
 writes `route_failed.odb` if the global route overflows after 50 congestion iterations, repairs setup once more
 on the global route's parasitics and saves `global_route.odb`. The ASAP7 technology LEF has no antenna rules,
 so `repair_antennas` and `check_antennas` find nothing. The detailed router runs at most 30 iterations with
-`FLOW_THREADS` threads and writes its markers to `reports/route_drc.rpt`. Fill is `FILLER` and `FILLERxp5`
-only, because decap placed after routing can sit against wires.
+`FLOW_THREADS` threads and writes its markers to `reports/route_drc.rpt`. Fill is `FILLER` and `FILLERxp5` of every
+flavour in the layout, since the placer asks for fill of the SLVT implant beside SLVT cells, and no decap,
+because decap placed after routing can sit against wires. Fill is placed at the end of the ECO.
+
+## Timing ECO
+
+The ECO works on `routed.odb` in two sessions, one corner each, with parasitics extracted by the platform's RCX
+rules. `eco.tcl` runs at SS. For each endpoint of a failing setup path from an input port, the capture clock
+pin (of a register or a clock gate) is delayed by `BUFx2` cells, one at a time, until the path meets it with
+5 ps to spare, as far as the paths leaving the captured registers keep 20 ps of their slack and no later than
+25 ps after the mean register arrival, which bounds the skew at port registers. The port budgets count from
+the mean arrival while a clock gate's enable is checked about 100 ps before it, which is why such paths miss
+first. Setup is then repaired by sizing alone, and hold at SS, with the test controls free. `eco_hold.tcl`
+repairs hold at FF and places the fill. In both sessions the new and resized cells are placed with every
+other cell locked, the nets whose pins changed lose their wires, and the router routes them again. The
+incremental global router rebuilds its grid from the routed nets' guides and reports congestion that the
+detailed route does not have, so the ECO allows it and the detailed router's markers decide. Each ECO
+detailed route walks the whole block once, about 25 minutes at 8 threads.
 
 ## Final views
 
