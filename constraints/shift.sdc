@@ -33,11 +33,29 @@ set_load 5 [all_outputs]
 # port budgets against the mean clock arrival
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set inputs [all_inputs -no_clocks]
+set axi_outside [at_mean_arrival axi_clk]
+
+# The resets have no budget, only the bound below. The AXI4-Lite ports count from their own clock's mean,
+# because its registers sit behind the divider's gate, later than the core's.
+set axi_inputs [get_ports -filter "direction == input" s_axi_*]
+set axi_outputs [get_ports -filter "direction == output" s_axi_*]
+set inputs {}
+foreach port [all_inputs -no_clocks] {
+    set name [get_full_name $port]
+    if {$name ni {rst_n axi_rst_n} && ![string match s_axi_* $name]} { lappend inputs $port }
+}
+set outputs {}
+foreach port [all_outputs] {
+    if {![string match s_axi_* [get_full_name $port]]} { lappend outputs $port }
+}
 set_input_delay {*}$outside -max 3000 $inputs
 set_input_delay {*}$outside -min 0 $inputs
-set_output_delay {*}$outside -max 3000 [all_outputs]
-set_output_delay {*}$outside -min 0 [all_outputs]
+set_output_delay {*}$outside -max 3000 $outputs
+set_output_delay {*}$outside -min 0 $outputs
+set_input_delay {*}$axi_outside -max 3000 $axi_inputs
+set_input_delay {*}$axi_outside -min 0 $axi_inputs
+set_output_delay {*}$axi_outside -max 3000 $axi_outputs
+set_output_delay {*}$axi_outside -min 0 $axi_outputs
 
 # asynchronous resets
 # Both resets are asserted without a clock, so their paths to the synchronizers are only bounded to one period.

@@ -46,7 +46,9 @@ Entries marked "not run yet" are still open.
      - High
      - Bank access starts at AG, and a killed sample is cleared in the
        return register.  Bank access now takes five edges at every bank.
-     - routed timing to every bank (not run yet), ``+test=skips``
+     - routed timing to every bank (``scripts/check_targets.tcl``, R3:
+       every stage of all 16 banks meets SS, worst 24.5 ps),
+       ``+test=skips``
    * - 5
      - The AXI4-Lite ready outputs could stay high while a core reset had
        stopped ``axi_clk``, and were X at power-up, so the SoC could see a
@@ -73,8 +75,10 @@ Entries marked "not run yet" are still open.
        report and once as added macro power.
      - Medium
      - ``macro_mw`` only tops the reported macro power up to 2.5 mW and
-       1 mW.
-     - IR run (not run yet)
+       1 mW.  The macros' Liberty already gives 3.0 mW and 5.9 mW at the
+       workload, so nothing is added.
+     - IR run of ``signoff`` (R3: 1.89% drop, each macro's power in
+       ``power/instances.tsv``)
    * - 9
      - A ray whose last slot was a skip never retired, because the kill
        also cleared the last-slot flag.
@@ -114,3 +118,17 @@ Entries marked "not run yet" are still open.
        twelve contexts are marching.
      - ``+test=workload`` (throughput), ``+test=random +seed=N``,
        ``+test=review``
+   * - 14
+     - ``STATUS.COMMITTED`` lives on ``axi_clk``, which stops while
+       ``rst_n`` is low.  A flag left at 1 was cleared only by the first
+       ``axi_clk`` edge after the reset, one cycle after the core had read
+       it, so ``load_ready`` rose for one cycle before any commit.  Seen in
+       the gate simulation of the final netlist from a random start, and
+       in the RTL from random starts.
+     - High
+     - The core takes the flag only while the AXI4-Lite side is out of
+       reset (``committed & axi_active``), which is after the first
+       ``axi_clk`` edge has cleared it.
+     - ``signoff`` gatesim from random starts (R3 fails; the fix passes
+       32 random-start RTL runs of ``config``, ``resets``, ``axi`` and
+       ``workload``; layout not yet rebuilt)

@@ -152,20 +152,32 @@ of the cycle.
 Hand-off views
 ==============
 
+``make final`` writes them into the build folder (``build/flow`` by
+default).
+
 .. list-table::
    :header-rows: 1
 
    * - View
+     - File
      - Contents
    * - GDS
-     - Final layout of ``rigaudon_vre``
+     - ``final.gds``
+     - Final layout of ``rigaudon_vre``; the macros are black boxes
    * - LEF
+     - ``final.lef``
      - Abstract with outline, pins and routing blockages
    * - Liberty
-     - Timing model at the SS, TT and FF corners
+     - ``rigaudon_vre_ss.lib``, ``rigaudon_vre_ff.lib``
+     - Timing models at SS and FF, each written in a session with only
+       that corner loaded and with no driving cell on ``clk``
    * - Netlist
+     - ``final.v``
      - Final Verilog netlist, with the scan chains stitched
    * - SPEF
+     - ``final_SS.spef``, ``final_FF.spef``
      - Parasitics extracted from the final layout
    * - SDC
-     - One set of constraints per mode (``func`` and ``shift``)
+     - ``final.sdc``, and ``constraints/func.sdc`` and ``shift.sdc``
+     - The functional constraints as applied, and the source
+       constraints of each mode

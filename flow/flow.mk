@@ -102,14 +102,16 @@ check-faults: $(FLOW_BUILD)/placed.odb
 $(eval $(call flow_stage,4_1_clock_tree,cts,$(FLOW_BUILD)/placed.odb $(call sum,constraints/func.sdc)))
 $(eval $(call flow_stage,cts,hold,$(FLOW_BUILD)/4_1_clock_tree.odb $(call sum,constraints/func.sdc)))
 $(eval $(call flow_stage,routed,route,$(FLOW_BUILD)/cts.odb $(call sum,constraints/func.sdc)))
+$(eval $(call flow_stage,final,fill,$(FLOW_BUILD)/routed.odb))
+# The ECO's incremental detailed route does not converge yet, so its result is not the final database.
 $(eval $(call flow_stage,eco_ss,eco,$(FLOW_BUILD)/routed.odb $(call sum,constraints/func.sdc)))
-$(eval $(call flow_stage,final,eco_hold,$(FLOW_BUILD)/eco_ss.odb $(call sum,constraints/func.sdc)))
+$(eval $(call flow_stage,eco_final,eco_hold,$(FLOW_BUILD)/eco_ss.odb $(call sum,constraints/func.sdc)))
 
 cts: $(FLOW_BUILD)/cts.odb
 
 route: $(FLOW_BUILD)/routed.odb
 
-eco: $(FLOW_BUILD)/final.odb
+eco: $(FLOW_BUILD)/eco_final.odb
 
 final: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/reports/final_ss_summary.txt $(FLOW_BUILD)/reports/final_ff_summary.txt
 

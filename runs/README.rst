@@ -91,7 +91,18 @@ propagated clocks.
      - not finished
      - not read
      - ``r2_clock_tree_from_floorplan.rst``
+   * - R3
+     - 8ec0aa8 (RTL freeze), stages of 6e8ae11
+     - routed, filled, GDS; whole ``signoff run``
+     - -26.7 (signoff, SS)
+     - -38
+     - -18.6 at FF, -1.5 at TT (signoff)
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 8,400
+     - ``r3_first_routed_signoff.rst``
 
-Bench figures come from ``signoff run signoff/rigaudon_vre.toml --only
+The whole sign-off run of R3 is recorded in ``signoff.csv`` (``signoff run
+--record``).  Bench figures come from ``signoff run signoff/rigaudon_vre.toml --only
 lock,design,bench`` on the same commits: 1.99 samples per cycle at
 fe4bb64 and a750da5.

@@ -35,6 +35,22 @@ reason why no port can show it.
      - survives; it reloads the voxel register with the same word, which
        no later stage reads before a real read reloads it
 
+After the chunk-control change of 8ec0aa8 the mutant draw numbers
+differ, and a new survivor appeared in the CI run and in R3's sign-off run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Outcome
+   * - 106 (draw of 8ec0aa8)
+     - ``vre_chunk_control`` ``at_last_beat`` inverted in
+       ``last_beat_accept``.  Survives, and it is equivalent: that term now
+       feeds only the tail counter, which every other beat of the chunk
+       loads with 1 as well, so the counter holds 1 at the last beat in
+       both designs and the tail ends in the same cycle.  The phase takes
+       the last beat through its own term.
+
 The reasons for 98 and 99 come from reading the RTL and from a side-by-side
 simulation of the correct and mutated loader over 30 loads, run outside the
 repository.  The lone-ray latency check sees only lane 0, because the ray

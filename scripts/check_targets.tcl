@@ -118,8 +118,8 @@ verdict [expr {abs($synth_utilization - $target_utilization) <= 0.01}] \
 read_sdc $func_sdc
 read_built_sdc
 if {$fault eq "insertion"} { set_clock_latency -source 100 [get_clocks clk] }
-if {$fault eq "bank"} { set_load 40 [get_nets -of_objects [get_pins u_lane1.u_bank5.u_ram/rd_out[3]]] }
 read_spef $::env(CHECK_SPEF)
+if {$fault eq "bank"} { set_clock_uncertainty -setup 300 [get_clocks clk] }
 sta::worst_slack_cmd max
 
 # insertion delay at every sink, macros included

@@ -9,7 +9,7 @@ fourstate:
 fourstate-fault:
 	@if tests/fourstate/run.sh --no-reset; then \
 	    echo "fourstate-fault: FAIL (the run without reset passed)"; exit 1; fi
-	@grep -q '^fourstate: load_ready wrong in .* first x' build/checks/fourstate/no_reset/run.log \
+	@grep -q '^fourstate: load_ready wrong in .* first x' $${CHECKS_BUILD:-build/checks}/fourstate/no_reset/run.log \
 	    || { echo "fourstate-fault: FAIL (the run without reset did not report an unknown load_ready)"; exit 1; }
 	@echo "fourstate-fault: PASS (the run without reset reports unknown control outputs)"
 
@@ -20,7 +20,7 @@ scan-shift:
 scan-shift-fault:
 	@if tests/scan/run.sh --wrong-length; then \
 	    echo "scan-shift-fault: FAIL (a wrong chain length passed)"; exit 1; fi
-	@grep -q '^scan chain 0: FAIL' build/checks/scan/wrong_length/shift.log \
-	    && [ "$$(grep -c '^scan chain [1-7]: PASS' build/checks/scan/wrong_length/shift.log)" -eq 7 ] \
+	@grep -q '^scan chain 0: FAIL' $${CHECKS_BUILD:-build/checks}/scan/wrong_length/shift.log \
+	    && [ "$$(grep -c '^scan chain [1-7]: PASS' $${CHECKS_BUILD:-build/checks}/scan/wrong_length/shift.log)" -eq 7 ] \
 	    || { echo "scan-shift-fault: FAIL (chain 0 alone was expected to fail)"; exit 1; }
 	@echo "scan-shift-fault: PASS (the wrong length of chain 0 is caught)"

@@ -25,4 +25,4 @@ filler_placement $fill_cells
 check_placement
 global_connect
 
-save_stage final
+save_stage eco_final

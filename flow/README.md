@@ -24,7 +24,7 @@ The top Makefile includes `flow/flow.mk`. Its variables are `FLOW_BUILD` (build 
 | `check-faults` | spoilt copies of `placed.odb` in `faults/`, each of which one of the two checks must reject |
 | `cts` | `4_1_clock_tree.odb` and `cts.odb` |
 | `route` | `routed.odb` |
-| `eco` | `eco_ss.odb` and `final.odb`, the routed database after the timing ECO, with fill |
+| `eco` | `eco_ss.odb` and `eco_final.odb`, the routed database after the timing ECO, with fill |
 | `final` | `final.gds`, `final.def`, `final.v`, `final.lef`, `final_SS.spef`, `final_FF.spef`, `rigaudon_vre_ss.lib`, `rigaudon_vre_ff.lib`, `final.sdc` and the final timing reports |
 
 The stages are, in order:
@@ -45,8 +45,9 @@ The stages are, in order:
 | clock tree and setup repair | `scripts/cts.tcl` | `4_1_clock_tree.odb` |
 | hold repair at FF | `scripts/hold.tcl` | `cts.odb` |
 | global and detailed routing | `scripts/route.tcl` | `global_route.odb`, `routed.odb` |
-| timing ECO at SS: port skew, sizing, hold | `scripts/eco.tcl` | `eco_ss.odb` |
-| hold ECO at FF, fill | `scripts/eco_hold.tcl` | `final.odb` |
+| fill | `scripts/fill.tcl` | `final.odb` |
+| timing ECO at SS: port skew, sizing, hold (`make eco`, not yet in the chain) | `scripts/eco.tcl` | `eco_ss.odb` |
+| hold ECO at FF, fill (`make eco`) | `scripts/eco_hold.tcl` | `eco_final.odb` |
 | DEF, netlist, abstract, GDS, picture | `scripts/final.tcl` | `final.gds` |
 | extracted timing, one corner a session | `scripts/final_timing.tcl` | `reports/final_*` |
 
@@ -190,8 +191,9 @@ first. Setup is then repaired by sizing alone, and hold at SS, with the test con
 repairs hold at FF and places the fill. In both sessions the new and resized cells are placed with every
 other cell locked, the nets whose pins changed lose their wires, and the router routes them again. The
 incremental global router rebuilds its grid from the routed nets' guides and reports congestion that the
-detailed route does not have, so the ECO allows it and the detailed router's markers decide. Each ECO
-detailed route walks the whole block once, about 25 minutes at 8 threads.
+detailed route does not have, so the ECO allows it and the detailed router's markers decide. In its first
+run (R3) that detailed route grew past a million markers in its first iteration and was stopped, so the
+ECO is kept out of the chain: `final.odb` is the routed database with fill (`fill.tcl`), until the ECO routes.
 
 ## Final views
 
