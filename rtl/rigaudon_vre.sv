@@ -88,6 +88,7 @@ module rigaudon_vre #(
     logic [31:0] read_data;
     logic        read_mapped;
     logic        committed;
+    logic        core_committed;
     logic        copy_valid;
     logic [1:0]  phase;
     logic [2:0][11:0] register_step;
@@ -152,6 +153,11 @@ module rigaudon_vre #(
     logic [2:0][11:0] step;
     logic [2:0][19:0] recip;
 
+    // The commit flag lives on axi_clk, which stops while rst_n is low, so it
+    // keeps its old value until the first axi_clk edge after a reset. The
+    // core takes it only once the AXI4-Lite side is out of reset.
+    assign core_committed = committed & axi_active;
+
     vre_chunk_control u_chunk_control (
         .clk                (clk),
         .rst                (rst),
@@ -165,7 +171,7 @@ module rigaudon_vre #(
         .result_last_accept (result_last_accept),
         .render_next        (render_next),
         .phase              (phase),
-        .committed          (committed),
+        .committed          (core_committed),
         .register_step      (register_step),
         .register_recip     (register_recip),
         .copy_valid         (copy_valid),
