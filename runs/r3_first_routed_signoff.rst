@@ -74,8 +74,11 @@ hold at -21.3 ps (SS), repaired 34 cells and took the wires off 68 nets.
 The incremental global route then stopped with ``GRT-0116`` (congestion),
 after ``GRT-0304`` on a net whose guides it could not restore.  With
 ``-allow_congestion`` the detailed router's first iteration grew to over a
-million markers (1,005,817 at 60%) and was stopped.  The cause is not
-found yet.  The final database is therefore the routed one with fill only,
+million markers (1,005,817 at 60%) and was stopped.  A plain ``detailed_route`` on the
+same routed database in a new session, with no incremental global route,
+ran 20% of its first iteration with no marker before it was stopped, so
+the incremental global route (its guides rebuilt for every net) is the
+suspect.  The cause is not confirmed yet.  The final database is therefore the routed one with fill only,
 and the hold misses below are open.
 
 Sign-off
