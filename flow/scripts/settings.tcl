@@ -196,7 +196,7 @@ proc report_clock_figures {file {corners {slow fast}}} {
     puts [read [open $file]]
 }
 
-# ECO helpers
+# ECO procedures
 proc set_layer_adjustments {} {
     global layer_adjustments
     dict for {layer adjustment} $layer_adjustments {
