@@ -93,3 +93,9 @@ top_supply_layer = "M9"        # M8 and M9 carry power
 [[goal]]
 figure = "bench_samples_per_cycle"
 min = 1.95
+
+# outline frozen with the RTL: die 287.442 x 207.360 um around a core of 283.122 x 203.040 um
+# (52% utilization of the frozen netlist, 1.4:1 east-west); it never grows
+[[goal]]
+figure = "die_area_um2"
+max = 59604
