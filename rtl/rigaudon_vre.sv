@@ -196,6 +196,7 @@ module rigaudon_vre #(
         .clk                     (clk),
         .rst                     (rst),
         .scan_en                 (scan_en),
+        .load_ready              (load_ready),
         .load_accept             (load_accept),
         .beat_number             (beat_number),
         .load_data               (load_data),

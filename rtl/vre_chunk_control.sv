@@ -147,7 +147,11 @@ module vre_chunk_control (
 
     // Configuration copy.  Without a copy the registers are taken even when
     // uncommitted, which can only happen if a step write lands between the
-    // commit and the first beat.
+    // commit and the first beat.  The copy follows the registers while it is
+    // armed and stops at the first beat, so that load_valid reaches only
+    // copy_valid and no clock gate: a gate's enable is checked well ahead
+    // of the clock that the port budget counts from.  Nothing reads the copy
+    // in the load phase.
     assign copy_armed = load_ready & beat_number == 11'd0 & (committed | ~copy_valid);
     assign copy_load = load_valid & copy_armed;
 
@@ -161,7 +165,7 @@ module vre_chunk_control (
 
     vre_clock_gate u_copy_gate (
         .clk         (clk),
-        .enable      (copy_load),
+        .enable      (copy_armed),
         .test_enable (scan_en),
         .gated_clk   (copy_clk)
     );

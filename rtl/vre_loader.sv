@@ -9,6 +9,7 @@ module vre_loader (
     input  logic         rst,
     input  logic         scan_en,
 
+    input  logic         load_ready,
     input  logic         load_accept,
     input  logic [10:0]  beat_number,
     input  logic [127:0] load_data,
@@ -45,6 +46,9 @@ module vre_loader (
     endfunction
 
     // Beat register at the port
+    // The register takes the port whenever it is ready, and beat_valid marks
+    // the beats.  load_valid then drives no clock gate's enable, which is
+    // checked well ahead of the clock that the port budget counts from.
     logic beat_valid;
     logic [10:0] beat;
     logic [15:0][7:0] voxel;
@@ -52,7 +56,7 @@ module vre_loader (
 
     vre_clock_gate u_beat_gate (
         .clk         (clk),
-        .enable      (load_accept),
+        .enable      (load_ready),
         .test_enable (scan_en),
         .gated_clk   (beat_clk)
     );
