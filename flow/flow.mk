@@ -101,7 +101,9 @@ check-faults: $(FLOW_BUILD)/placed.odb
 # clock tree, routing and final views
 $(eval $(call flow_stage,4_1_clock_tree,cts,$(FLOW_BUILD)/placed.odb $(call sum,constraints/func.sdc)))
 $(eval $(call flow_stage,cts,hold,$(FLOW_BUILD)/4_1_clock_tree.odb $(call sum,constraints/func.sdc)))
-$(eval $(call flow_stage,routed,route,$(FLOW_BUILD)/cts.odb $(call sum,constraints/func.sdc)))
+$(eval $(call flow_stage,5_1_global_route,groute,$(FLOW_BUILD)/cts.odb $(call sum,constraints/func.sdc)))
+$(eval $(call flow_stage,5_2_global_route_hold,groute_hold,$(FLOW_BUILD)/5_1_global_route.odb $(call sum,constraints/func.sdc)))
+$(eval $(call flow_stage,routed,route,$(FLOW_BUILD)/5_2_global_route_hold.odb))
 $(eval $(call flow_stage,final,fill,$(FLOW_BUILD)/routed.odb))
 # The ECO's incremental detailed route does not converge yet, so its result is not the final database.
 $(eval $(call flow_stage,eco_ss,eco,$(FLOW_BUILD)/routed.odb $(call sum,constraints/func.sdc)))

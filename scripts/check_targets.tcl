@@ -115,10 +115,10 @@ verdict [expr {abs($synth_utilization - $target_utilization) <= 0.01}] \
         [expr {100 * ($final_area + $macro_area) / $core_area}]]
 
 # routed timing
-read_sdc $func_sdc
+# parasitics ahead of the SDC, whose port reference pin follows them
+read_spef $::env(CHECK_SPEF)
 read_built_sdc
 if {$fault eq "insertion"} { set_clock_latency -source 100 [get_clocks clk] }
-read_spef $::env(CHECK_SPEF)
 if {$fault eq "bank"} { set_clock_uncertainty -setup 300 [get_clocks clk] }
 sta::worst_slack_cmd max
 

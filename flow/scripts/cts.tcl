@@ -37,12 +37,37 @@ puts "[llength $macro_clocks] macro clock pins taken off the tree"
 
 # tree
 repair_clock_inverters
+# Leaf clusters are bounded in size and diameter so that every clock pin stays under the 60 ps slew
+# limit at TT. The builder's own choice of 20 sinks over 50 um left 7 pins at 69 ps after routing.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-    -sink_clustering_enable -balance_levels -repair_clock_nets
+    -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_diameter -balance_levels -repair_clock_nets
 
-read_built_sdc
+# The SDC picks its port reference pin from the parasitics loaded when it is read, so they come first.
 estimate_parasitics -placement
+read_built_sdc
 sta::worst_slack_cmd max
+
+# leaf drivers
+# A tree buffer whose slowest clock pin is over the slew target becomes the largest clock buffer.
+set largest_buffer [[ord::get_db] findMaster $clock_root_buffer]
+set upsized 0
+foreach pin [clock_sink_pins] {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew] || $slew <= $clock_slew_target} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    foreach term [$net getITerms] {
+        if {![$term isOutputSignal]} continue
+        set driver [$term getInst]
+        set master [[$driver getMaster] getName]
+        if {$master in $clock_buffers} {
+            $driver swapMaster $largest_buffer
+            incr upsized
+        }
+    }
+}
+estimate_parasitics -placement
+puts "$upsized clock buffers upsized for slew"
 
 # Late arrival at a pin in ps, over the loaded corners.
 proc late_arrival {pin} {
@@ -214,8 +239,8 @@ global_connect
 detailed_placement
 
 # timing after the tree
-read_built_sdc
 estimate_parasitics -placement
+read_built_sdc
 report_clock_figures $report_dir/cts_clock.txt SS
 report_stage_timing cts_pre_repair
 

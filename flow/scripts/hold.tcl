@@ -4,10 +4,10 @@ source [file join [file dirname [info script]] settings.tcl]
 # With both corners loaded, the divided clock takes the slow latency up to its gate at the fast corner
 # too, which shows AXI4-Lite hold misses of 250 ps that a single-corner timer does not see.
 load_stage 4_1_clock_tree FF
-read_built_sdc
 set_layer_parasitics
 set_dont_use $repair_dont_use
 estimate_parasitics -placement
+read_built_sdc
 report_stage_timing hold_before
 
 # The test controls are freed so that the scan enable tree gets hold repair as well.

@@ -52,7 +52,13 @@ set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_gate_master ICGx2_ASAP7_75t_SL
 set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL}
 set clock_pins {clk rclk wclk}
+set clock_cluster_size 16
+set clock_cluster_diameter 40
+set clock_slew_target 52
 set hold_margin 10
+set route_hold_margin 15
+set route_slew_margin 15
+set route_cap_margin 15
 set thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
 
 # routing
@@ -190,10 +196,43 @@ proc report_clock_figures {file {corners {slow fast}}} {
             puts $report [format "%-8s %-8s mean insertion %.1f ps" $clock $corner $mean]
         }
     }
+    lassign [clock_pin_slew] worst worst_pin over
+    puts $report [format "clock-pin slew %.1f ps at %s, %d pins over %.0f ps" $worst $worst_pin $over \
+        $::clock_slew_target]
     close $report
     report_clock_latency >> $file
     report_clock_skew >> $file
     puts [read [open $file]]
+}
+
+# Worst slew over the clock pins of registers, clock gates and macros, and the pins over the target.
+proc clock_sink_pins {} {
+    global clock_pins
+    set pins [all_registers -clock_pins]
+    foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*"] { lappend pins [get_pins -of_objects $cell -filter "name == CLK"] }
+    foreach cell [get_cells -hierarchical -filter "ref_name =~ fake*"] {
+        foreach name $clock_pins { lappend pins {*}[get_pins -quiet [get_full_name $cell]/$name] }
+    }
+    return $pins
+}
+
+proc clock_pin_slew {} {
+    global clock_slew_target
+    set worst 0.0
+    set worst_pin ""
+    set over 0
+    set pins [clock_sink_pins]
+    foreach pin $pins {
+        set slew [get_property $pin slew_max]
+        if {![string is double -strict $slew]} continue
+        if {$slew > $clock_slew_target} { incr over }
+        if {$slew > $worst} {
+            set worst $slew
+            set worst_pin [get_full_name $pin]
+        }
+    }
+    if {![llength $pins]} { error "no clock pins found" }
+    return [list $worst $worst_pin $over]
 }
 
 # ECO procedures
@@ -250,11 +289,12 @@ proc route_changes {masters_before touched_nets drc_report} {
 }
 
 # Hold repair with the test controls free, so that shift paths are repaired as well.
-proc repair_hold {} {
+proc repair_hold {{margin ""}} {
     global hold_margin scan_enable_port
+    if {$margin eq ""} { set margin $hold_margin }
     unset_case_analysis [get_ports $scan_enable_port]
     unset_case_analysis [get_ports test_mode]
-    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -hold -hold_margin $margin
     set_case_analysis 0 [get_ports $scan_enable_port]
     set_case_analysis 0 [get_ports test_mode]
 }
