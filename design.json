@@ -68,7 +68,10 @@
       "+test=review",
       "+test=resets +seed=3",
       "+test=axi",
-      "+test=config"
+      "+test=config",
+      "+test=commit_reset +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=commit_reset +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=config +seed=7 +verilator+rand+reset+2 +verilator+seed+7"
     ],
     "timescale": "1ns/1ps"
   },

@@ -140,7 +140,7 @@ module rigaudon_vre_tb;
 
     clocking cb @(posedge clk);
         default input #1step;
-        input load_ready, setup_ready, result_valid, result_data, result_last;
+        input load_ready, setup_ready, result_valid, result_data, result_last, axi_clock_enable;
     endclocking
 
     // The drivers set these, and the ports follow 50 ps after every clk
@@ -674,22 +674,36 @@ module rigaudon_vre_tb;
         end
     endtask
 
-    // One ray at a time, each offered two cycles after the block has
-    // returned every earlier ray
-    task automatic send_lone(input int slot);
+    // Sending order of the latency passes.  Pass 0 sends the rays in file
+    // order, pass 1 in pairs (0, 1), (2, 3) and so on, pass 2 in pairs
+    // (1, 0), (3, 2), so that every ray comes second once.
+    function automatic int lone_order(int pass, int count, int n);
+        if (pass == 2 && n % 2 == 0 && n + 1 < count)
+            return n + 1;
+        if (pass == 2 && n % 2 == 1)
+            return n - 1;
+        return n;
+    endfunction
+
+    // Each ray, or each pair in passes 1 and 2, is offered two cycles after
+    // the block has returned every earlier ray.  The second ray of a pair is
+    // offered in the cycle after the first is taken.
+    task automatic send_lone(input int slot, input int pass);
         int my_epoch;
         int count;
 
         my_epoch = traffic_epoch;
         count = info[slot][0];
-        for (int i = 0; i < count && traffic_epoch == my_epoch; i++) begin
-            @(cb);
-            while (traffic_epoch == my_epoch && !(phase_now == 2 && rays_in == results_out))
+        for (int n = 0; n < count && traffic_epoch == my_epoch; n++) begin
+            if (pass == 0 || n % 2 == 0) begin
                 @(cb);
-            repeat (2) @(cb);
+                while (traffic_epoch == my_epoch && !(phase_now == 2 && rays_in == results_out))
+                    @(cb);
+                repeat (2) @(cb);
+            end
             next_setup_valid = 1'b1;
-            next_setup_data = rays[slot][i];
-            next_setup_last = (i == count - 1);
+            next_setup_data = rays[slot][lone_order(pass, count, n)];
+            next_setup_last = (n == count - 1);
             do @(cb); while (!cb.setup_ready && traffic_epoch == my_epoch);
             next_setup_valid = 1'b0;
             next_setup_last = 1'b0;
@@ -956,45 +970,70 @@ module rigaudon_vre_tb;
     // Lone rays, whose running max never changes, so that the model's slot
     // count is exact.  Every ray must take LATENCY + REISSUE x (slots - 1)
     // cycles from its setup beat to its first valid result.
+    //
+    // A lone ray always finds both lanes empty, so the block may well give
+    // every one to the same lane.  Pairs reach the other lane too.  Two rays
+    // taken d cycles apart, d not a multiple of the reissue loop, never want
+    // an issue slot in the same cycle, whichever lanes they are given, so
+    // both keep the lone latency as long as their results are due at least
+    // three cycles apart.
     task automatic test_latency();
         int done_before;
         int slot;
-        int tag;
-        int measured;
-        int wanted;
-        int longest;
+        int count;
+        int first;
+        int second;
+        int apart;
+        int due_apart;
 
         read_case("latency");
         quiet_traffic();
         for (int c = 0; c < case_chunks; c++) begin
             slot = c % 2;
             read_chunk(slot, c);
-            program_config(slot, 1'b0);
-            commit();
-            done_before = chunks_done;
-            fork
-                load_chunk(slot);
-                send_lone(slot);
-            join
-            wait_chunks(done_before + 1);
-            if (chunks_done != done_before + 1) begin
-                fail($sformatf("latency chunk %0d did not finish", c));
-                return;
-            end
+            count = info[slot][0];
+            for (int pass = 0; pass < 3; pass++) begin
+                program_config(slot, 1'b0);
+                commit();
+                done_before = chunks_done;
+                fork
+                    load_chunk(slot);
+                    send_lone(slot, pass);
+                join
+                wait_chunks(done_before + 1);
+                if (chunks_done != done_before + 1) begin
+                    fail($sformatf("latency chunk %0d pass %0d did not finish", c, pass));
+                    return;
+                end
 
-            longest = 0;
-            for (int i = 0; i < info[slot][0]; i++) begin
-                tag = rays[slot][i][13:0];
-                measured = result_cycle[tag] - setup_cycle[tag];
-                wanted = LATENCY + REISSUE * (ray_slots[slot][i] - 1);
-                if (ray_slots[slot][i] > longest)
-                    longest = ray_slots[slot][i];
-                if (measured != wanted)
-                    fail($sformatf("latency chunk %0d ray %0d tag 0x%04h: %0d cycles for %0d slots, expected %0d",
-                                   c, i, tag, measured, ray_slots[slot][i], wanted));
+                for (int i = 0; i < count; i++)
+                    check_latency(slot, c, pass, i);
+                for (int n = 0; pass > 0 && n + 1 < count; n += 2) begin
+                    first = lone_order(pass, count, n);
+                    second = lone_order(pass, count, n + 1);
+                    apart = setup_cycle[rays[slot][second][13:0]] - setup_cycle[rays[slot][first][13:0]];
+                    due_apart = apart + REISSUE * (ray_slots[slot][second] - ray_slots[slot][first]);
+                    if (apart % REISSUE == 0 || (due_apart < 3 && due_apart > -3))
+                        fail($sformatf("latency chunk %0d pass %0d: rays %0d and %0d taken %0d cycles apart, results due %0d apart, so their latencies cannot be checked",
+                                       c, pass, first, second, apart, due_apart));
+                end
+                $display("latency chunk %0d pass %0d: %0d rays %0s checked", c, pass, count,
+                         pass == 0 ? "one at a time" : "in pairs");
             end
-            $display("latency chunk %0d: %0d lone rays of 1 to %0d slots checked", c, info[slot][0], longest);
         end
+    endtask
+
+    task automatic check_latency(input int slot, input int chunk, input int pass, input int index);
+        int tag;
+        int measured;
+        int wanted;
+
+        tag = rays[slot][index][13:0];
+        measured = result_cycle[tag] - setup_cycle[tag];
+        wanted = LATENCY + REISSUE * (ray_slots[slot][index] - 1);
+        if (measured != wanted)
+            fail($sformatf("latency chunk %0d pass %0d ray %0d tag 0x%04h: %0d cycles for %0d slots, expected %0d",
+                           chunk, pass, index, tag, measured, ray_slots[slot][index], wanted));
     endtask
 
     // one AXI4-Lite channel left waiting, then a core reset
@@ -1103,6 +1142,70 @@ module rigaudon_vre_tb;
                 fail("chunk did not finish across axi_rst_n");
             run_chunks(0, 1, 1'b0);
             check_status(0);
+        end
+    endtask
+
+    // rst_n alone for exactly its minimum of four cycles, asserted just after
+    // or just before a clk edge, with a load beat offered from the release
+    // on.  load_ready must stay low until the next commit, which recover()
+    // writes.
+    task automatic core_reset_with_beat(input bit late);
+        int high_cycles;
+
+        #(late ? period_ns - 0.1 : 0.1);
+        rst_n = 1'b0;
+        axi.reset_master();
+        traffic_epoch++;
+        next_load_valid = 1'b0;
+        next_setup_valid = 1'b0;
+        next_setup_last = 1'b0;
+        #(4 * period_ns);
+        rst_n = 1'b1;
+        load_valid = 1'b1;
+        load_data = volume[0][0];
+        next_load_valid = 1'b1;
+        next_load_data = volume[0][0];
+
+        high_cycles = 0;
+        repeat (64) begin
+            @(cb);
+            if (cb.load_ready)
+                high_cycles++;
+        end
+        if (high_cycles > 0)
+            fail($sformatf("load_ready high in %0d of 64 cycles after rst_n, with no commit since", high_cycles));
+        next_load_valid = 1'b0;
+        check_status(0);
+        recover(1'b1);
+    endtask
+
+    // STATUS.COMMITTED lives on axi_clk, which stops while rst_n is low, so a
+    // 1 can outlast a core reset.  At power-up the flag holds whatever the
+    // register state gives it, and each later reset follows a commit and
+    // falls on an axi_clk edge or one cycle after it.  A functional reset
+    // still sees one axi_clk edge before the divider stops, which clears the
+    // flag, so only a run from a random register state (+verilator+rand+reset+2)
+    // can start with a stale 1.  Some seeds are no use for such runs: the
+    // bank assertions in vre_lane read the core reset register at the first
+    // clk edge, before it has taken the reset, and fail at once when it
+    // starts at 0 beside a kept sample in T1 (seeds 6, 10, 17 and 18 of 24).
+    task automatic test_commit_reset();
+        read_case("small");
+        read_chunk(0, 0);
+        quiet_traffic();
+
+        $display("power-up with rst_n alone for 4 cycles");
+        core_reset_with_beat(1'b0);
+
+        for (int variant = 0; variant < 4; variant++) begin
+            program_config(0, 1'b0);
+            commit();
+            check_status(1);
+            do @(cb); while (!cb.axi_clock_enable);
+            repeat (variant % 2) @(cb);
+            $display("rst_n for 4 cycles after a commit, asserted %0.3f ns after clk edge %0d of the axi_clk period, at cycle %0d",
+                     variant >= 2 ? period_ns - 0.1 : 0.1, variant % 2, cycle);
+            core_reset_with_beat(variant >= 2);
         end
     endtask
 
@@ -1430,7 +1533,9 @@ module rigaudon_vre_tb;
         void'($urandom(seed));
         $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
 
-        power_on_reset();
+        // commit_reset makes its own power-up
+        if (test_name != "commit_reset")
+            power_on_reset();
         if (test_name == "workload")
             test_workload();
         else if (test_name == "random")
@@ -1448,6 +1553,8 @@ module rigaudon_vre_tb;
             test_axi();
         else if (test_name == "config")
             test_config();
+        else if (test_name == "commit_reset")
+            test_commit_reset();
         else
             fail($sformatf("unknown test '%s'", test_name));
 
