@@ -1,0 +1,20 @@
+`timescale 1ns/1ps
+
+// Behavioural model of the kit's clock gate for the memory watch build
+module ICGx1_ASAP7_75t_R (
+    output logic GCLK,
+    input  logic CLK,
+    input  logic ENA,
+    input  logic SE
+);
+
+    logic enable_latched;
+
+    always_latch begin
+        if (!CLK)
+            enable_latched = ENA | SE;
+    end
+
+    assign GCLK = CLK & enable_latched;
+
+endmodule
