@@ -38,10 +38,13 @@ puts "[llength $macro_clocks] macro clock pins taken off the tree"
 # tree
 repair_clock_inverters
 # Leaf clusters are bounded in size and diameter so that every clock pin stays under the 60 ps slew
-# limit at TT. The builder's own choice of 20 sinks over 50 um left 7 pins at 69 ps after routing.
+# limit at TT. In R3 the 7 pins at 69 ps sat on a branch net that also carried one of the builder's 665
+# dummy loads (CKINVDCx6p67), which are left out: without them skew and insertion were the same on R4's
+# placement (130 ps, 356 ps latest at SS).
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
-    -sink_clustering_max_diameter $clock_cluster_diameter -balance_levels -repair_clock_nets
+    -sink_clustering_max_diameter $clock_cluster_diameter -balance_levels -repair_clock_nets \
+    -dont_use_dummy_load
 
 # The SDC picks its port reference pin from the parasitics loaded when it is read, so they come first.
 estimate_parasitics -placement
