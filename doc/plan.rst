@@ -386,6 +386,61 @@ Which lane a ray goes to is not specified.  A ray setup costs no issue
 slot.  ``setup_ready`` is low whenever the unit could not take another ray.
 
 
+Memory access
+=============
+
+The voxel banks and the brick max tables are a large part of the block's
+power, and a macro draws its access power only in a cycle in which it is
+enabled.  Each macro is therefore enabled only for an access whose data is
+used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Access
+     - When
+     - Per chunk
+   * - Voxel bank b, both lanes in the same cycle
+     - write
+     - Load phase, once for every beat n with {n[6], n[5], n[4]} = b, at
+       address {n[10:7], n[3:0]}
+     - 256, each address once
+   * - All eight voxel banks of a lane
+     - read
+     - N2 (edge 2) of every issue slot whose ray has a non-zero exit count,
+       each bank at the address of its corner
+     - one for each such slot
+   * - Brick max table of a lane
+     - read
+     - N1 of the same slots, at the word of the sample's brick
+     - one for each such slot
+   * - Brick max table, both lanes in the same cycle
+     - write
+     - Once layer bz is finished, word w after the beat of parity class 3
+       and n[3:0] = w in slice 4 bz + 4 (slice 31 for bz = 7), with the
+       byte mask of its half word
+     - 128, each half word once
+
+A slot that will skip its node still reads the banks and the table,
+because the skip is decided in SD, after both reads.  Its sample is killed
+in the return register.  A slot of a ray whose exit count is 0 reads
+nothing.  No macro is read in the load phase or the tail, and none is
+written in the render and drain phases.
+
+Layer bz is written to bytes 0 to 3 of its words when bz is even and to
+bytes 4 to 7 when it is odd.  For example, layer 2 is finished by slice 12,
+and its word 5 is written after beat 12 x 64 + 48 + 5 = 821 has been
+accepted.  The last layer is written in the tail.  Each written word is
+folded into L3 once.
+
+The registers beside a bank follow its macro.  The bank address and select
+registers load for every access, the late select loads together with a
+read at edge 2, and the bank voxel register loads at edge 3 only after a
+read of its bank.  In every other cycle the enables are low and these
+registers hold, so an idle bank draws leakage alone.
+
+
 Configuration copy
 ==================
 

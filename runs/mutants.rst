@@ -27,13 +27,15 @@ reason why no port can show it.
    * - 98
      - ``vre_loader`` ``finishing`` stuck at 1: brick table words and L3
        are written early as well as at the end of each layer
-     - survives; every word is written again with its final value at the
-       same cycle as in the correct design, so no port changes
+     - survives the bench; every word is written again with its final
+       value at the same cycle as in the correct design, so no port
+       changes.  Caught by the memory watch (below)
    * - 99
      - ``vre_bank_channel`` read enable of lane 1 bank 1 stuck on while
        idle
-     - survives; it reloads the voxel register with the same word, which
-       no later stage reads before a real read reloads it
+     - survives the bench; it reloads the voxel register with the same
+       word, which no later stage reads before a real read reloads it.
+       Caught by the memory watch (below)
 
 After the chunk-control change of 8ec0aa8 the mutant draw numbers
 differ, and a new survivor appeared in the CI run and in R3's sign-off run:
@@ -53,6 +55,74 @@ differ, and a new survivor appeared in the CI run and in R3's sign-off run:
 
 The reasons for 98 and 99 come from reading the RTL and from a side-by-side
 simulation of the correct and mutated loader over 30 loads, run outside the
-repository.  The lone-ray latency check sees only lane 0, because the ray
-setup unit gives a lone ray to lane 0; lane 1's skip arithmetic is checked
-through results alone.
+repository.
+
+
+Memory watch
+============
+
+Both survivors change only when a macro or a register beside it is enabled,
+which the Memory access section of the design specification now rules out.
+The sign-off bench cannot see it, because it may not reach inside the
+design.
+A bind into the bench, tried on a copy of the repository, fails the design
+check::
+
+    fail bench/inside: 1 places where the bench reaches inside the design: tb/probe_bind.sv:7 bind fakeram_256x128
+
+The rules are therefore checked by the memory watch, a checker bound into
+each lane in a Verilator build of its own (``tb/memory_watch.sh``).  It
+follows every slot from the lane address register through the macro pins to
+the neighbourhood register, keeps a copy of each bank from its write pins,
+and checks the addressed voxel at its corner 5 edges after the lane address
+register.  It runs workload, random (seed 1), skips and resets (seed 3) in
+about 45 s, and prints one line a bank, here from the workload run::
+
+    bank access: lane 0 bank 3 timed 17679 max 5 edges
+
+Mutants 98 and 99 were applied by hand to a copy of the RTL at 4277699, as
+the draw describes them, and built without assertions as in the mutant
+runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Sign-off bench
+     - Memory watch (4 runs)
+     - First report of the watch
+   * - as committed
+     - pass
+     - pass, 472,840 accesses timed
+     -
+   * - 98, ``parity_class == 2'd3`` stuck at 1 in ``finishing``
+     - survives
+     - fail in all 4
+     - ``brick table layer 0 word 0 written before beat 304, which finishes it``
+   * - 99, lane 1 bank 1 ``read_issued`` with ``macro_access`` stuck at 1
+     - survives
+     - fail in all 4
+     - ``bank 1 late select enable 1 beside a macro read 0``
+   * - bank read data one cycle late (``--delayed-read``)
+     - fails on results
+     - fail in all 4
+     - ``bank 0: corner 0 of the neighbourhood register holds 0x00 5 edges after the lane address register, the addressed voxel is 0x02``
+
+The watch is not part of sign-off, so 98 and 99 still count as survivors
+there, and ``make test`` does not run it yet.
+
+
+Lone-ray latency on lane 1
+==========================
+
+The ray setup unit gives a lone ray to lane 0, so the exact latency check
+saw only lane 0.  The latency case is now also sent in pairs, the second
+ray offered as soon as the first is taken.  It is taken three cycles later
+and goes to lane 1, and since three is not a multiple of the reissue loop,
+the two rays never want an issue slot in the same cycle, whatever lanes
+they are given.  Two paired passes put 128 ray runs on lane 1 (all rays
+but the last of chunk 01, which has an odd count).  A copy whose lane 1
+never skips an upper node passes the lone pass and fails both paired
+passes::
+
+    BENCH FAIL latency chunk 0 pass 1 ray 1 tag 0x28de: 125 cycles for 13 slots, expected 101
