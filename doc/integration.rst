@@ -2,11 +2,97 @@
 Integration
 ===========
 
-Rigaudon-VRE takes one clock, ``clk`` (0.938 ns), and makes its own
-AXI4-Lite clock from it with a divide-by-two clock gate.  Every port is
-registered at the block edge and timed against the clock of its own side,
-so the SoC sees plain synchronous ports with the budgets below.  The ports
-and registers themselves are in :doc:`interface`.
+Rigaudon-VRE is one hard block, ``rigaudon_vre``, with a die of 287.442 x
+207.360 um.  The SoC places four of them, each with its own clock pin,
+resets, streams and AXI4-Lite slave.  The block takes one clock, ``clk``
+(0.938 ns), and makes its own AXI4-Lite clock from it with a divide-by-two
+clock gate.  Every port is registered inside the block and timed against
+the clock of its own side, so the SoC sees plain synchronous ports with the
+budgets below.  The ports and registers themselves are in
+:doc:`interface`.
+
+Measured figures come from run R3, the first routed layout, and are marked
+so.  R3 predates the last RTL change, so every such figure will be
+replaced by that of the final run, from the same script.  The scripts run
+on any finished layout through ``make handoff-figures``, ``make
+view-compare`` and ``make views`` (``FLOW_BUILD`` names the layout's build
+folder).
+
+
+Pins
+====
+
+Signal pins sit on the die edge, on M4 and M6 on the west and east edges
+and on M5 and M7 on the north and south edges, alternating between the two
+layers within a group.  Positions count from the die's lower left corner.
+
+.. list-table:: Pin map, R3 (``scripts/handoff_figures.tcl``)
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layers
+     - Position along the edge (um)
+   * - north
+     - ``clk``
+     - 1
+     - M5
+     - 143.7 (centre)
+   * - north
+     - ``axi_clock_enable``
+     - 1
+     - M5
+     - 147.7
+   * - north
+     - ``s_axi_*``
+     - 106
+     - M5, M7
+     - 4.1 to 60.2
+   * - north
+     - ``axi_rst_n``
+     - 1
+     - M5
+     - 63.2
+   * - west
+     - ``rst_n``
+     - 1
+     - M4
+     - 59.7
+   * - west
+     - ``load_*``
+     - 130
+     - M4, M6
+     - 65.7 to 141.7
+   * - west
+     - ``setup_*``
+     - 67
+     - M4, M6
+     - 145.7 to 179.7
+   * - east
+     - ``result_*``
+     - 67
+     - M4, M6
+     - 69.7 to 137.7
+   * - south
+     - ``scan_en``, ``test_mode``
+     - 2
+     - M5, M7
+     - 141.7 to 145.7
+   * - south
+     - ``scan_in[i]``, ``scan_out[i]``
+     - 16
+     - M5
+     - 11.0 + 35.4 i and 28.7 + 35.4 i
+
+The north and south pins stay above M4 because the bank rows along those
+edges block M1 to M4.  The block routes its signals on M2 to M7 and its
+supply mesh on M8 and M9, and the abstract blocks every layer over the
+whole die, so the SoC routes around the engines, not over them.
+
+``VDD`` and ``VSS`` are the block's M9 straps: 13 of each, 1.6 um wide at a
+21.6 um pitch, alternating, each running the full core height.  The block's
+own mesh continues on M8 below them.  The SoC's grid must reach every strap.
 
 
 Clocking
@@ -28,6 +114,57 @@ Clocking
      - 1.876 ns
      - AXI4-Lite slave and register file
 
+The ``clk`` pin is at the middle of the north edge, and the tree's root
+buffer stands right under it, so the SoC's clock should arrive from the
+north.  The pin loads the SoC's tree with 4.9 fF at SS and 5.9 fF at FF
+(the Liberty views).
+
+The tree was built to match the neighbouring blocks' 350 ps trees, which
+the port budgets assume.  The limits are 350 ps of insertion delay at SS
+on ``clk`` and 420 ps on ``axi_clk``, at every sink, macros included.  The
+valid/ready paths between the blocks are not retimed, so any insertion
+beyond 350 ps comes straight out of the neighbours' share of the cycle.
+
+.. list-table:: Insertion delay from the ``clk`` pin, R3 (``scripts/handoff_figures.tcl``, sign-off constraints)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Sinks
+     - Mean (ps)
+     - Latest (ps)
+     - Limit (ps)
+   * - ``clk``
+     - SS
+     - 8,769
+     - 306.3
+     - 343.7
+     - 350
+   * - ``clk``
+     - FF
+     - 8,769
+     - 214.9
+     - 244.2
+     -
+   * - ``axi_clk``
+     - SS
+     - 170
+     - 347.2
+     - 362.7
+     - 420
+   * - ``axi_clk``
+     - FF
+     - 170
+     - 243.2
+     - 260.0
+     -
+
+These are late arrivals with 5% OCV, and they include the assumed
+``BUFx4`` driving the pin (11.0 ps at SS and 6.0 ps at FF up to the root
+buffer).  Without the driver and without OCV, the Liberty views state the
+tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk``:
+228.0 to 311.4 ps at SS and 161.6 to 225.0 ps at FF.
+
 ``axi_clk`` has one high phase of ``clk`` in every two periods, and the
 block tells the SoC which edges those are.  ``axi_clock_enable`` is a
 registered output that is high in exactly the ``clk`` cycles before the
@@ -38,6 +175,20 @@ then open at the same edges, and the master and the slave see the same
 
 Example: when ``axi_clock_enable`` is high in cycle 10, ``axi_clk`` and the
 master's gated clock both rise at the ``clk`` edge that ends cycle 10.
+
+The phase is set when the divider leaves reset, two ``clk`` edges after
+``rst_n`` rises at its synchronizer.  With four engines, give each master
+gate the ``axi_clock_enable`` of its own engine.  Engines whose ``rst_n``
+is released asynchronously can come out of reset one ``clk`` cycle apart,
+so their ``axi_clk`` phases need not agree.
+
+``axi_clock_enable`` leaves its register 9.6 um from the pin and reaches
+the pin 418.5 ps after the ``clk`` edge at the pin at SS (255.5 ps at FF,
+without OCV), which meets its 420 ps output budget with 339 ps to spare in
+the sign-off run.  Inside
+the block, the ``axi_clk`` registers see their clock 37 ps after the core
+registers at SS (mean 321.1 against 283.8 ps), and the AXI4-Lite budgets
+count from their own mean.
 
 A core reset stops the divider within its minimum low time, and
 ``axi_clk`` and ``axi_clock_enable`` stay low until the reset is released.
@@ -90,14 +241,18 @@ cycles, releases them, writes ``STEP_X`` to ``RECIP_Z`` and then
 ``CTRL.COMMIT``.  ``load_ready`` rises after that and the first chunk can
 be loaded.
 
+Both reset inputs are bounded to one ``clk`` period (938 ps) from the pin
+to their synchronizers, with no budget of their own.
+
 
 Port timing
 ===========
 
 The budgets are the part of the clock period that the SoC uses outside the
 block.  They are taken against the mean clock arrival at the block's port
-registers, with a minimum of 0 ns for hold.  Every input is assumed to be
-driven by a ``BUFx4_ASAP7_75t_R`` and every output to drive 5 fF.
+registers (midway between early and late arrival, registers only), with a
+minimum of 0 ns for hold.  Every input is assumed to be driven by a
+``BUFx4_ASAP7_75t_R`` and every output to drive 5 fF.
 
 .. list-table::
    :header-rows: 1
@@ -134,50 +289,256 @@ driven by a ``BUFx4_ASAP7_75t_R`` and every output to drive 5 fF.
      - 3 ns
 
 The load port gets the largest share of the core clock because its DMA
-sits across the die.  ``rst_n`` and ``axi_rst_n`` are asynchronous, and
-their delay to the synchronizers is bounded by one ``clk`` period.
+sits across the die.
+
+In R3 the mean that the budgets count from is 283.8 ps at SS and 200.1 ps
+at FF on ``clk``, and 321.1 and 226.1 ps on ``axi_clk``.  The data
+registers sit close to their pins, and every port register's clock is
+within 27.5 ps of the mean (25.6 ps at SS), against sign-off's 30 ps.  The
+handshake inputs reach several registers each, across the block.
+
+.. list-table:: Port registers, R3 (``scripts/handoff_figures.tcl``, SS)
+   :header-rows: 1
+
+   * - Ports
+     - Registers
+     - Pin to register (um)
+     - Clock against the mean (ps)
+   * - ``load_data``
+     - 128
+     - 20.6 to 57.8
+     - -3.4 to 11.4
+   * - ``load_valid``
+     - 9
+     - 115.5 to 137.1
+     - -25.6 to 0.8
+   * - ``setup_data``, ``setup_last``
+     - 66
+     - 4.9 to 79.2
+     - -23.5 to -4.8
+   * - ``setup_valid``
+     - 13
+     - 56.9 to 194.0
+     - -25.2 to -13.1
+   * - ``result_data``, ``result_last``
+     - 65
+     - 8.6 to 92.8
+     - -14.8 to -9.5
+   * - ``result_ready``
+     - 3
+     - 95.4 to 271.2
+     - -25.2 to -21.3
+   * - ``s_axi_*``
+     - 73
+     - 3.1 to 65.5
+     - -8.9 to 16.3 (``axi_clk``)
+   * - ``axi_clock_enable``
+     - 1
+     - 9.6
+     - -8.3
+
+Distances are from the pin to the register's origin, in x plus y.  The
+ready and valid outputs also count the reset synchronizer that gates them,
+which is why ``result_valid`` reaches 281 um.
+
+In R3 the sign-off run misses setup by 26.7 ps at SS on ``load_valid``
+into the chunk copy clock gate, and hold by 18.6 ps at FF on 52
+``load_data`` inputs.  Both are open (see the end).
 
 
-Clock tree
-==========
+Power and supply
+================
 
-The insertion delay of the ``clk`` tree is at most 350 ps at the SS corner,
-and at most 420 ps for the ``axi_clk`` sinks behind the divider.  This
-matches the 350 ps trees of the neighbouring blocks, which the port budgets
-assume.  The valid/ready paths between the blocks are not retimed, so any
-insertion delay beyond 350 ps comes straight out of the neighbours' share
-of the cycle.
+.. list-table:: Power and static drop, R3 (``signoff`` power and ir)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - How
+   * - Power at the workload
+     - 85.4 mW (74.0 internal, 9.0 switching, 2.5 leakage), of which
+       59.8 mW in the macros and 11.6 mW in the clock tree
+     - sign-off's power check at TT, func mode, with the activity of the
+       testbench's workload run (``+test=workload``, 18.7 us)
+   * - Static drop
+     - 1.50% on VDD (10.5 mV) and 1.89% on VSS (13.3 mV), limit 3%
+     - sign-off's ir check, every M9 strap held at the supply
+
+Four engines draw about 342 mW at the workload.  The macro power is what
+their Liberty views state (3.0 mW a bank, 5.9 mW a brick table), and the
+activity comes from a run without cell delays, so glitch power is left
+out.  The drop is the block's own, with every strap held at the supply.
+The SoC's grid drop adds to it, so for 3% at the cells the SoC has about
+1.1% left up to the straps.
+
+
+Scan
+====
+
+Every flip-flop except the reset synchronizers and the divider's enable
+registers is a scan flop, in eight chains from ``scan_in[i]`` to
+``scan_out[i]``.  Chain i climbs the west half of the i-th eighth of the
+core and comes back down the east half, so both of its ends lie near its
+pins on the south edge.
+
+.. list-table:: Scan, R3 (``tests/scan/run.sh`` on the final netlist)
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Chains
+     - 8, ``scan_in[7:0]`` to ``scan_out[7:0]``
+   * - Lengths
+     - 1,115 (chain 0) and 1,114 (chains 1 to 7), 8,913 flops
+   * - Shift
+     - ``scan_en`` = 1 and ``test_mode`` = 1, ``clk`` at 10 ns
+   * - Inversion
+     - every scan flop inverts (``SDFH`` has only QN), so a chain inverts
+       once for each flop
+   * - Flush
+     - all eight chains pass, 2,294 cycles at 10 ns
+
+``test_mode`` opens the divider's gate, so the AXI4-Lite registers shift on
+``clk`` like the rest.  Both controls must be 0 in functional mode.
 
 
 Hand-off views
 ==============
 
-``make final`` writes them into the build folder (``build/flow`` by
-default).
+``make final`` writes the layout's views into the flow's build folder,
+and ``make views`` writes the abstract, the timing models and the applied
+constraints from that layout into ``build/handoff/views``.  The abstract
+and the two timing models are also committed under ``views/``, and
+sign-off checks that the committed copies equal the ones just built.  The
+committed ones are from R3 and will be rebuilt from the final layout.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
-     - Contents
-   * - GDS
-     - ``final.gds``
-     - Final layout of ``rigaudon_vre``; the macros are black boxes
-   * - LEF
-     - ``final.lef``
-     - Abstract with outline, pins and routing blockages
-   * - Liberty
-     - ``rigaudon_vre_ss.lib``, ``rigaudon_vre_ff.lib``
-     - Timing models at SS and FF, each written in a session with only
-       that corner loaded and with no driving cell on ``clk``
+     - Serves
+   * - Abstract LEF
+     - ``views/rigaudon_vre.lef``
+     - floorplan, placement and routing of the SoC: outline, pins, and
+       M1 to M9 blocked over the whole die
+   * - Liberty, SS and FF
+     - ``views/rigaudon_vre_ss.lib``, ``views/rigaudon_vre_ff.lib``
+     - SoC timing before flat sign-off (setup at SS, hold at FF) and the
+       balancing of the SoC's tree against ``min_clock_tree_path`` and
+       ``max_clock_tree_path``
+   * - Constraints
+     - ``rigaudon_vre_func.sdc``, ``rigaudon_vre_shift.sdc`` (build folder)
+     - each mode as applied to the layout at SS, with the budgets' reference
+       registers named, for flat timing of the block
    * - Netlist
      - ``final.v``
-     - Final Verilog netlist, with the scan chains stitched
-   * - SPEF
+     - flat timing, gate simulation and scan pattern generation
+   * - Parasitics
      - ``final_SS.spef``, ``final_FF.spef``
-     - Parasitics extracted from the final layout
-   * - SDC
-     - ``final.sdc``, and ``constraints/func.sdc`` and ``shift.sdc``
-     - The functional constraints as applied, and the source
-       constraints of each mode
+     - flat timing
+   * - GDS
+     - ``final.gds``
+     - the SoC's stream, in which the macros are empty cells for the SoC to
+       fill with their layouts
+
+Each Liberty view is written by ``write_timing_model`` in an OpenROAD
+session with only its corner loaded, the extracted parasitics read before
+the constraints, and a run-time copy of ``func.sdc`` that drives the data
+inputs but not ``clk``.  A driver on ``clk`` would be counted into every
+arc.  In R3 it made each arc 13 to 16 ps worse at SS, and
+``set_input_transition`` on ``clk`` does not take it off.  The model carries no OCV derates, and it
+has one clock-to-output value for each output, the latest.
+
+.. list-table:: Model arcs beside the block's routed timing, R3 (``scripts/view_compare.tcl``, ps, outputs at 5 fF)
+   :header-rows: 1
+
+   * - Arc
+     - SS model
+     - SS routed
+     - SS with OCV
+     - FF model
+     - FF routed
+     - FF with OCV
+   * - ``load_data[121]`` setup
+     - -138.7
+     - -138.7
+     - -120.2
+     - -140.4
+     - -140.4
+     - -127.7
+   * - ``load_data[121]`` hold
+     - 192.4
+     - 192.4
+     - 212.0
+     - 173.9
+     - 173.9
+     - 187.1
+   * - ``result_data[39]`` clock to output, latest
+     - 428.3
+     - 412.7
+     - 433.3
+     - 263.5
+     - 256.7
+     - 269.6
+   * - ``result_data[39]`` clock to output, earliest
+     - 428.3
+     - 387.7
+     - 368.3
+     - 263.5
+     - 245.4
+     - 233.2
+   * - ``axi_clock_enable`` clock to output, latest
+     - 435.4
+     - 418.5
+     - 439.4
+     - 262.8
+     - 255.5
+     - 268.3
+   * - ``axi_clock_enable`` clock to output, earliest
+     - 435.4
+     - 399.9
+     - 379.9
+     - 262.8
+     - 246.7
+     - 234.4
+   * - ``clk`` tree, earliest sink
+     - 228.0
+     - 228.0
+     - 216.6
+     - 161.6
+     - 161.6
+     - 153.5
+   * - ``clk`` tree, latest sink
+     - 311.4
+     - 311.4
+     - 327.0
+     - 225.0
+     - 225.0
+     - 236.2
+
+"Routed" is the block's own timing on the same constraints without OCV,
+and "with OCV" adds sign-off's 5% derates.  The input checks and the tree
+agree with routed timing to 0.1 ps.  The model's clock to output lies 7
+to 17 ps above the routed latest arrival, which is safe for setup.  For
+hold at the receiving block it is not, because the earliest routed arrival
+is 16 to 18 ps (FF) and 36 to 41 ps (SS) below the model's single value,
+and 28 to 60 ps with OCV.  The SoC should therefore time hold into the
+receivers of the ``result_*``, ``load_ready``, ``setup_ready``,
+``axi_clock_enable`` and ``s_axi_*`` outputs with the flat netlist and
+parasitics, or derate the model's arcs down to those earliest figures.
+The model's input checks carry no OCV either, which at FF takes 13 ps off
+the hold requirement of ``load_data[121]``.
+
+Open
+====
+
+* R3's layout predates the RTL fix of the commit flag, so every view and
+  every measured figure here will be replaced by the final run's.
+* R3 misses setup at SS by 26.7 ps (``load_valid`` into the chunk copy
+  clock gate) and hold at FF by 18.6 ps (52 ``load_data`` inputs) and by
+  0.2 ps on one bank address input (:doc:`bank_placement`).  The timing
+  ECO that would mend them does not route yet.
+* Seven clock pins have 68.8 ps of slew at TT, against 60 ps.
+* The SoC's own clock arrival at the four ``clk`` pins, the supply bumps
+  and the package are not part of these figures.

@@ -60,3 +60,16 @@ names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[
          "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]",
          "s_axi_wdata[30]", "s_axi_wdata[31]"]
 reason = "every register is a whole 32-bit word, so the two low address bits are ignored, and no writable field lies above bit 19"
+
+# hand-off views, which make views rebuilds from the final layout
+[[rebuilt]]
+committed = "views/rigaudon_vre.lef"
+built = "build/handoff/views/rigaudon_vre.lef"
+
+[[rebuilt]]
+committed = "views/rigaudon_vre_ss.lib"
+built = "build/handoff/views/rigaudon_vre_ss.lib"
+
+[[rebuilt]]
+committed = "views/rigaudon_vre_ff.lib"
+built = "build/handoff/views/rigaudon_vre_ff.lib"
