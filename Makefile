@@ -10,6 +10,7 @@ all: place
 
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/handoff.mk
 
 # reference model and vectors
 model-test:
@@ -22,7 +23,7 @@ check-cases:
 	python3 model/gen_cases.py --check
 
 # the README's test command
-test: model-test check-cases fourstate fourstate-fault
+test: model-test check-cases fourstate fourstate-fault memory-watch memory-watch-fault
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/test
 
 bench:
@@ -54,10 +55,11 @@ check-targets-fault: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/reports/final_ss_summ
 	done
 
 # Whole sign-off from the committed files: layout, signoff and the project's own checks. Outside CI.
-signoff: final
+signoff: final views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_BUILD) --out $(SIGNOFF_OUT)/full || status=1; \
 	$(MAKE) check-targets check-targets-fault fourstate fourstate-fault || status=1; \
+	$(MAKE) bank-table bank-table-fault views-fault || status=1; \
 	SCAN_DB=$(FLOW_BUILD)/final.odb $(MAKE) scan-shift scan-shift-fault || status=1; \
 	exit $$status
 

@@ -23,6 +23,3 @@ report_stage_timing $name
 
 # hand-off views
 write_sdc -no_timestamp $build_dir/final.sdc
-# The clock port's driving cell would be counted into every arc of the model.
-set_input_transition 0 [get_ports clk]
-write_timing_model -library_name ${design}_[string tolower $corner] $build_dir/${design}_[string tolower $corner].lib
