@@ -37,10 +37,10 @@ puts "[llength $macro_clocks] macro clock pins taken off the tree"
 
 # tree
 repair_clock_inverters
-# Leaf clusters are bounded in size and diameter so that every clock pin stays under the 60 ps slew
-# limit at TT. In R3 the 7 pins at 69 ps sat on a branch net that also carried one of the builder's 665
-# dummy loads (CKINVDCx6p67), which are left out: without them skew and insertion were the same on R4's
-# placement (130 ps, 356 ps latest at SS).
+# Leaf clusters are bounded to 12 sinks over 25 um so that every clock pin stays under the 60 ps slew
+# limit at TT. With 16 over 40 a lane's direction tree kept a branch net of 62 x 77 um, and balancing
+# the others up to it cost 25 ps of mean insertion. The builder's dummy loads are left out: in R3 the 7
+# pins at 69 ps sat on a branch net with one of its 665 CKINVDCx6p67 loads.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter -balance_levels -repair_clock_nets \
@@ -71,6 +71,55 @@ foreach pin [clock_sink_pins] {
 }
 estimate_parasitics -placement
 puts "$upsized clock buffers upsized for slew"
+
+# leaf splits
+# A net still over the target after upsizing has sinks spread too wide. Its farther half gets a copy of
+# the driver, fed from the same net as the driver, so that those sinks keep their level in the tree.
+set split_nets {}
+foreach pin [clock_sink_pins] {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew] || $slew <= $clock_slew_target} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net ni $split_nets} { lappend split_nets $net }
+}
+set count 0
+foreach net $split_nets {
+    set driver ""
+    set sinks {}
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} { set driver [$term getInst] } else { lappend sinks $term }
+    }
+    if {$driver eq "" || [[$driver getMaster] getName] ni [concat $clock_buffers $clock_root_buffer]} continue
+    lassign [$driver getLocation] driver_x driver_y
+    set ranked {}
+    foreach term $sinks {
+        lassign [[$term getInst] getLocation] x y
+        lappend ranked [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $term $x $y]
+    }
+    set far [lrange [lsort -integer -index 0 $ranked] [expr {[llength $ranked] / 2}] end]
+    set sum_x 0
+    set sum_y 0
+    foreach entry $far {
+        set sum_x [expr {$sum_x + [lindex $entry 2]}]
+        set sum_y [expr {$sum_y + [lindex $entry 3]}]
+    }
+    set name clock_split_[incr count]
+    set copy [odb::dbInst_create $block [$driver getMaster] $name]
+    $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    $copy setPlacementStatus PLACED
+    [$copy findITerm A] connect [[$driver findITerm A] getNet]
+    set leaf [odb::dbNet_create $block ${name}_net]
+    $leaf setSigType CLOCK
+    [$copy findITerm Y] connect $leaf
+    foreach entry $far {
+        set term [lindex $entry 1]
+        $term disconnect
+        $term connect $leaf
+    }
+    puts "[$net getName]: [llength $far] of [llength $sinks] sinks moved to $name"
+}
+global_connect
+estimate_parasitics -placement
 
 # Late arrival at a pin in ps, over the loaded corners.
 proc late_arrival {pin} {

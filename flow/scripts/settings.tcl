@@ -52,8 +52,8 @@ set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_gate_master ICGx2_ASAP7_75t_SL
 set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL}
 set clock_pins {clk rclk wclk}
-set clock_cluster_size 16
-set clock_cluster_diameter 40
+set clock_cluster_size 12
+set clock_cluster_diameter 25
 set clock_slew_target 52
 set hold_margin 10
 set route_hold_margin 15
