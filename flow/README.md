@@ -23,7 +23,7 @@ The top Makefile includes `flow/flow.mk`. Its variables are `FLOW_BUILD` (build 
 | `check-flow` | `flow/scripts/check_flow.tcl` on `placed.odb`, once for each mode |
 | `check-faults` | spoilt copies of `placed.odb` in `faults/`, each of which one of the two checks must reject |
 | `cts` | `4_1_clock_tree.odb` and `cts.odb` |
-| `route` | `routed.odb` |
+| `route` | `5_1_global_route.odb`, `5_2_global_route_hold.odb` and `routed.odb` |
 | `eco` | `eco_ss.odb` and `eco_final.odb`, the routed database after the timing ECO, with fill |
 | `final` | `final.gds`, `final.def`, `final.v`, `final.lef`, `final_SS.spef`, `final_FF.spef`, `rigaudon_vre_ss.lib`, `rigaudon_vre_ff.lib`, `final.sdc` and the final timing reports |
 
@@ -44,7 +44,9 @@ The stages are, in order:
 | timing, area, picture | `scripts/report_timing.tcl` | `reports/` |
 | clock tree and setup repair | `scripts/cts.tcl` | `4_1_clock_tree.odb` |
 | hold repair at FF | `scripts/hold.tcl` | `cts.odb` |
-| global and detailed routing | `scripts/route.tcl` | `global_route.odb`, `routed.odb` |
+| global route, slew and setup repair at SS | `scripts/groute.tcl` | `5_1_global_route.odb` |
+| hold repair at FF on global-route parasitics | `scripts/groute_hold.tcl` | `5_2_global_route_hold.odb` |
+| detailed route | `scripts/route.tcl` | `routed.odb` |
 | fill | `scripts/fill.tcl` | `final.odb` |
 | timing ECO at SS: port skew, sizing, hold (`make eco`, not yet in the chain) | `scripts/eco.tcl` | `eco_ss.odb` |
 | hold ECO at FF, fill (`make eco`) | `scripts/eco_hold.tcl` | `eco_final.odb` |
@@ -157,13 +159,15 @@ share stays at the tree's few hundred cells.
 | Step | What is done | Why |
 | --- | --- | --- |
 | macro pins off | the 20 macro clock pins are disconnected before the builder runs | it would balance them as a tree apart from the registers |
-| builder | `clock_tree_synthesis` with sink clustering and `-balance_levels` | the gates are sinks of a gate tree that is balanced against the ungated registers' tree |
+| builder | `clock_tree_synthesis` with leaf clusters of at most 12 sinks over 25 um, `-balance_levels` and no dummy loads | the gates are sinks of a gate tree that is balanced against the ungated registers' tree; wider clusters left a branch net of 62 x 77 um that the other trees were balanced up to, and a dummy load sat on the net of R3's slew miss |
+| leaves | a tree buffer whose slowest clock pin is over 52 ps (placement parasitics, SS) becomes a `BUFx16f`, and a net still over it gets a copy of its driver for its farther half | the limit is 60 ps at TT |
 | trunk | the root buffer is moved from the middle of the core to just under the `clk` pin | the port's driver then sees a short wire, and the root drives the trunk down the north row's middle gap |
 | divider | the divider's gate is taken off the net that the builder chose and the delay chain ahead of it is removed; it is hung on the ungated net, nearest within 20 ps, whose arrival leaves the AXI4-Lite registers level with the core's mean | the builder put about 480 ps of delay buffers ahead of the gate |
 | macros | each macro clock pin gets a `BUFx12f` of its own beside the pin, driven from the nearest ungated net whose arrival is within 25 ps of one buffer ahead of the core's mean | a pin hung straight on a leaf net was up to 100 um away and 200 ps late |
 
 After the tree, `func.sdc` is read again with `clock_tree_built` set, so that the port budgets count from the
-propagated tree, and setup is repaired at SS. Hold is repaired in a session of its own with only the FF views,
+propagated tree, and setup is repaired at SS. Every stage loads its parasitics before it reads the SDC, because
+the SDC picks the register that its port budgets count from by the arrivals it sees when it is read. Hold is repaired in a session of its own with only the FF views,
 with 10 ps of margin over the Liberty's windows and `scan_en` and `test_mode` left free. Most hold buffers sit
 at the banks' inputs, whose Liberty asks 50 ps of hold.
 
@@ -171,9 +175,12 @@ at the banks' inputs, whose Liberty asks 50 ps of hold.
 
 Signals and clocks are routed on M2 to M7, clocks from M4, and M8 and M9 carry only the supply mesh. The global
 router's capacity is reduced by 0.5 on M2, 0.35 on M3, 0.25 on M4 and 0.2 above, because pin access on a
-crowded M2 made the first detailed route slow. The stage loads the SS views only, stops with an error and
-writes `route_failed.odb` if the global route overflows after 50 congestion iterations, repairs setup once more
-on the global route's parasitics and saves `global_route.odb`. The ASAP7 technology LEF has no antenna rules,
+crowded M2 made the first detailed route slow. `groute.tcl` loads the SS views only, stops with an error and
+writes `route_failed.odb` if the global route overflows after 50 congestion iterations, and then repairs slew
+and capacitance with 15% margins (`repair_design`) and setup on the global route's parasitics. `groute_hold.tcl`
+loads only the FF views, routes globally again and repairs hold with 15 ps of margin on those parasitics, since
+in R3 hold repaired on placement parasitics lost up to 30 ps to routing. `route.tcl` routes in detail on the
+guides that the second stage saved. The ASAP7 technology LEF has no antenna rules,
 so `repair_antennas` and `check_antennas` find nothing. The detailed router runs at most 30 iterations with
 `FLOW_THREADS` threads and writes its markers to `reports/route_drc.rpt`. Fill is `FILLER` and `FILLERxp5` of every
 flavour in the layout, since the placer asks for fill of the SLVT implant beside SLVT cells, and no decap,
@@ -201,8 +208,9 @@ ECO is kept out of the chain: `final.odb` is the routed database with fill (`fil
 platform's KLayout setup. The `.lyt` is generated into the build folder, because its LEF paths count from the
 DEF's folder, and `GDS_ALLOW_EMPTY` is `fake.*` because neither macro has a GDS. KLayout returns success even
 when it loses vias or cells, so the stage fails on any error or warning in its log other than the DEF's units. `final_timing.tcl` runs once for SS and once for FF, each session with only
-that corner's Liberty, parasitics extracted with the platform's RCX rules. It writes that corner's SPEF, its
-Liberty timing model (with no driving cell on `clk`, which would be counted into every arc) and `final.sdc`.
+that corner's Liberty, parasitics extracted with the platform's RCX rules. It writes that corner's SPEF and `final.sdc`. The
+Liberty models are written by `scripts/views.tcl` (`make views`), from constraints without the driving cell on
+`clk`, which would be counted into every arc.
 
 ## Checks
 
