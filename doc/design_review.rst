@@ -131,4 +131,20 @@ Entries marked "not run yet" are still open.
        ``axi_clk`` edge has cleared it.
      - ``signoff`` gatesim from random starts (R3 fails; the fix passes
        32 random-start RTL runs of ``config``, ``resets``, ``axi`` and
-       ``workload``; layout not yet rebuilt)
+       ``workload``); ``+test=commit_reset`` from random register states
+       fails with the fix taken out
+   * - 15
+     - ``load_valid`` reached the enables of two clock gates (the chunk
+       copy and the loader's beat register).  A gate's enable is checked
+       at the gate's clock pin, about 100 ps ahead of the mean register
+       arrival that the port budget counts from, so R3 missed setup there
+       by 26.7 ps and the loader's gate kept 14.7 ps.
+     - Medium
+     - After freeze (cf3c9b9): the copy gate opens on ``copy_armed`` and
+       the beat gate on ``load_ready``, both from registers.  The copy
+       follows the registers while armed, which nothing reads in the load
+       phase, and the beat register takes the port whenever it is ready,
+       with ``beat_valid`` marking the beats as before.  The cycles at the
+       ports are unchanged.
+     - whole bench (11 runs) and mutants at cf3c9b9 and later; ``signoff``
+       slack in R5
