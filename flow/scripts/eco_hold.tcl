@@ -1,24 +1,23 @@
 # Hold ECO at FF on the routed database, then fill
-source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] eco_procs.tcl]
 
 # FF alone, because a second loaded corner leaks its latency into the divided clock.
-load_stage eco_ss FF
-read_built_sdc
-set_layer_parasitics
+load_eco_timing eco_ss FF $build_dir/eco_ss.spef
+estimate_changed_nets $build_dir/eco_ss.spef
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_dont_use $repair_dont_use
+set_dont_use $eco_dont_use
 set_thread_count $thread_count
+report_eco_timing eco_ff_before FF
 
-extract_routed
-report_stage_timing eco_ff_before
+# Delay goes on data nets only: the clock nets and the tree's buffers stay as built.
+set marked [hold_clock_network]
+set snapshot [eco_snapshot]
 
-set masters_before [cell_masters]
-set_layer_adjustments
-global_route -start_incremental
 repair_hold
-route_changes $masters_before {} $report_dir/eco_ff_drc.rpt
-extract_routed
-report_stage_timing eco_ff
+report_eco_timing eco_ff_repaired FF
+
+route_eco_changes $snapshot $report_dir/eco_final_drc.rpt
+release_marked $marked
 
 # fill
 filler_placement $fill_cells
