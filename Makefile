@@ -58,9 +58,9 @@ check-targets-fault: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/reports/final_ss_summ
 signoff: final views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_BUILD) --out $(SIGNOFF_OUT)/full || status=1; \
-	$(MAKE) check-targets check-targets-fault fourstate fourstate-fault || status=1; \
-	$(MAKE) bank-table bank-table-fault views-fault || status=1; \
-	SCAN_DB=$(FLOW_BUILD)/final.odb $(MAKE) scan-shift scan-shift-fault || status=1; \
+	$(MAKE) -k check-targets check-targets-fault fourstate fourstate-fault || status=1; \
+	$(MAKE) -k bank-table bank-table-fault views-fault || status=1; \
+	SCAN_DB=$(FLOW_BUILD)/final.odb $(MAKE) -k scan-shift scan-shift-fault || status=1; \
 	exit $$status
 
 clean:
