@@ -101,6 +101,16 @@ propagated clocks.
      - 0 router markers, DRC and LVS pass
      - 8,400
      - ``r3_first_routed_signoff.rst``
+   * - R4
+     - ad6b5c0, clean checkout, ``make signoff``
+     - routed, filled, GDS; whole ``signoff run``
+     - -10.7 (signoff, SS)
+     - -11
+     - -12.9 at FF, -1.5 at TT (signoff)
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 8,389
+     - ``r4_clean_checkout.rst``
 
 The whole sign-off run of R3 is recorded in ``signoff.csv`` (``signoff run
 --record``).  Bench figures come from ``signoff run signoff/rigaudon_vre.toml --only
