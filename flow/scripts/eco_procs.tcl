@@ -8,9 +8,6 @@ if {$eco_corner ni {SS FF TT}} { error "unknown corner $eco_corner" }
 # extract_parasitics reads it from the technology layers.
 set via_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
 
-# Margin (um) of the detailed router's window around the nets to route (window_gcell_grid).
-set eco_window_margin 5.0
-
 # Repair may not resize registers or clock gates, since that moves their clock pins.
 set eco_dont_use [concat $repair_dont_use {*DFF* SDF* DHL* DLL* ICG*}]
 
@@ -248,15 +245,12 @@ proc route_eco_changes {snapshot drc_report} {
     if {[llength $unguided]} { error "eco route: no guides for [join $unguided {, }]" }
 
     # Every other net keeps its wires and loses its guides, so that track assignment sees the nets to
-    # route alone. The router's first iteration works through every tile of its cell grid and holds a
-    # quarter of them in memory at once, 3 GB for this whole die, so the grid is cut down to the box
-    # around the nets to route while it runs.
+    # route alone. Note that the router's first iteration still works through every tile of the die: on
+    # this block it grew past 6 GB there whatever the size of the change.
     foreach net [$block getNets] {
         if {![dict exists $nets [$net getName]]} { $net clearGuides }
     }
-    set grid [window_gcell_grid $nets $::eco_window_margin]
     detailed_route -output_drc $drc_report -droute_end_iter 30 -verbose 1
-    set_gcell_grid $grid
 
     set markers [expr {[file exists $drc_report] ? [regexp -all -line {^\s*violation type} [read [open $drc_report]]] : 0}]
     set open {}
@@ -268,46 +262,4 @@ proc route_eco_changes {snapshot drc_report} {
     puts "eco route: $markers DRC markers, [llength $open] nets without wires"
     if {[llength $open]} { error "eco route: nets without wires: [join [lrange $open 0 9] {, }]" }
     return $markers
-}
-
-# Cuts the global-routing cell grid down to the box around the guides of nets, widened by margin um, and
-# returns the grid as it was (for set_gcell_grid).
-proc window_gcell_grid {nets margin} {
-    set block [ord::get_db_block]
-    set grid [$block getGCellGrid]
-    set before {}
-    foreach axis {X Y} {
-        set lines [$grid getGrid$axis]
-        lappend before [lindex $lines 0] [llength $lines] [expr {[lindex $lines 1] - [lindex $lines 0]}]
-    }
-    lassign $before x0 x_count x_step y0 y_count y_step
-    set box {}
-    dict for {name net} $nets {
-        foreach guide [$net getGuides] {
-            set rect [$guide getBox]
-            if {![llength $box]} { set box [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]] }
-            lassign $box xl yl xh yh
-            set box [list [expr {min($xl, [$rect xMin])}] [expr {min($yl, [$rect yMin])}] \
-                [expr {max($xh, [$rect xMax])}] [expr {max($yh, [$rect yMax])}]]
-        }
-    }
-    lassign $box xl yl xh yh
-    set reach [um $margin]
-    set first_x [expr {max(0, ($xl - $reach - $x0) / $x_step)}]
-    set last_x [expr {min($x_count - 1, ($xh + $reach - $x0) / $x_step)}]
-    set first_y [expr {max(0, ($yl - $reach - $y0) / $y_step)}]
-    set last_y [expr {min($y_count - 1, ($yh + $reach - $y0) / $y_step)}]
-    set_gcell_grid [list [expr {$x0 + $first_x * $x_step}] [expr {$last_x - $first_x + 1}] $x_step \
-        [expr {$y0 + $first_y * $y_step}] [expr {$last_y - $first_y + 1}] $y_step]
-    puts [format "eco route: routing window %d x %d cells of %d x %d" \
-        [expr {$last_x - $first_x + 1}] [expr {$last_y - $first_y + 1}] $x_count $y_count]
-    return $before
-}
-
-proc set_gcell_grid {patterns} {
-    lassign $patterns x0 x_count x_step y0 y_count y_step
-    set grid [[ord::get_db_block] getGCellGrid]
-    $grid resetGrid
-    $grid addGridPatternX $x0 $x_count $x_step
-    $grid addGridPatternY $y0 $y_count $y_step
 }
