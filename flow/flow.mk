@@ -104,16 +104,32 @@ $(eval $(call flow_stage,cts,hold,$(FLOW_BUILD)/4_1_clock_tree.odb $(call sum,co
 $(eval $(call flow_stage,5_1_global_route,groute,$(FLOW_BUILD)/cts.odb $(call sum,constraints/func.sdc)))
 $(eval $(call flow_stage,5_2_global_route_hold,groute_hold,$(FLOW_BUILD)/5_1_global_route.odb $(call sum,constraints/func.sdc)))
 $(eval $(call flow_stage,routed,route,$(FLOW_BUILD)/5_2_global_route_hold.odb))
-$(eval $(call flow_stage,final,fill,$(FLOW_BUILD)/routed.odb))
-# The ECO's incremental detailed route does not converge yet, so its result is not the final database.
-$(eval $(call flow_stage,eco_ss,eco,$(FLOW_BUILD)/routed.odb $(call sum,constraints/func.sdc)))
-$(eval $(call flow_stage,eco_final,eco_hold,$(FLOW_BUILD)/eco_ss.odb $(call sum,constraints/func.sdc)))
+
+# timing ECO on the routed database, one corner a session on a SPEF written by a session of its own
+ECO_SCRIPTS := $(FLOW_SCRIPTS)/eco_procs.tcl $(FLOW_SCRIPTS)/settings.tcl
+define eco_spef
+$(FLOW_BUILD)/$(1).spef: $(call sum,$(FLOW_SCRIPTS)/eco_extract.tcl $(ECO_SCRIPTS)) $(FLOW_BUILD)/$(1).odb
+	@mkdir -p $(FLOW_BUILD)/logs
+	ECO_STAGE=$(1) /usr/bin/time -a -o $(FLOW_BUILD)/logs/times.txt -f "$(1)_spef %e s %M kB" \
+	    openroad -no_init -no_splash -threads 1 -exit $(FLOW_SCRIPTS)/eco_extract.tcl \
+	    > $(FLOW_BUILD)/logs/$(1)_spef.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/$(1)_spef.log; exit 1; }
+endef
+$(foreach stage,routed eco_ss eco_final,$(eval $(call eco_spef,$(stage))))
+$(eval $(call flow_stage,eco_ss,eco,$(FLOW_BUILD)/routed.odb $(FLOW_BUILD)/routed.spef $(call sum,constraints/func.sdc $(FLOW_SCRIPTS)/eco_procs.tcl)))
+$(eval $(call flow_stage,eco_final,eco_hold,$(FLOW_BUILD)/eco_ss.odb $(FLOW_BUILD)/eco_ss.spef $(call sum,constraints/func.sdc $(FLOW_SCRIPTS)/eco_procs.tcl)))
+$(FLOW_BUILD)/reports/eco_final_%.txt: $(call sum,$(FLOW_SCRIPTS)/eco_timing.tcl $(ECO_SCRIPTS) constraints/func.sdc) \
+    $(FLOW_BUILD)/eco_final.odb $(FLOW_BUILD)/eco_final.spef
+	ECO_STAGE=eco_final FLOW_CORNER=$* /usr/bin/time -a -o $(FLOW_BUILD)/logs/times.txt -f "eco_final_$* %e s %M kB" \
+	    openroad -no_init -no_splash -threads 1 -exit $(FLOW_SCRIPTS)/eco_timing.tcl \
+	    > $(FLOW_BUILD)/logs/eco_final_$*.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/eco_final_$*.log; exit 1; }
+
+$(eval $(call flow_stage,final,fill,$(FLOW_BUILD)/eco_final.odb))
 
 cts: $(FLOW_BUILD)/cts.odb
 
 route: $(FLOW_BUILD)/routed.odb
 
-eco: $(FLOW_BUILD)/eco_final.odb
+eco: $(FLOW_BUILD)/eco_final.odb $(FLOW_BUILD)/reports/eco_final_ss.txt $(FLOW_BUILD)/reports/eco_final_ff.txt
 
 final: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/reports/final_ss_summary.txt $(FLOW_BUILD)/reports/final_ff_summary.txt
 

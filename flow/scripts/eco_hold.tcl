@@ -1,4 +1,4 @@
-# Hold ECO at FF on the routed database, then fill
+# Hold ECO at FF on the routed database
 source [file join [file dirname [info script]] eco_procs.tcl]
 
 # FF alone, because a second loaded corner leaks its latency into the divided clock.
@@ -18,10 +18,5 @@ report_eco_timing eco_ff_repaired FF
 
 route_eco_changes $snapshot $report_dir/eco_final_drc.rpt
 release_marked $marked
-
-# fill
-filler_placement $fill_cells
-check_placement
-global_connect
 
 save_stage eco_final
