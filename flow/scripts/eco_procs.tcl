@@ -250,7 +250,27 @@ proc route_eco_changes {snapshot drc_report} {
     foreach net [$block getNets] {
         if {![dict exists $nets [$net getName]]} { $net clearGuides }
     }
-    detailed_route -output_drc $drc_report -droute_end_iter 30 -verbose 1
+    # The router can stop in pin access with DRT-1231 on a pin of a net that was not touched, whose own
+    # wires leave no access point. That net loses its wires too, and the route is run again.
+    for {set round 1} {1} {incr round} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter 30 -verbose 1} message]
+        set log [utl::teeStringEnd]
+        if {!$failed} break
+        if {$round >= 6 || ![regexp {Pin (\S+)/(\S+) does not have access point} $log -> inst_name pin_name]} {
+            error "eco route: $message"
+        }
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} { error "eco route: DRT-1231 names $inst_name, which is not in the block" }
+        set net [[$inst findITerm $pin_name] getNet]
+        puts "eco route: round $round stopped at $inst_name/$pin_name, net [$net getName] routed again"
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
+        dict set nets [$net getName] $net
+        grt::add_net_to_route $net
+        global_route -allow_congestion -verbose
+        if {[llength [net_pins $net]] > 1 && ![llength [$net getGuides]]} { error "eco route: no guides for [$net getName]" }
+    }
 
     set markers [expr {[file exists $drc_report] ? [regexp -all -line {^\s*violation type} [read [open $drc_report]]] : 0}]
     set open {}
