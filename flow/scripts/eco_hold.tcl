@@ -13,7 +13,9 @@ report_eco_timing eco_ff_before FF
 set marked [hold_clock_network]
 set snapshot [eco_snapshot]
 
-repair_hold
+# Only real misses are repaired here. The global-route stage leaves hold with 15 ps of margin, and every
+# detailed route on the routed block works through the whole die (about half an hour on R5).
+repair_hold 0
 report_eco_timing eco_ff_repaired FF
 
 route_eco_changes $snapshot $report_dir/eco_final_drc.rpt
