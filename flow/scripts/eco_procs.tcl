@@ -170,13 +170,18 @@ proc net_pins {net} {
     return [lsort [concat $pins [lmap term [$net getBTerms] { $term getName }]]]
 }
 
-# New and resized cells since the snapshot.
+# New and resized cells since the snapshot. A swap to another Vt flavour of the same cell keeps its
+# footprint and pins, so it needs no placement or routing and is left out.
 proc changed_cells {snapshot} {
     set masters [lindex $snapshot 0]
     set changed {}
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
-        if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+        set master [[$inst getMaster] getName]
+        if {![dict exists $masters $name]} {
+            lappend changed $inst
+        } elseif {[dict get $masters $name] ne $master
+                  && [regsub {_(R|L|SL)$} [dict get $masters $name] {}] ne [regsub {_(R|L|SL)$} $master {}]} {
             lappend changed $inst
         }
     }
