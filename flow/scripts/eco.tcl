@@ -14,8 +14,12 @@ set marked [hold_clock_network]
 set snapshot [eco_snapshot]
 
 # slew and capacitance
-# The global-route stage repaired slew with a 15% margin, so only real misses are mended here.
-repair_design -slew_margin 0 -cap_margin 0
+# The global-route stage repaired slew with a 15% margin, so the ECO mends only pins that the timer
+# reports over the limit. repair_design also buffers nets that it judges by its own estimate: on R5 it
+# added 2 cells where the report had no miss, and with them a whole detailed route.
+if {[max_slew_violators]} {
+    repair_design -slew_margin 0 -cap_margin 0
+}
 report_eco_timing eco_ss_design SS
 
 # setup
