@@ -30,7 +30,8 @@ swap_to_slvt 200 5
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
 
 # hold at SS
-repair_hold 0
+# Called only on a miss: with no cell changed, the repair stops on EST-0104 (inconsistent parasitics).
+if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 0} { repair_hold 0 }
 report_eco_timing eco_ss_repaired SS
 
 route_eco_changes $snapshot $report_dir/eco_ss_drc.rpt

@@ -15,7 +15,8 @@ set snapshot [eco_snapshot]
 
 # Only real misses are repaired here. The global-route stage leaves hold with 15 ps of margin, and every
 # detailed route on the routed block works through the whole die (about half an hour on R5).
-repair_hold 0
+# Called only on a miss: with no cell changed, the repair stops on EST-0104 (inconsistent parasitics).
+if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 0} { repair_hold 0 }
 report_eco_timing eco_ff_repaired FF
 
 route_eco_changes $snapshot $report_dir/eco_final_drc.rpt
