@@ -11,7 +11,7 @@ and where they stand decides how long the bank access paths are.
 
 .. image:: bank_placement.png
 
-The picture shows the core of run R3 (``scripts/bank_picture.tcl``).  The
+The picture shows the core of run R5 (``scripts/bank_picture.tcl``).  The
 lane address registers are red, the bank channel registers purple, lane 0's
 crossbar cyan and lane 1's magenta.
 
@@ -31,7 +31,7 @@ A bank has all its pins on one edge, so the banks stand in facing pairs
 channel holds the address, select and voxel registers of both banks, right
 at their pins.  Between the channels and the lane's own logic there is then
 one edge of plain wire in each direction (edges 1 and 4 below), and both
-kept at least 260 ps of the period in R3.
+keep at least 286 ps of the period in R5.
 
 The brick tables are read in N1 by the node test and written by the
 loader, for both lanes alike.  They stand in the middle band between the
@@ -90,8 +90,8 @@ The table script times each edge from its start registers to its end
 registers, so the loader's write paths into the same bank address
 registers and the scan paths through the same flops are left out.  The
 target check in ``scripts/check_targets.tcl`` takes the worst slack at the
-end pins instead, which includes those paths (24.5 ps at lane 1 bank 4 in
-R3, on the loader's write address).
+end pins instead, which includes those paths (90.3 ps at edge 1 of lane 1
+bank 6 in R5).
 
 
 Measured placement and timing
@@ -100,11 +100,10 @@ Measured placement and timing
 Setup is taken at SS and hold at FF, each in an OpenROAD session with only
 that corner loaded, on the layout's extracted parasitics and the sign-off
 constraints.  ``make bank-table`` writes the tables below and fails if a
-bank or a report section is missing or any edge misses.  In R3 every edge
-meets setup with at least 264 ps to spare.  Hold at FF misses by 0.2 ps on
-edge 2 of lane 1 bank 7 (``addr_in[7]``), where the macro asks for 50 ps
-of hold.  Sign-off reports the same endpoint at -0.16 ps.  The figures are
-from R3 and will be replaced by those of the final run.
+bank or a report section is missing or any edge misses.  In R5 every edge
+meets setup with at least 286.1 ps to spare (edge 1 of lane 1 bank 7).
+Hold at FF is tightest on edge 2, where the macro asks for 50 ps of hold
+on its address inputs, and keeps 8.8 ps at lane 1 banks 5 and 6.
 
 .. include:: bank_table.rst
 
@@ -117,9 +116,41 @@ line for each bank at the end of a run::
 
     bank access: lane L bank B timed N max E edges
 
-.. note::
+``make memory-watch`` builds the testbench with the watch bound into both
+lanes and runs it four times at 0.938 ns on RTL cf3c9b9.  A slot reads all
+eight banks of a lane, so the eight banks of one lane always report the same
+count.
 
-   Pending: the assertion is being added to the testbench, and its counts
-   are not yet recorded.  This section will give, for each of the 16
-   banks, the number of timed accesses and the largest edge count, which
-   must be 5 against the limit of 7.
+.. list-table:: Timed accesses per bank, ``make memory-watch`` on RTL cf3c9b9
+   :header-rows: 1
+
+   * - Run
+     - Lane 0, each bank
+     - Lane 1, each bank
+     - Largest edge count
+   * - ``+test=workload``
+     - 17,679
+     - 17,648
+     - 5
+   * - ``+test=random +seed=1``
+     - 5,721
+     - 5,456
+     - 5
+   * - ``+test=skips``
+     - 2,806
+     - 1,798
+     - 5
+   * - ``+test=resets +seed=3``
+     - 3,913
+     - 4,084
+     - 5
+   * - all four runs
+     - 30,119
+     - 28,986
+     - 5
+
+Every one of the 16 banks is timed in every run, 472,840 accesses in all,
+and none takes more than the five edges of the pipeline above, against the
+limit of seven.  The watch reports no failure in either lane.
+``make memory-watch-fault`` returns read data one cycle late, and every
+run then fails.

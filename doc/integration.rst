@@ -11,12 +11,10 @@ the clock of its own side, so the SoC sees plain synchronous ports with the
 budgets below.  The ports and registers themselves are in
 :doc:`interface`.
 
-Measured figures come from run R3, the first routed layout, and are marked
-so.  R3 predates the last RTL change, so every such figure will be
-replaced by that of the final run, from the same script.  The scripts run
-on any finished layout through ``make handoff-figures``, ``make
-view-compare`` and ``make views`` (``FLOW_BUILD`` names the layout's build
-folder).
+Measured figures come from run R5, the signed-off layout of RTL cf3c9b9,
+and are marked so.  The scripts run on any finished layout through ``make
+handoff-figures``, ``make view-compare`` and ``make views`` (``FLOW_BUILD``
+names the layout's build folder).
 
 
 Pins
@@ -26,7 +24,7 @@ Signal pins sit on the die edge, on M4 and M6 on the west and east edges
 and on M5 and M7 on the north and south edges, alternating between the two
 layers within a group.  Positions count from the die's lower left corner.
 
-.. list-table:: Pin map, R3 (``scripts/handoff_figures.tcl``)
+.. list-table:: Pin map, R5 (``scripts/handoff_figures.tcl``)
    :header-rows: 1
 
    * - Edge
@@ -125,7 +123,7 @@ on ``clk`` and 420 ps on ``axi_clk``, at every sink, macros included.  The
 valid/ready paths between the blocks are not retimed, so any insertion
 beyond 350 ps comes straight out of the neighbours' share of the cycle.
 
-.. list-table:: Insertion delay from the ``clk`` pin, R3 (``scripts/handoff_figures.tcl``, sign-off constraints)
+.. list-table:: Insertion delay from the ``clk`` pin, R5 (``scripts/handoff_figures.tcl``, sign-off constraints)
    :header-rows: 1
 
    * - Clock
@@ -137,33 +135,35 @@ beyond 350 ps comes straight out of the neighbours' share of the cycle.
    * - ``clk``
      - SS
      - 8,769
-     - 306.3
-     - 343.7
+     - 308.5
+     - 348.6
      - 350
    * - ``clk``
      - FF
      - 8,769
-     - 214.9
-     - 244.2
+     - 216.5
+     - 244.9
      -
    * - ``axi_clk``
      - SS
      - 170
-     - 347.2
-     - 362.7
+     - 350.6
+     - 357.3
      - 420
    * - ``axi_clk``
      - FF
      - 170
-     - 243.2
-     - 260.0
+     - 244.4
+     - 250.1
      -
 
 These are late arrivals with 5% OCV, and they include the assumed
-``BUFx4`` driving the pin (11.0 ps at SS and 6.0 ps at FF up to the root
+``BUFx4`` driving the pin (10.9 ps at SS and 6.0 ps at FF up to the root
 buffer).  Without the driver and without OCV, the Liberty views state the
 tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk``:
-228.0 to 311.4 ps at SS and 161.6 to 225.0 ps at FF.
+222.9 to 316.1 ps at SS and 163.0 to 225.7 ps at FF.  The latest sink
+keeps only 1.4 ps of its 350 ps limit at SS.  Sign-off puts the worst
+clock pin slew at 46.6 ps at TT, against 60 ps.
 
 ``axi_clk`` has one high phase of ``clk`` in every two periods, and the
 block tells the SoC which edges those are.  ``axi_clock_enable`` is a
@@ -182,13 +182,12 @@ gate the ``axi_clock_enable`` of its own engine.  Engines whose ``rst_n``
 is released asynchronously can come out of reset one ``clk`` cycle apart,
 so their ``axi_clk`` phases need not agree.
 
-``axi_clock_enable`` leaves its register 9.6 um from the pin and reaches
-the pin 418.5 ps after the ``clk`` edge at the pin at SS (255.5 ps at FF,
-without OCV), which meets its 420 ps output budget with 339 ps to spare in
-the sign-off run.  Inside
-the block, the ``axi_clk`` registers see their clock 37 ps after the core
-registers at SS (mean 321.1 against 283.8 ps), and the AXI4-Lite budgets
-count from their own mean.
+``axi_clock_enable`` leaves its register 30.5 um from the pin and reaches
+the pin 430.6 ps after the ``clk`` edge at the pin at SS (265.8 ps at FF,
+without OCV), which meets its 420 ps output budget with 329 ps to spare in
+R5's sign-off run.  Inside the block, the ``axi_clk`` registers see their
+clock 38.5 ps after the core registers at SS (mean 324.5 against
+286.0 ps), and the AXI4-Lite budgets count from their own mean.
 
 A core reset stops the divider within its minimum low time, and
 ``axi_clk`` and ``axi_clock_enable`` stay low until the reset is released.
@@ -291,13 +290,13 @@ minimum of 0 ns for hold.  Every input is assumed to be driven by a
 The load port gets the largest share of the core clock because its DMA
 sits across the die.
 
-In R3 the mean that the budgets count from is 283.8 ps at SS and 200.1 ps
-at FF on ``clk``, and 321.1 and 226.1 ps on ``axi_clk``.  The data
+In R5 the mean that the budgets count from is 286.0 ps at SS and 201.6 ps
+at FF on ``clk``, and 324.5 and 227.2 ps on ``axi_clk``.  The data
 registers sit close to their pins, and every port register's clock is
-within 27.5 ps of the mean (25.6 ps at SS), against sign-off's 30 ps.  The
+within 25.8 ps of the mean (25.2 ps at SS), against sign-off's 30 ps.  The
 handshake inputs reach several registers each, across the block.
 
-.. list-table:: Port registers, R3 (``scripts/handoff_figures.tcl``, SS)
+.. list-table:: Port registers, R5 (``scripts/handoff_figures.tcl``, SS)
    :header-rows: 1
 
    * - Ports
@@ -306,70 +305,72 @@ handshake inputs reach several registers each, across the block.
      - Clock against the mean (ps)
    * - ``load_data``
      - 128
-     - 20.6 to 57.8
-     - -3.4 to 11.4
+     - 5.6 to 57.2
+     - 3.8 to 7.4
    * - ``load_valid``
      - 9
-     - 115.5 to 137.1
-     - -25.6 to 0.8
+     - 112.8 to 130.0
+     - -16.1 to 0.5
    * - ``setup_data``, ``setup_last``
-     - 66
-     - 4.9 to 79.2
-     - -23.5 to -4.8
+     - 65
+     - 17.5 to 72.3
+     - -14.5 to 5.4
    * - ``setup_valid``
-     - 13
-     - 56.9 to 194.0
-     - -25.2 to -13.1
+     - 12
+     - 71.3 to 178.2
+     - -16.0 to -7.8
    * - ``result_data``, ``result_last``
      - 65
-     - 8.6 to 92.8
-     - -14.8 to -9.5
+     - 14.1 to 91.7
+     - -12.6 to -7.9
    * - ``result_ready``
      - 3
-     - 95.4 to 271.2
-     - -25.2 to -21.3
+     - 94.9 to 263.0
+     - -23.7 to -14.6
    * - ``s_axi_*``
      - 73
-     - 3.1 to 65.5
-     - -8.9 to 16.3 (``axi_clk``)
+     - 2.7 to 55.2
+     - -20.3 to 5.9 (``axi_clk``)
    * - ``axi_clock_enable``
      - 1
-     - 9.6
-     - -8.3
+     - 30.5
+     - -3.0
 
 Distances are from the pin to the register's origin, in x plus y.  The
 ready and valid outputs also count the reset synchronizer that gates them,
-which is why ``result_valid`` reaches 281 um.
+which is why ``result_valid`` reaches 278 um.
 
-In R3 the sign-off run misses setup by 26.7 ps at SS on ``load_valid``
-into the chunk copy clock gate, and hold by 18.6 ps at FF on 52
-``load_data`` inputs.  Both are open (see the end).
+In R5 the sign-off run meets setup at SS with 8.4 ps to spare (inside lane
+0's step unit) and hold at FF with 1.4 ps (the scan input of a lane 0
+register).  The
+tightest port path is ``setup_valid`` into the ray setup at SS, with
+10.1 ps.
 
 
 Power and supply
 ================
 
-.. list-table:: Power and static drop, R3 (``signoff`` power and ir)
+.. list-table:: Power and static drop, R5 (``signoff`` power and ir)
    :header-rows: 1
 
    * - Figure
      - Value
      - How
    * - Power at the workload
-     - 85.4 mW (74.0 internal, 9.0 switching, 2.5 leakage), of which
-       59.8 mW in the macros and 11.6 mW in the clock tree
+     - 84.7 mW (73.6 internal, 8.7 switching, 2.4 leakage), of which
+       59.8 mW in the macros and 10.7 mW in the clock tree
      - sign-off's power check at TT, func mode, with the activity of the
        testbench's workload run (``+test=workload``, 18.7 us)
    * - Static drop
-     - 1.50% on VDD (10.5 mV) and 1.89% on VSS (13.3 mV), limit 3%
+     - 1.50% on VDD (10.5 mV) and 1.34% on VSS (9.4 mV), limit 3%
      - sign-off's ir check, every M9 strap held at the supply
 
-Four engines draw about 342 mW at the workload.  The macro power is what
+Four engines draw about 339 mW at the workload.  The macro power is what
 their Liberty views state (3.0 mW a bank, 5.9 mW a brick table), and the
 activity comes from a run without cell delays, so glitch power is left
 out.  The drop is the block's own, with every strap held at the supply.
 The SoC's grid drop adds to it, so for 3% at the cells the SoC has about
-1.1% left up to the straps.
+1.5% left up to the straps.
 
 
 Scan
@@ -381,7 +382,7 @@ registers is a scan flop, in eight chains from ``scan_in[i]`` to
 core and comes back down the east half, so both of its ends lie near its
 pins on the south edge.
 
-.. list-table:: Scan, R3 (``tests/scan/run.sh`` on the final netlist)
+.. list-table:: Scan, R5 (``tests/scan/run.sh`` on the final netlist)
    :header-rows: 1
 
    * - Item
@@ -410,7 +411,7 @@ and ``make views`` writes the abstract, the timing models and the applied
 constraints from that layout into ``build/handoff/views``.  The abstract
 and the two timing models are also committed under ``views/``, and
 sign-off checks that the committed copies equal the ones just built.  The
-committed ones are from R3 and will be rebuilt from the final layout.
+committed ones are from R5.
 
 .. list-table::
    :header-rows: 1
@@ -446,11 +447,12 @@ Each Liberty view is written by ``write_timing_model`` in an OpenROAD
 session with only its corner loaded, the extracted parasitics read before
 the constraints, and a run-time copy of ``func.sdc`` that drives the data
 inputs but not ``clk``.  A driver on ``clk`` would be counted into every
-arc.  In R3 it made each arc 13 to 16 ps worse at SS, and
-``set_input_transition`` on ``clk`` does not take it off.  The model carries no OCV derates, and it
+arc.  In R3, the only layout on which it was measured, it made each arc
+13 to 16 ps worse at SS, and ``set_input_transition`` on ``clk`` does not
+take it off.  The model carries no OCV derates, and it
 has one clock-to-output value for each output, the latest.
 
-.. list-table:: Model arcs beside the block's routed timing, R3 (``scripts/view_compare.tcl``, ps, outputs at 5 fF)
+.. list-table:: Model arcs beside the block's routed timing, R5 (``scripts/view_compare.tcl``, ps, outputs at 5 fF)
    :header-rows: 1
 
    * - Arc
@@ -461,84 +463,88 @@ has one clock-to-output value for each output, the latest.
      - FF routed
      - FF with OCV
    * - ``load_data[121]`` setup
-     - -138.7
-     - -138.7
-     - -120.2
-     - -140.4
-     - -140.4
-     - -127.7
+     - -83.6
+     - -83.6
+     - -62.2
+     - -103.1
+     - -103.1
+     - -90.0
    * - ``load_data[121]`` hold
-     - 192.4
-     - 192.4
-     - 212.0
-     - 173.9
-     - 173.9
-     - 187.1
+     - 129.7
+     - 129.7
+     - 151.5
+     - 130.3
+     - 130.3
+     - 143.9
    * - ``result_data[39]`` clock to output, latest
-     - 428.3
-     - 412.7
-     - 433.3
-     - 263.5
-     - 256.7
-     - 269.6
+     - 439.3
+     - 424.6
+     - 445.8
+     - 272.0
+     - 265.7
+     - 279.0
    * - ``result_data[39]`` clock to output, earliest
-     - 428.3
-     - 387.7
-     - 368.3
-     - 263.5
-     - 245.4
-     - 233.2
+     - 439.3
+     - 399.6
+     - 379.7
+     - 272.0
+     - 253.6
+     - 241.0
    * - ``axi_clock_enable`` clock to output, latest
-     - 435.4
-     - 418.5
-     - 439.4
-     - 262.8
-     - 255.5
-     - 268.3
+     - 441.4
+     - 430.6
+     - 452.1
+     - 270.5
+     - 265.8
+     - 279.1
    * - ``axi_clock_enable`` clock to output, earliest
-     - 435.4
-     - 399.9
-     - 379.9
-     - 262.8
-     - 246.7
-     - 234.4
+     - 441.4
+     - 411.1
+     - 390.6
+     - 270.5
+     - 256.8
+     - 244.0
    * - ``clk`` tree, earliest sink
-     - 228.0
-     - 228.0
-     - 216.6
-     - 161.6
-     - 161.6
-     - 153.5
+     - 222.9
+     - 222.9
+     - 211.8
+     - 163.0
+     - 163.0
+     - 154.9
    * - ``clk`` tree, latest sink
-     - 311.4
-     - 311.4
-     - 327.0
-     - 225.0
-     - 225.0
-     - 236.2
+     - 316.1
+     - 316.1
+     - 332.0
+     - 225.7
+     - 225.7
+     - 236.9
 
 "Routed" is the block's own timing on the same constraints without OCV,
 and "with OCV" adds sign-off's 5% derates.  The input checks and the tree
-agree with routed timing to 0.1 ps.  The model's clock to output lies 7
-to 17 ps above the routed latest arrival, which is safe for setup.  For
+agree with routed timing to 0.1 ps.  The model's clock to output lies 5
+to 15 ps above the routed latest arrival, which is safe for setup.  For
 hold at the receiving block it is not, because the earliest routed arrival
-is 16 to 18 ps (FF) and 36 to 41 ps (SS) below the model's single value,
-and 28 to 60 ps with OCV.  The SoC should therefore time hold into the
+is 14 to 18 ps (FF) and 30 to 40 ps (SS) below the model's single value,
+and 27 to 60 ps with OCV.  The SoC should therefore time hold into the
 receivers of the ``result_*``, ``load_ready``, ``setup_ready``,
 ``axi_clock_enable`` and ``s_axi_*`` outputs with the flat netlist and
 parasitics, or derate the model's arcs down to those earliest figures.
-The model's input checks carry no OCV either, which at FF takes 13 ps off
+The model's input checks carry no OCV either, which at FF takes 14 ps off
 the hold requirement of ``load_data[121]``.
 
 Open
 ====
 
-* R3's layout predates the RTL fix of the commit flag, so every view and
-  every measured figure here will be replaced by the final run's.
-* R3 misses setup at SS by 26.7 ps (``load_valid`` into the chunk copy
-  clock gate) and hold at FF by 18.6 ps (52 ``load_data`` inputs) and by
-  0.2 ps on one bank address input (:doc:`bank_placement`).  The timing
-  ECO that would mend them does not route yet.
-* Seven clock pins have 68.8 ps of slew at TT, against 60 ps.
+R5 has no sign-off miss.  What remains open is the following.
+
+* R5 was built over several ``make`` calls in one build folder, each
+  redoing the stages whose sources had changed.  A single ``make
+  signoff`` from a clean checkout of the final commit has not been run.
+* The latest ``clk`` sink at SS is 348.6 ps, which keeps only 1.4 ps
+  against the 350 ps insertion target.
+* The timing ECO's detailed route of new cells has not been shown to
+  finish.  On R5 the ECO needed only Vt swaps, which change no wire.
+* Mutants 98 and 99 survive sign-off's mutant check.  The memory watch,
+  which runs outside sign-off, catches both.
 * The SoC's own clock arrival at the four ``clk`` pins, the supply bumps
   and the package are not part of these figures.
