@@ -93,7 +93,8 @@ file rename -force $out_dir/placement.txt.$corner $out_dir/placement.txt
 # routed timing
 read_spef $build_dir/final_$corner.spef
 read_built_sdc
-if {$fault eq "uncertainty"} { set_clock_uncertainty -setup 300 [get_clocks clk]; set_clock_uncertainty -hold 300 [get_clocks clk] }
+# The fault replaces the SDC's uncertainty by a whole period, which no bank stage can meet.
+if {$fault eq "uncertainty"} { set_clock_uncertainty -setup 938 [get_clocks clk]; set_clock_uncertainty -hold 938 [get_clocks clk] }
 
 set cell_names {}
 foreach cell [get_cells u_lane*] {
