@@ -111,8 +111,22 @@ propagated clocks.
      - 0 router markers, DRC and LVS pass
      - 8,389
      - ``r4_clean_checkout.rst``
+   * - R5
+     - RTL cf3c9b9, stages of 6bc2f48
+     - routed, ECO, filled, GDS, views; whole ``signoff run``, recorded
+     - +8.4 (signoff, SS; -21.1 before the ECO)
+     - 0
+     - +1.4 at FF, +18.4 at TT (signoff)
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 8,423
+     - ``r5_closure.rst``, ``c1`` to ``c5``
 
-The whole sign-off run of R3 is recorded in ``signoff.csv`` (``signoff run
---record``).  Bench figures come from ``signoff run signoff/rigaudon_vre.toml --only
+The whole sign-off run of R5 is recorded in ``signoff.csv`` (``signoff run
+--record``); it replaced R3's.  The closure of each class of R3's misses
+has a record of its own: hold (``c1_hold_on_global_route.rst``), port
+paths into clock gates (``c2_port_paths_into_clock_gates.rst``), clock-pin
+slew (``c3_clock_pin_slew.rst``), signal slew (``c4_signal_slew.rst``) and
+the routed-database ECO (``c5_routed_eco.rst``).  Bench figures come from ``signoff run signoff/rigaudon_vre.toml --only
 lock,design,bench`` on the same commits: 1.99 samples per cycle at
 fe4bb64 and a750da5.
