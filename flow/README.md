@@ -24,7 +24,7 @@ The top Makefile includes `flow/flow.mk`. Its variables are `FLOW_BUILD` (build 
 | `check-faults` | spoilt copies of `placed.odb` in `faults/`, each of which one of the two checks must reject |
 | `cts` | `4_1_clock_tree.odb` and `cts.odb` |
 | `route` | `5_1_global_route.odb`, `5_2_global_route_hold.odb` and `routed.odb` |
-| `eco` | `eco_ss.odb` and `eco_final.odb`, the routed database after the timing ECO, with fill |
+| `eco` | `eco_ss.odb` and `eco_final.odb`, the routed database after the timing ECO, and its timing at SS and FF |
 | `final` | `final.gds`, `final.def`, `final.v`, `final.lef`, `final_SS.spef`, `final_FF.spef`, `rigaudon_vre_ss.lib`, `rigaudon_vre_ff.lib`, `final.sdc` and the final timing reports |
 
 The stages are, in order:
@@ -47,9 +47,10 @@ The stages are, in order:
 | global route, slew and setup repair at SS | `scripts/groute.tcl` | `5_1_global_route.odb` |
 | hold repair at FF on global-route parasitics | `scripts/groute_hold.tcl` | `5_2_global_route_hold.odb` |
 | detailed route | `scripts/route.tcl` | `routed.odb` |
+| extracted SPEF of a routed database, a session of its own | `scripts/eco_extract.tcl` | `routed.spef`, `eco_ss.spef` |
+| timing ECO at SS: slew, Vt swaps, sizing, hold | `scripts/eco.tcl` | `eco_ss.odb` |
+| hold ECO at FF | `scripts/eco_hold.tcl` | `eco_final.odb` |
 | fill | `scripts/fill.tcl` | `final.odb` |
-| timing ECO at SS: port skew, sizing, hold (`make eco`, not yet in the chain) | `scripts/eco.tcl` | `eco_ss.odb` |
-| hold ECO at FF, fill (`make eco`) | `scripts/eco_hold.tcl` | `eco_final.odb` |
 | DEF, netlist, abstract, GDS, picture | `scripts/final.tcl` | `final.gds` |
 | extracted timing, one corner a session | `scripts/final_timing.tcl` | `reports/final_*` |
 
@@ -184,23 +185,23 @@ guides that the second stage saved. The ASAP7 technology LEF has no antenna rule
 so `repair_antennas` and `check_antennas` find nothing. The detailed router runs at most 30 iterations with
 `FLOW_THREADS` threads and writes its markers to `reports/route_drc.rpt`. Fill is `FILLER` and `FILLERxp5` of every
 flavour in the layout, since the placer asks for fill of the SLVT implant beside SLVT cells, and no decap,
-because decap placed after routing can sit against wires. Fill is placed at the end of the ECO.
+because decap placed after routing can sit against wires. Fill is placed after the ECO.
 
 ## Timing ECO
 
-The ECO works on `routed.odb` in two sessions, one corner each, with parasitics extracted by the platform's RCX
-rules. `eco.tcl` runs at SS. For each endpoint of a failing setup path from an input port, the capture clock
-pin (of a register or a clock gate) is delayed by `BUFx2` cells, one at a time, until the path meets it with
-5 ps to spare, as far as the paths leaving the captured registers keep 20 ps of their slack and no later than
-25 ps after the mean register arrival, which bounds the skew at port registers. The port budgets count from
-the mean arrival while a clock gate's enable is checked about 100 ps before it, which is why such paths miss
-first. Setup is then repaired by sizing alone, and hold at SS, with the test controls free. `eco_hold.tcl`
-repairs hold at FF and places the fill. In both sessions the new and resized cells are placed with every
-other cell locked, the nets whose pins changed lose their wires, and the router routes them again. The
-incremental global router rebuilds its grid from the routed nets' guides and reports congestion that the
-detailed route does not have, so the ECO allows it and the detailed router's markers decide. In its first
-run (R3) that detailed route grew past a million markers in its first iteration and was stopped, so the
-ECO is kept out of the chain: `final.odb` is the routed database with fill (`fill.tcl`), until the ECO routes.
+The ECO works on `routed.odb` in two stages, one corner a session, each reading a SPEF that a session of its
+own extracted (`eco_extract.tcl`, platform RCX rules with the via resistance on the cut layers). Extraction
+inside a repair session drops the router's patches from the database in memory, and the SDC is read after
+the SPEF, since it picks the register that its port budgets count from by the arrivals it sees. On R3 the
+ECO session's figures then equalled sign-off's exactly. `eco.tcl` runs at SS: `repair_design` where the
+timer reports a slew miss, then setup, first by swapping the cells of the worst path to their SLVT twins
+(up to 200 cells), then by sizing and buffering, then hold where it misses. `eco_hold.tcl` repairs hold at
+FF where it misses. Clock nets and tree buffers are left as built. A swap to another Vt flavour keeps
+footprint and pins and needs no routing. New and resized cells are placed with every other cell locked,
+the nets whose pins changed lose their wires and guides and are routed globally alone, and the detailed
+router runs; a net that stops it with DRT-1231 in pin access is routed again as well. That detailed route
+works through the whole die (about half an hour and 27 GB on R5) and has not yet been seen to finish.
+R5 needed 100 swaps and no routing. Fill (`fill.tcl`) follows on `eco_final.odb`.
 
 ## Final views
 
