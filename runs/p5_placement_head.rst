@@ -1,6 +1,6 @@
-================================
+=================================
 P5: placement after the RTL fixes
-================================
+=================================
 
 Commit a750da5, ``make FLOW_BUILD=build/flow_p5 FLOW_THREADS=4 place``.
 The RTL differs from P4 by the registered last-result acceptance (already
