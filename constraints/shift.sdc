@@ -58,7 +58,8 @@ set_output_delay {*}$axi_outside -max 3000 $axi_outputs
 set_output_delay {*}$axi_outside -min 0 $axi_outputs
 
 # asynchronous resets
-# Both resets are asserted without a clock, so their paths to the synchronizers are only bounded to one period.
+# Both resets are asserted without a clock, so their paths to the synchronizers are only bounded to one
+# functional period (938 ps).
 set reset_synchronizers [get_pins -of_objects [get_cells u_reset_sync.u_*_sync.*] -filter "direction == input && name != CLK"]
 set_max_delay 938 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}] -to $reset_synchronizers
 # Release is synchronized on the far side, so there is no hold or removal requirement.

@@ -1,4 +1,4 @@
-# Synthesis and placement of rigaudon_vre (included by the top Makefile, or make -f flow/flow.mk)
+# Flow of rigaudon_vre from synthesis to final views (included by the top Makefile, or make -f flow/flow.mk)
 
 FLOW_BUILD   ?= build/flow
 FLOW_THREADS ?= 4
@@ -17,7 +17,7 @@ FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
     WORK_HOME=$(abspath $(FLOW_BUILD)/orfs) NUM_CORES=$(FLOW_THREADS) ASAP7_USE_VT="$(FLOW_VT)" \
     DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
-# Stages follow the content of their sources, not their dates: each source has a checksum file that is
+# Stages follow the content of their sources, not their dates. Each source has a checksum file that is
 # rewritten only when the source changes.
 sum = $(patsubst %,$(FLOW_BUILD)/sums/%.sha,$(1))
 

@@ -147,6 +147,7 @@ for {set bank 0} {$bank < 8} {incr bank} {
 }
 verdict $aligned "banks of both lanes stand in the same columns"
 
+# brick tables
 set band_bottom [expr {$core_bottom + 84.0}]
 set band_top [expr {$core_top - 84.0}]
 foreach lane [dict keys $tables] {

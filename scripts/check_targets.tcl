@@ -162,7 +162,7 @@ dict for {clock limit} $insertion_limits {
 
 # bank access
 # Each of the five edges from the lane address register to the neighbourhood register must meet the
-# period at every bank, so that a read takes the planned five edges, inside the limit of seven cycles.
+# period at every bank, so that a read takes five edges, inside the limit of seven cycles.
 proc worst_slack {pins} {
     set worst 1e9
     foreach pin $pins {

@@ -112,8 +112,9 @@ foreach clock {clk axi_clk} {
     say [format "mean arrival that the %s budgets count from: %.1f ps" $clock $budget_mean($clock)]
 }
 
-# port registers: how far each sits from its pin, and its clock (midway between early and late) against the
-# mean that the budgets count from, clock gates left out
+# port registers
+# Distance from the pin, and the clock midway between early and late arrival against the mean that the
+# budgets count from. Clock gates are left out.
 set register_groups {
     load_data load_data* load_valid load_valid load_ready load_ready
     setup_data {setup_data* setup_last} setup_valid setup_valid setup_ready setup_ready

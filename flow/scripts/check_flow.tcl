@@ -56,6 +56,7 @@ if {$mode eq "func"} {
     verdict [expr {![llength $other]}] "shift check_setup apart from gated registers[expr {[llength $other] ? ": $other" : ""}]"
     puts "note: shift-mode endpoints behind clock gates are not judged here ([llength $findings] findings)"
 }
+
 # macros
 set core [$block getCoreArea]
 set units [$block getDbUnitsPerMicron]

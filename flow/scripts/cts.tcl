@@ -37,10 +37,9 @@ puts "[llength $macro_clocks] macro clock pins taken off the tree"
 
 # tree
 repair_clock_inverters
-# Leaf clusters are bounded to 12 sinks over 25 um so that every clock pin stays under the 60 ps slew
-# limit at TT. With 16 over 40 a lane's direction tree kept a branch net of 62 x 77 um, and balancing
-# the others up to it cost 25 ps of mean insertion. The builder's dummy loads are left out: in R3 the 7
-# pins at 69 ps sat on a branch net with one of its 665 CKINVDCx6p67 loads.
+# Leaf clusters are held to 12 sinks over 25 um to keep every clock pin under the 60 ps slew limit at TT.
+# The builder's dummy loads are left out, because a CKINVDCx6p67 dummy on a branch net pushed its pins
+# over the limit.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter -balance_levels -repair_clock_nets \
@@ -121,7 +120,7 @@ foreach net $split_nets {
 global_connect
 estimate_parasitics -placement
 
-# Late arrival at a pin in ps, over the loaded corners.
+# late arrival at a pin (ps)
 proc late_arrival {pin} {
     set vertex [lindex [$pin vertices] 0]
     set latest 0.0
@@ -211,9 +210,8 @@ foreach term [$root getITerms] {
 estimate_parasitics -placement
 
 # divider's gate
-# The builder balances the gate as a sink and its own subtree apart, which put the AXI4-Lite registers
-# far behind the core ones. The gate is moved to the net of the core tree whose arrival leaves the
-# AXI4-Lite registers level with the core registers, the nearest one within 20 ps of that arrival.
+# The builder balances the gate and its subtree apart, which left the AXI4-Lite registers far behind the
+# core ones. We move the gate to the nearest tree net within 20 ps of the arrival that levels the two.
 set divider ""
 foreach inst [$block getInsts] {
     if {[string match *u_axi_clock_gate* [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
@@ -249,9 +247,8 @@ if {$gate_net ne $old_net} {
 puts [format "divider gate on %s, %.1f ps from the wanted arrival, %.1f um away" [$gate_net getName] $off $distance]
 
 # macro hookup
-# Each clock pin gets a buffer of its own beside it, driven from the nearest ungated net of the tree
-# whose arrival is one buffer ahead of the mean register arrival. A pin hung straight on a leaf net was
-# up to 100 um from it and 200 ps late.
+# Each macro clock pin gets its own buffer, fed from the nearest ungated tree net that arrives one buffer
+# (25 ps) ahead of the mean register arrival. A pin hung straight on a leaf net was up to 200 ps late.
 set buffer_master [[ord::get_db] findMaster [lindex $clock_buffers end]]
 set macro_wanted [expr {$core_mean - 25.0}]
 set feeds {}

@@ -13,9 +13,8 @@ report_eco_timing eco_ff_before FF
 set marked [hold_clock_network]
 set snapshot [eco_snapshot]
 
-# Only real misses are repaired here. The global-route stage leaves hold with 15 ps of margin, and every
-# detailed route on the routed block works through the whole die (about half an hour on R5).
-# Called only on a miss: with no cell changed, the repair stops on EST-0104 (inconsistent parasitics).
+# Repair runs only on a real miss, because the global-route stage leaves 15 ps of hold margin and every
+# detailed route here covers the whole die. With no cell to change it would stop on EST-0104.
 if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 0} { repair_hold 0 }
 report_eco_timing eco_ff_repaired FF
 

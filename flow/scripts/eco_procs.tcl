@@ -45,8 +45,8 @@ proc load_eco_timing {stage corner spef} {
     read_parasitics $spef
 }
 
-# Placement estimates for the nets that a repair creates or changes, and the extracted parasitics for
-# every other net: the estimate goes first and the SPEF then overrides it wherever it has the net.
+# Estimates for the nets that a repair creates or changes, extracted parasitics for the rest. The SPEF is
+# read last so that it overrides every net it has.
 proc estimate_changed_nets {spef} {
     set_layer_parasitics
     estimate_parasitics -placement
@@ -131,10 +131,9 @@ proc report_eco_timing {name corner} {
     puts [read [open $file]]
 }
 
-# Marks the clock nets and the buffers on them dont_touch and returns them. Registers and clock gates
-# stay free, because a dont_touch load stops buffering of its net (RSZ-3006): their sequential masters are
-# barred from resizing with set_dont_use instead. The marks are database flags, so they are taken off
-# again before the database is written (release_marked).
+# Marks the clock nets and their buffers dont_touch and returns them. Registers and clock gates stay free
+# because a dont_touch load stops buffering of its net (RSZ-3006), and set_dont_use keeps them from being
+# resized. The marks are database flags and must be released (release_marked) before the database is written.
 proc hold_clock_network {} {
     set marked {}
     foreach net [[ord::get_db_block] getNets] {
@@ -188,11 +187,9 @@ proc changed_cells {snapshot} {
     return $changed
 }
 
-# Places the new and resized cells with every other cell locked, takes wires and guides off the nets whose
-# pins changed, and routes those nets alone, globally and then in detail. The incremental global route is
-# not used, because on the routed database it stopped with GRT-0116 and, allowed to go on, left the
-# detailed router over a million markers. A global route of the listed nets alone leaves every other net
-# as it is.
+# Places the new and resized cells with every other cell locked, then routes the nets whose pins changed
+# on their own. The incremental global route is avoided because on the routed database it stopped with
+# GRT-0116 and, allowed to go on, left over a million markers.
 proc route_eco_changes {snapshot drc_report} {
     global layer_adjustments
     set block [ord::get_db_block]
@@ -249,9 +246,8 @@ proc route_eco_changes {snapshot drc_report} {
     }
     if {[llength $unguided]} { error "eco route: no guides for [join $unguided {, }]" }
 
-    # Every other net keeps its wires and loses its guides, so that track assignment sees the nets to
-    # route alone. Note that the router's first iteration still works through every tile of the die: on
-    # this block it grew past 6 GB there whatever the size of the change.
+    # Every other net keeps its wires and loses its guides, so that track assignment sees only the nets
+    # to route. Note that the first iteration still covers every tile of the die and grew past 6 GB here.
     foreach net [$block getNets] {
         if {![dict exists $nets [$net getName]]} { $net clearGuides }
     }

@@ -129,7 +129,7 @@ fault flow unmatched_constraint {
     close $extra
 } {}
 
-# In shift mode exactly the two resets may lack an input delay; a third port without one must fail.
+# Only the two resets may lack an input delay in shift mode, so a third port without one must fail.
 fault flow_shift port_without_delay {
     set extra [open $fault_dir/port_without_delay.sdc w]
     puts $extra {unset_input_delay -clock [get_clocks clk] [get_ports {scan_in[0]}]}

@@ -24,8 +24,8 @@ read_built_sdc
 report_stage_timing global_route
 
 # repair on global-route parasitics
-# Routing lengthens nets beyond the placement estimate, and R3 ended with 62 pins over the slew limit
-# that no stage had repaired. The margins cover the step from global to detailed route.
+# Repair runs again here because routing lengthens nets beyond the placement estimate. The margins cover
+# the step from global to detailed route.
 global_route -start_incremental
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -setup -repair_tns 100

@@ -1,7 +1,8 @@
 # Hold repair at FF on global-route parasitics
 source [file join [file dirname [info script]] settings.tcl]
 
-# FF alone, as sign-off times it. Hold repaired on placement parasitics lost up to 30 ps to routing in R3.
+# FF alone, as sign-off times it. Hold is repaired again because routing took up to 30 ps from the
+# placement-stage repair.
 load_stage 5_1_global_route FF
 set_layer_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -13,12 +13,13 @@ report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 \
     > $report_dir/worst_hold_paths.rpt
 
-# Each of the worst endpoints, with its slack, depth and the module of both ends.
+# worst endpoints by register
 proc owner {pin} {
     set name [get_full_name $pin]
     return [expr {[regexp {^(.*)/[^/]*$} $name -> instance] ? $instance : $name}]
 }
-# Failing endpoints grouped by register, so that each long RTL path shows once.
+
+# Bus bits share one key, so that each long RTL path shows once.
 proc register_of {name} {
     regsub {\$.*$} $name {} name
     regsub -all {\[\d+\]} $name {[*]} name

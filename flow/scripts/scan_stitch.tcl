@@ -44,8 +44,8 @@ set count [llength $flops]
 if {$count < $scan_chains} { error "only $count scan flops" }
 set flops [lsort -integer -index 1 $flops]
 
-# Eight strips of equal count from west to east; each chain climbs the west half of its strip and
-# comes back down the east half, so both of its ends lie at the south edge.
+# Eight strips of equal count from west to east. Each chain climbs the west half of its strip and comes
+# back down the east half, so both of its ends lie at the south edge.
 set base [expr {$count / $scan_chains}]
 set longer [expr {$count % $scan_chains}]
 set first 0

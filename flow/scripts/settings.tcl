@@ -41,8 +41,6 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 
 # clock tree
-# Buffers come in the primary flavour. Hold repair aims 10 ps past the Liberty windows (50 ps at the macros)
-# to leave room for the few ps that flat timing in a top loses inside a block.
 set primary_flavour [string map {VT ""} [lindex $vt_list 0]]
 # The tree and its gates are SLVT, read beside the mapped flavour, to stay under the 350 ps insertion cap.
 # Repair after the tree may not use SLVT.
@@ -55,6 +53,8 @@ set clock_pins {clk rclk wclk}
 set clock_cluster_size 12
 set clock_cluster_diameter 25
 set clock_slew_target 52
+# Hold repair aims 10 ps past the Liberty windows (50 ps at the macros) to leave room for the few ps that
+# flat timing in the top loses inside the block.
 set hold_margin 10
 set route_hold_margin 15
 set route_slew_margin 15
@@ -65,6 +65,8 @@ set thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS)
 # M2 is held to half its tracks, because crowded pin access there made the detailed route slow.
 set layer_adjustments {M2 0.5 M3 0.35 M4 0.25 M5 0.2 M6 0.2 M7 0.2}
 set congestion_iterations 50
+
+# fill
 # Decap is left out because it would be placed against finished wires.
 # Each flavour needs fillers of its own implant next to its cells.
 set fill_cells {}
@@ -97,7 +99,8 @@ proc read_timing_views {{tag SS}} {
     read_liberty $platform_dir/lib/NLDM/fakeregfile_64x64.lib
 }
 
-# Slow and fast views for the stages after placement. The macros have only a typical view, read at both.
+# Slow and fast views in one session. The stages load one corner each instead, because a second loaded
+# corner leaks its latency into the divided clock. The macros have only a typical view, read at both.
 proc read_corner_views {} {
     global platform_dir liberty_releases
     source $platform_dir/liberty_suppressions.tcl
@@ -156,7 +159,7 @@ proc set_layer_parasitics {} {
     # The platform gives M8 and M9 no resistance, which stops the grid's drop analysis.
     set_layer_rc -layer M8 -resistance 8.4e-3
     set_layer_rc -layer M9 -resistance 8.9e-3
-    # The platform's clock wire estimate is far above M5, where the tree will be routed.
+    # The platform's clock wire estimate is far above M5, where the tree is routed.
     set_wire_rc -clock -layer M5
 }
 
@@ -205,7 +208,7 @@ proc report_clock_figures {file {corners {slow fast}}} {
     puts [read [open $file]]
 }
 
-# Worst slew over the clock pins of registers, clock gates and macros, and the pins over the target.
+# clock pins of registers, clock gates and macros
 proc clock_sink_pins {} {
     global clock_pins
     set pins [all_registers -clock_pins]
@@ -216,6 +219,7 @@ proc clock_sink_pins {} {
     return $pins
 }
 
+# worst clock-pin slew and the pins over the target
 proc clock_pin_slew {} {
     global clock_slew_target
     set worst 0.0
@@ -235,7 +239,7 @@ proc clock_pin_slew {} {
     return [list $worst $worst_pin $over]
 }
 
-# ECO procedures
+# routing and repair
 proc set_layer_adjustments {} {
     global layer_adjustments
     dict for {layer adjustment} $layer_adjustments {
@@ -277,9 +281,8 @@ proc route_changes {masters_before touched_nets drc_report} {
     foreach net $touched_nets {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
-    # The incremental router rebuilds its grid from the guides of the routed nets and then reports
-    # congestion that the detailed route of those nets does not have, so it is allowed here and the
-    # detailed router's markers decide.
+    # Congestion is allowed because the incremental router reports overflow that the detailed route of
+    # these nets does not have. The detailed router's markers decide.
     global_route -end_incremental -allow_congestion
     puts "eco: [llength $changed] cells added or resized, [llength $touched_nets] nets routed again"
     if {![llength $touched_nets]} return

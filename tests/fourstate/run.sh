@@ -16,8 +16,8 @@ rm -rf "$out/rtl"
 mkdir -p "$out/rtl"
 
 # Icarus cannot index an outer dimension of a multi-dimensional packed array with a variable
-# (step[axis][11]), so these modules are elaborated by yosys-slang into plain Verilog first.
-# Their procedural blocks stay processes, and the clock gates stay vre_clock_gate instances.
+# (step[axis][11]), so these modules are converted to plain Verilog by yosys-slang first. Their clock
+# gates stay vre_clock_gate instances.
 converted="vre_direction vre_loader vre_ray_setup vre_step_unit"
 tops=
 for module in $converted; do tops="$tops --top $module"; done

@@ -6,9 +6,8 @@ set chain_count 8
 read_db $db_file
 set block [ord::get_db_block]
 
-# Follows a net through buffers and inverters to the scan inputs and ports it reaches.
-# Returns {kind name inversions} for every end: kind is flop or port. Functional ports reached
-# through output buffers are not ends.
+# Scan inputs and scan_out ports reached from a net through buffers and inverters, each as
+# {kind name inversions} with kind flop or port.
 proc scan_loads {net} {
     set ends {}
     set pending [list [list $net 0]]
