@@ -22,9 +22,10 @@ Placement
 The macros follow the data.  A slot's eight reads go out together and come
 back together into one crossbar, so a lane's banks stand in one row with
 the crossbar in the middle of it.  Lane 0's row runs along the north edge
-and lane 1's along the south edge, each with bank 0 in the west.  The loader writes the same word
-into both lanes, so the two rows share their columns, and a write reaches
-bank b of either lane over the same distance from the west edge.
+and lane 1's along the south edge, each with bank 0 in the west.  The
+loader writes the same word into both lanes, so the two rows share their
+columns, and a write reaches bank b of either lane over the same distance
+from the west edge.
 
 A bank has all its pins on one edge, so the banks stand in facing pairs
 (the even bank mirrored, the odd one in R0) across an 18 um channel.  The
@@ -111,13 +112,14 @@ on its address inputs, and keeps 8.8 ps at lane 1 banks 5 and 6.
 From the testbench
 ==================
 
-The testbench times every bank access with an assertion that prints one
-line for each bank at the end of a run::
+The memory watch (``tb/vre_memory_watch.sv``) is bound into both lanes of
+the testbench and times every bank access.  At the end of a run it prints
+one line for each bank::
 
     bank access: lane L bank B timed N max E edges
 
-``make memory-watch`` builds the testbench with the watch bound into both
-lanes and runs it four times at 0.938 ns on RTL cf3c9b9.  A slot reads all
+``make memory-watch`` builds the testbench with the watch and runs it four
+times at 0.938 ns on RTL cf3c9b9.  A slot reads all
 eight banks of a lane, so the eight banks of one lane always report the same
 count.
 

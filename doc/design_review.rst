@@ -4,7 +4,8 @@ Design review
 
 The table holds every fault found while reviewing the plan and the design,
 with the change made for it and the bench run or flow step that covers it.
-Entries marked "not run yet" are still open.
+Every row is covered in R5, the signed-off layout of RTL cf3c9b9, and none
+is open.
 
 .. list-table::
    :header-rows: 1
@@ -46,9 +47,9 @@ Entries marked "not run yet" are still open.
      - High
      - Bank access starts at AG, and a killed sample is cleared in the
        return register.  Bank access now takes five edges at every bank.
-     - routed timing to every bank (``scripts/check_targets.tcl``, R3:
-       every stage of all 16 banks meets SS, worst 24.5 ps),
-       ``+test=skips``
+     - routed timing to every bank (``scripts/check_targets.tcl``, every
+       stage of all 16 banks meets SS, worst 24.5 ps in R3 and +90.3 ps in
+       R5), ``make bank-table``, ``+test=skips``
    * - 5
      - The AXI4-Lite ready outputs could stay high while a core reset had
        stopped ``axi_clk``, and were X at power-up, so the SoC could see a
@@ -67,9 +68,10 @@ Entries marked "not run yet" are still open.
      - The outline had no room for a strip of AXI4-Lite logic above the
        north row.
      - High
-     - The rows are placed flush with the core edges, and the AXI4-Lite
-       slave is placed in the middle gap of the north row.
-     - placed design / floorplan check (scripts/check_floorplan.tcl)
+     - The rows are placed flush with the core edges.  The AXI4-Lite pins
+       sit over the free north-west corner beside the north row, and the
+       slave's port registers are placed within 56 um of them (R5).
+     - placed design, floorplan check (``scripts/check_floorplan.tcl``)
    * - 8
      - The IR analysis counted the macro power twice, once from the power
        report and once as added macro power.
@@ -77,8 +79,8 @@ Entries marked "not run yet" are still open.
      - ``macro_mw`` only tops the reported macro power up to 2.5 mW and
        1 mW.  The macros' Liberty already gives 3.0 mW and 5.9 mW at the
        workload, so nothing is added.
-     - IR run of ``signoff`` (R3: 1.89% drop, each macro's power in
-       ``power/instances.tsv``)
+     - IR run of ``signoff`` (1.89% drop in R3 and 1.50% in R5, each
+       macro's power in ``power/instances.tsv``)
    * - 9
      - A ray whose last slot was a skip never retired, because the kill
        also cleared the last-slot flag.
@@ -129,10 +131,10 @@ Entries marked "not run yet" are still open.
      - The core takes the flag only while the AXI4-Lite side is out of
        reset (``committed & axi_active``), which is after the first
        ``axi_clk`` edge has cleared it.
-     - ``signoff`` gatesim from random starts (R3 fails; the fix passes
-       32 random-start RTL runs of ``config``, ``resets``, ``axi`` and
-       ``workload``); ``+test=commit_reset`` from random register states
-       fails with the fix taken out
+     - ``signoff`` gatesim from random starts (R3 fails, R4 and R5 pass,
+       and the fix passes 32 random-start RTL runs of ``config``,
+       ``resets``, ``axi`` and ``workload``), ``+test=commit_reset`` from
+       random register states, which fails with the fix taken out
    * - 15
      - ``load_valid`` reached the enables of two clock gates (the chunk
        copy and the loader's beat register).  A gate's enable is checked

@@ -342,9 +342,8 @@ which is why ``result_valid`` reaches 278 um.
 
 In R5 the sign-off run meets setup at SS with 8.4 ps to spare (inside lane
 0's step unit) and hold at FF with 1.4 ps (the scan input of a lane 0
-register).  The
-tightest port path is ``setup_valid`` into the ray setup at SS, with
-10.1 ps.
+register).  The tightest port path is ``setup_valid`` into the ray setup
+at SS, with 10.1 ps.
 
 
 Power and supply
@@ -449,8 +448,8 @@ the constraints, and a run-time copy of ``func.sdc`` that drives the data
 inputs but not ``clk``.  A driver on ``clk`` would be counted into every
 arc.  In R3, the only layout on which it was measured, it made each arc
 13 to 16 ps worse at SS, and ``set_input_transition`` on ``clk`` does not
-take it off.  The model carries no OCV derates, and it
-has one clock-to-output value for each output, the latest.
+take it off.  The model carries no OCV derates, and it has one
+clock-to-output value for each output, the latest.
 
 .. list-table:: Model arcs beside the block's routed timing, R5 (``scripts/view_compare.tcl``, ps, outputs at 5 fF)
    :header-rows: 1
@@ -535,13 +534,15 @@ the hold requirement of ``load_data[121]``.
 Open
 ====
 
-R5 has no sign-off miss.  What remains open is the following.
+R5 has no sign-off miss.  These items remain open:
 
 * R5 was built over several ``make`` calls in one build folder, each
   redoing the stages whose sources had changed.  A single ``make
   signoff`` from a clean checkout of the final commit has not been run.
 * The latest ``clk`` sink at SS is 348.6 ps, which keeps only 1.4 ps
   against the 350 ps insertion target.
+* Hold at FF keeps less than 5 ps at 13 endpoints (scan inputs and bank
+  write data), which leaves little margin for the SoC's flat timing.
 * The timing ECO's detailed route of new cells has not been shown to
   finish.  On R5 the ECO needed only Vt swaps, which change no wire.
 * Mutants 98 and 99 survive sign-off's mutant check.  The memory watch,

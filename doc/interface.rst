@@ -134,11 +134,11 @@ Ports
      - 8, 8
      - ``clk``
      - south
-     - Scan chains; ``scan_out`` is 0 in the RTL, the chains are stitched
-       after synthesis
+     - Scan chains.  ``scan_out`` is 0 in the RTL, and the chains are
+       stitched after synthesis
 
-``s_axi_awprot`` and ``s_axi_arprot`` are not ports; the slave ignores
-protection.
+``s_axi_awprot`` and ``s_axi_arprot`` are not ports, because the slave
+ignores protection.
 
 Ray layout
 ----------
@@ -201,8 +201,8 @@ Result
 
 Results leave in the order in which rays finish, which is not the order in
 which they arrived.  Each accepted ray produces exactly one result.  When
-both lanes have finished rays, the port alternates between the lanes;
-results of both lanes never leave in one cycle.  ``result_last`` is set on
+both lanes have finished rays, the port alternates between the lanes, and
+only one result leaves in a cycle.  ``result_last`` is set on
 exactly one result per chunk, the last one to leave.  A stalled result
 port holds finished rays in their contexts, which then stay busy.
 

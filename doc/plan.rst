@@ -11,8 +11,8 @@ maximum.  All rays of a chunk share one direction, set over AXI4-Lite.
 The block is one flat level, ``rigaudon_vre``, in ASAP7 at 1.066 GHz
 (0.938 ns).
 
-Ports and registers are specified in :doc:`interface`; clocking, resets
-and port timing as seen by the SoC are in :doc:`integration`.
+Ports and registers are specified in :doc:`interface`, and clocking,
+resets and port timing as seen by the SoC are in :doc:`integration`.
 
 
 Normal operation
@@ -47,8 +47,9 @@ A chunk is handled in four phases.
      - the chunk's last result is accepted (it carries ``result_last``)
 
 ``load_ready`` for the next chunk rises two cycles after the cycle in
-which the last result is accepted.  Software writes the configuration at any time, and the block
-copies it at the start of each chunk (see `Configuration copy`_).
+which the last result is accepted.  Software writes the configuration at
+any time, and the block copies it at the start of each chunk (see
+`Configuration copy`_).
 
 Example: with ``load_valid`` held high, the first beat of a chunk is
 accepted in cycle 0 and the last in cycle 2,047.  ``setup_ready`` is first
@@ -204,9 +205,9 @@ Lanes
 =====
 
 Each lane holds ``CONTEXTS`` ray contexts (range 12 to 24, default 12,
-chosen from the first synthesis's cell count).  A context holds the position P (3 x 17 bits),
-running max (8), ray tag (14), exit count E (8) and its state (occupied,
-ready to issue, done).  Every issue slot is one sample of one ray, and it
+chosen from the first synthesis's cell count).  A context holds the
+position P (3 x 17 bits), running max (8), ray tag (14), exit count E (8)
+and its state (occupied, ready to issue, done).  Every issue slot is one sample of one ray, and it
 also tests the octree nodes that hold the sample.
 
 .. list-table::
@@ -271,12 +272,12 @@ running max is read in T6 for MX, which is safe because two slots of one
 ray are at least six cycles apart.  With six cycles between slots of a ray,
 a lane stays full while at least six of its contexts hold rays.
 
-The plan gave the node test and the context write one cycle less (IS at
-cycle 0, SD at cycle 4, MX at cycle 13).  Placed timing at SS showed the
-step unit, the context read and the position update each about 250 to
-370 ps over the period, so the pick and the read were split into IS1 and
-IS2 and the position write moved one cycle after SD.  Bank access is
-unchanged at five edges.
+The pick and the context read take a stage each (IS1 and IS2), and the
+position is written one cycle after SD.  With a single issue stage (IS at
+cycle 0, SD at cycle 4, MX at cycle 13), placed timing at SS put the step
+unit, the context read and the position update each about 250 to 370 ps
+over the period (``runs/p1_first_placement.rst``).  Bank access takes
+five edges either way.
 
 Node test
 ---------
@@ -363,7 +364,7 @@ Max merge and retirement (MX)
 
 MX reads the running max stored in the context, not the copy taken at IS,
 and writes the larger of it and a kept sample.  When the slot is the ray's
-last, MX marks the context done; the sample is merged first if it was
+last, MX marks the context done, after merging the sample if it was
 kept.  The ray stays in its context until the result unit takes it, and
 the context is free for a new ray in the cycle after that.
 
@@ -570,8 +571,8 @@ Throughput
 ==========
 
 Each lane issues one slot a cycle when at least six of its contexts hold
-rays that are still being marched, so the block takes two samples a cycle (2.13 Gsamples/s) with both
-lanes full.  A skipped node costs one slot.
+rays that are still being marched, so the block takes two samples a cycle
+(2.13 Gsamples/s) with both lanes full.  A skipped node costs one slot.
 
 The bench measures throughput on a chunk where no node can be skipped and
 the result port never stalls.  Samples are the sum of the rays' exit

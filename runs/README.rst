@@ -5,8 +5,8 @@ Runs
 Each run of the flow that decided something is listed here, with a short
 record beside it.  Slack is at SS (0.63 V, 100 C) with 5% OCV, 10% on the
 macros and 28 ps of setup uncertainty, with ideal clocks before the clock
-tree.  R1 is the first run past placement; its figures after the tree use
-propagated clocks.
+tree.  R1 is the first run past placement, and its figures after the tree
+use propagated clocks.
 
 .. list-table::
    :header-rows: 1
@@ -123,10 +123,14 @@ propagated clocks.
      - ``r5_closure.rst``, ``c1`` to ``c5``
 
 The whole sign-off run of R5 is recorded in ``signoff.csv`` (``signoff run
---record``); it replaced R3's.  The closure of each class of R3's misses
-has a record of its own: hold (``c1_hold_on_global_route.rst``), port
-paths into clock gates (``c2_port_paths_into_clock_gates.rst``), clock-pin
-slew (``c3_clock_pin_slew.rst``), signal slew (``c4_signal_slew.rst``) and
-the routed-database ECO (``c5_routed_eco.rst``).  Bench figures come from ``signoff run signoff/rigaudon_vre.toml --only
+--record``), which replaced R3's record.  The closure of each class of
+R3's misses has a record of its own: hold (``c1_hold_on_global_route.rst``),
+port paths into clock gates (``c2_port_paths_into_clock_gates.rst``),
+clock-pin slew (``c3_clock_pin_slew.rst``), signal slew
+(``c4_signal_slew.rst``) and the routed-database ECO (``c5_routed_eco.rst``).
+The mutant survivors and the memory watch that catches them are in
+``mutants.rst``.
+
+Bench figures come from ``signoff run signoff/rigaudon_vre.toml --only
 lock,design,bench`` on the same commits: 1.99 samples per cycle at
 fe4bb64 and a750da5.

@@ -45,8 +45,7 @@ before.  The beat register takes the port whenever it is ready, and
 ``beat_valid`` still marks the beats.  The cycles at the ports are the
 same: sign-off's bench check passed at cf3c9b9, and bench, coverage and
 mutants passed again in ``make test`` on a clean clone of e8a8c21 and in
-R5's sign-off run.  The
-cost is clock activity: the copy's 96 registers are clocked in every cycle
+R5's sign-off run.  The cost is clock activity: the copy's 96 registers are clocked in every cycle
 of the wait for the first beat, and the beat register's 139 in every
 ready cycle without a beat.  The other port paths into gates keep at least
 96 ps and were left as they are.  The earlier route, an ECO that delays

@@ -21,8 +21,10 @@ log::
     [INFO RSZ-0039] Resized 6 instances.
     [INFO RSZ-0038] Inserted 101 buffers in 47 nets.
 
-The ECO at SS runs ``repair_design`` again with 10% margins on extracted
-parasitics, for what the detailed route adds.
+The ECO at SS runs ``repair_design`` again on extracted parasitics, for
+what the detailed route adds, but only when the timer reports a pin over
+the limit and then without margins (``runs/c5_routed_eco.rst``).  On R5
+it reported none.
 
 Before and after
 ================

@@ -5,7 +5,8 @@ Timing ECO on the routed block
 The ECO is two stages on ``routed.odb``, one corner a session: ``eco.tcl``
 at SS (slew, setup, hold) and ``eco_hold.tcl`` at FF (hold), each followed
 by a session that extracts its SPEF (``eco_extract.tcl``).  Fill comes
-after them.  It is part of the chain to ``final.odb`` since 13eb432.
+after them.  The ECO has been part of the chain to ``final.odb`` since
+13eb432.
 
 A timer that agrees with sign-off
 =================================
@@ -13,10 +14,11 @@ A timer that agrees with sign-off
 In R3 the ECO session read +56 ps of setup slack where sign-off read
 -26.7 ps.  The SDC picks its port reference register from the arrivals
 it sees when it is read (``at_mean_arrival``), and the session read it
-before its parasitics.  Extraction inside the session also drops the router's patches from the database in memory, so
-the ECO now extracts in a session of its own that saves no database,
-writes the SPEF with the platform's via resistance on the cut layers, and
-the repair sessions read that SPEF before the SDC, as sign-off does.  On
+before its parasitics.  Extraction inside the session also drops the
+router's patches from the database in memory.  The ECO therefore extracts
+in a session of its own that saves no database and writes the SPEF with
+the platform's via resistance on the cut layers, and the repair sessions
+read that SPEF before the SDC, as sign-off does.  On
 R3's routed database:
 
 .. list-table::
@@ -59,11 +61,11 @@ went this way::
     [INFO DRT-0199]   Number of violations = 1708.          (iteration 0, 20 minutes, 27 GB)
 
 The first round stopped in pin access on a net that the ECO had not
-touched; that net is now rerouted too and the route runs again, as
+touched.  Such a net is now routed again too, and the route restarts, as
 ``signoff help closing`` describes.  The second round was killed by the
 kernel's out-of-memory killer in iteration 1 (28.3 GB), while a sign-off
 run shared the machine.  It was not run again, so an ECO route of new
-cells to 0 markers is still not shown.
+cells to 0 markers has not been shown.
 
 The ECO that R5 used
 ====================
@@ -71,7 +73,7 @@ The ECO that R5 used
 A cell's SLVT twin has the same footprint and pins, so a swap needs no
 placement and no routing.  ``eco.tcl`` therefore meets setup first by
 swapping the combinational cells of the worst path to SLVT, path by path,
-up to 200 cells, and only then sizes and buffers; ``changed_cells`` leaves
+up to 200 cells, and only then sizes and buffers.  ``changed_cells`` leaves
 flavour swaps out of the cells to place and route.  ``repair_design`` and
 the hold repair run only where the timer reports a miss.  On R5:
 

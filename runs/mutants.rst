@@ -62,10 +62,9 @@ Memory watch
 ============
 
 Both survivors change only when a macro or a register beside it is enabled,
-which the Memory access section of the design specification now rules out.
+which the Memory access section of the design specification rules out.
 The sign-off bench cannot see it, because it may not reach inside the
-design.
-A bind into the bench, tried on a copy of the repository, fails the design
+design.  A bind into the bench, tried on a copy of the repository, fails the design
 check::
 
     fail bench/inside: 1 places where the bench reaches inside the design: tb/probe_bind.sv:7 bind fakeram_256x128
@@ -109,14 +108,15 @@ runs.
      - ``bank 0: corner 0 of the neighbourhood register holds 0x00 5 edges after the lane address register, the addressed voxel is 0x02``
 
 The watch is not part of sign-off, so 98 and 99 still count as survivors
-there, and ``make test`` does not run it yet.
+there.  ``make test`` runs the watch and its fault (``memory-watch`` and
+``memory-watch-fault``) since e8a8c21.
 
 
 Lone-ray latency on lane 1
 ==========================
 
 The ray setup unit gives a lone ray to lane 0, so the exact latency check
-saw only lane 0.  The latency case is now also sent in pairs, the second
+saw only lane 0.  The latency case is therefore also sent in pairs, the second
 ray offered as soon as the first is taken.  It is taken three cycles later
 and goes to lane 1, and since three is not a multiple of the reissue loop,
 the two rays never want an issue slot in the same cycle, whatever lanes

@@ -57,7 +57,8 @@ The placed utilization is 53.7% against the 52% target, because scan flops
 and repair buffers are added after the core is sized from the synthesized
 area.  The floorplan check allows 52% with 2.5 points.  The AXI4-Lite pins
 sit at the west end of the north edge rather than over the north row's
-middle gap, so the AXI4-Lite slave is placed near the west column; its paths
-have about half a period of slack, and the pin order is open.
+middle gap, so the AXI4-Lite slave is placed near the west column.  Its
+paths have about half a period of slack.  The pins stayed over the
+north-west corner in the later runs (``doc/integration.rst``).
 
 .. image:: p4_placed.png

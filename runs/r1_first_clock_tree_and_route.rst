@@ -60,8 +60,8 @@ trilinear registers (about 530 ps)::
 The builder treats each of the 242 clock gates as a sink and builds a small
 tree behind each, so the leaves sit two buffer levels deeper than the
 ungated registers and the macros.  The setup slack after repair (+117 ps)
-rests partly on that skew, and global routing loses it again.  The next
-run builds the tree from the floorplan as the plan describes (trunk down the
-north row's middle gap, H-tree to the lanes) with the gates' own trees
-listed, and it needs the insertion-delay script of the project's own that
-the targets call for.
+rests partly on that skew, and global routing loses it again.  R2
+(``r2_clock_tree_from_floorplan.rst``) built the tree from the floorplan
+as the specification describes (trunk down the north row's middle gap,
+H-tree to the lanes), and the insertion delay at every sink is measured
+against the targets by ``scripts/check_targets.tcl`` from R3 on.

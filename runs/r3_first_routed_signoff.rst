@@ -74,12 +74,15 @@ hold at -21.3 ps (SS), repaired 34 cells and took the wires off 68 nets.
 The incremental global route then stopped with ``GRT-0116`` (congestion),
 after ``GRT-0304`` on a net whose guides it could not restore.  With
 ``-allow_congestion`` the detailed router's first iteration grew to over a
-million markers (1,005,817 at 60%) and was stopped.  A plain ``detailed_route`` on the
-same routed database in a new session, with no incremental global route,
-ran 20% of its first iteration with no marker before it was stopped, so
-the incremental global route (its guides rebuilt for every net) is the
-suspect.  The cause is not confirmed yet.  The final database is therefore the routed one with fill only,
-and the hold misses below are open.
+million markers (1,005,817 at 60%) and was stopped.  A plain
+``detailed_route`` on the same routed database in a new session, with no
+incremental global route, ran 20% of its first iteration with no marker
+before it was stopped, so the incremental global route (its guides rebuilt
+for every net) was the suspect.  The cause was not confirmed on R3.  R3's
+final database is therefore the routed one with fill only, and its hold
+misses stayed open.  The ECO was reworked afterwards
+(``c5_routed_eco.rst``), and the hold misses were closed in R5
+(``c1_hold_on_global_route.rst``).
 
 Sign-off
 ========
@@ -101,12 +104,12 @@ The first whole ``signoff run`` failed structure (unused AXI4-Lite bits,
 since listed under ``[[allow]]``), gatesim, slack, clocks, electrical and
 record, and its IR run added the specification's macro power on top of the
 macros' own Liberty power (1.97% drop), against review row 8.  Two of the
-slack misses came from the shift SDC, which gave the
-resets a 3 ns input delay under their 938 ps bound and timed the
-AXI4-Lite ports against ``clk``.  Both are fixed in ``shift.sdc``.  The
-recorded run (``runs/signoff.csv``, ``SIGNOFF OPEN``) passes 24 checks,
-among them routing (0 markers), DRC, LVS, equivalence, crossings, grid and
-IR (1.89%).  Its misses stand in ``signoff/pending``:
+slack misses came from the shift SDC, which gave the resets a 3 ns input
+delay under their 938 ps bound and timed the AXI4-Lite ports against
+``clk``.  Both were fixed in ``shift.sdc``.  The recorded run (``SIGNOFF
+OPEN``, kept in ``runs/signoff.csv`` until R5's run replaced it) passed 24
+checks, among them routing (0 markers), DRC, LVS, equivalence, crossings,
+grid and IR (1.89%).  Its misses were listed in ``signoff/pending``:
 
 .. code-block:: text
 
@@ -130,4 +133,5 @@ cycle earlier and reads the stale flag::
     t=14000 committed=0 axi_active=1
 
 The bench's own runs start from unknown values, and an unknown
-``load_ready`` is never flagged as high, so they missed it.
+``load_ready`` is never flagged as high, so they missed it.  The fix
+(1661c24, review row 14) passes the gate simulation in R4 and R5.

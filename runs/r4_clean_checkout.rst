@@ -38,8 +38,8 @@ Stage times
      -
 
 The whole ``make signoff`` took 7,558 s (2 h 6 min), with 28.9 GB at its
-peak in the detailed router.  The detailed router needed seven iterations (15,690, 2,022, 1,185, 20, 2,
-2, 0 markers).
+peak in the detailed router.  The detailed router needed seven iterations
+(15,690, 2,022, 1,185, 20, 2, 2, 0 markers).
 
 Sign-off
 ========
@@ -70,7 +70,7 @@ rtl; open: slack, clocks, electrical``.
      - 52 pins, worst 421 ps
    * - gate simulation
      - fails from one random start of three
-     - passes; the pending row is now stale
+     - passes, so its pending row was stale
    * - rtl
      - pass
      - fails: 56 registers' next states differ
@@ -81,13 +81,16 @@ reports registers of the RTL without a partner (bits of
 next states differ on random cycles, while equiv (final netlist against
 ``synth.v``) passes.  The netlist of R5's RTL passes the rtl check (run on
 R5's global-route database), so R4's synthesis was not looked into
-further.
+further.  The setup, hold and slew misses of R4 were closed in R5
+(``r5_closure.rst``).
 
 Own checks: SLVT 3.70%, outline and aspect pass, utilization 51.8%
 (55.0% routed), bank access worst stage +56.6 ps.  The insertion delay
 fails: 44 ``clk`` sinks arrive after 350 ps at SS (latest 352.0 ps, mean
 313.9 ps).  That failure stopped the make call before
-``check-targets-fault`` and the four-state runs, so ``make signoff`` now
-runs each group of its own checks with ``-k``.  The scan shift passed on
+``check-targets-fault`` and the four-state runs, so ``make signoff`` was
+changed to run each group of its own checks with ``-k`` (1ed5618).  The
+insertion delay was brought back under the target in R5
+(``c3_clock_pin_slew.rst``).  The scan shift passed on
 all eight chains (2,294 cycles), and its fault (chain 0 one flop longer)
 failed on chain 0 alone.

@@ -81,7 +81,8 @@ Sign-off
 ========
 
 The first ``signoff run`` of ``make signoff`` failed only on the stale
-rows of ``signoff/pending``: every row named a miss that R5 no longer has.
+rows of ``signoff/pending``, because every row named a miss that R5 no longer
+had.
 With the rows removed, the recorded run (``signoff run
 signoff/rigaudon_vre.toml -D flow=build/flow --record``) gave::
 
@@ -123,7 +124,7 @@ signoff/rigaudon_vre.toml -D flow=build/flow --record``) gave::
 
 The ten worst endpoints of sign-off's SS setup and FF hold timing in
 ``func`` mode, from its ``sta.tsv`` (``awk -F'\t' '$1=="slack" && $2=="max"'``,
-sorted by slack; ps, endpoint and startpoint)::
+sorted by slack, in ps, with endpoint and startpoint)::
 
     setup, SS
        8.4  u_lane0.u_step_unit.n1_sum[42]/D <- u_lane0.ag_position[26]/QN
@@ -150,18 +151,57 @@ sorted by slack; ps, endpoint and startpoint)::
        4.3  u_lane1.u_bank2.u_ram/wd_in[78] <- u_lane1.load_data[78]/QN
 
 Register names are shortened by their ``$_DFF_P_`` suffix.  Hold at FF
-keeps less than 5 ps on 13 endpoints, scan inputs and bank write data,
-which leaves little for the SoC's flat timing (``signoff help closing``
-reports 4 to 6 ps lost inside a block there).
+keeps less than 5 ps at 13 endpoints (scan inputs and bank write data).
+That leaves little for the SoC's flat timing, where ``signoff help
+closing`` reports 4 to 6 ps lost inside a block.
 
-Own checks on the final database, from the same ``make signoff``: SLVT
-3.43%, outline, aspect and utilization (51.8%, 55.1% routed) pass;
-``clk`` insertion latest 348.6 ps (mean 308.5 ps) and ``axi_clk`` latest
-357.3 ps at SS; bank access worst stage +90.3 ps; each target check's
-fault is caught.  The four-state run and its fault pass, the bank table
-passes (all 16 banks, farthest ``u_lane1.u_bank0.u_ram``), the views'
-faults are caught, and the scan shift passes through all eight chains.
-The bank table's uncertainty fault passed on R5, because its 300 ps
-replaced the SDC's 28 ps and removed less than the worst bank stage's
-286 ps margin; with a whole period (e315069) it was run again on R5 and
-caught.
+The project's own checks ran on the final database in the same ``make
+signoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - SLVT share
+     - 3.43%, pass
+   * - outline and aspect
+     - pass
+   * - utilization
+     - 51.8% (55.1% routed), pass
+   * - ``clk`` insertion at SS
+     - latest 348.6 ps, mean 308.5 ps
+   * - ``axi_clk`` insertion at SS
+     - latest 357.3 ps
+   * - bank access
+     - worst stage +90.3 ps
+   * - target check faults
+     - each caught
+   * - four-state run and its fault
+     - pass
+   * - bank table
+     - pass, all 16 banks, farthest ``u_lane1.u_bank0.u_ram``
+   * - views' faults
+     - caught
+   * - scan shift
+     - passes through all eight chains
+
+The bank table's uncertainty fault at first passed on R5, because its
+300 ps replaced the SDC's 28 ps and took away less than the worst bank
+stage's 286 ps margin.  With a whole period of uncertainty (e315069) it
+was run again on R5 and caught.
+
+Left open
+=========
+
+These items stand at release and are not sign-off misses:
+
+* ``clk`` insertion keeps only 1.4 ps against the 350 ps target at SS
+  (``c3_clock_pin_slew.rst``).
+* Hold at FF keeps less than 5 ps at 13 endpoints (above).
+* The ECO's detailed route of new cells has not been shown to finish.
+  R5's ECO needed only Vt swaps (``c5_routed_eco.rst``).
+* Mutants 98 and 99 survive sign-off's mutant check, and the memory watch
+  outside sign-off catches both (``mutants.rst``).
+* R4's rtl mismatch on its own synthesis was not pursued
+  (``r4_clean_checkout.rst``).

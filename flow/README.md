@@ -10,8 +10,8 @@ A stage is redone when the content of its scripts, constraints or RTL changes, n
 has a checksum file under `sums/` in the build folder that is rewritten only when the source changes.
 
 The top Makefile includes `flow/flow.mk`. Its variables are `FLOW_BUILD` (build folder, default `build/flow`),
-`FLOW_THREADS` (threads for yosys, openroad and the detailed router, default 4) and `FLOW_VT` (Vt flavours, primary first, default
-`RVT`).
+`FLOW_THREADS` (threads for yosys, openroad and the detailed router, default 4) and `FLOW_VT` (Vt flavours,
+primary first, default `RVT`).
 
 | Target | Result |
 | --- | --- |
@@ -66,7 +66,7 @@ flop maps to `DFFHQNx1`, which has a scan twin.
 
 ## Floorplan
 
-The core is sized from the synthesized area at 52 % utilization and a 1.4:1 aspect. For the current RTL:
+The core is sized from the synthesized area at 52 % utilization and a 1.4:1 aspect. For the RTL of P3 (0eccee7):
 
 | Quantity | Value |
 | --- | --- |
@@ -79,10 +79,10 @@ The core is sized from the synthesized area at 52 % utilization and a 1.4:1 aspe
 
 The height is kept to whole 2.16 um steps. A bank in the north row is flush with the top edge, and its M4 pins
 then sit on the M4 track grid (0.048 um) while the rows still end on the core edge (0.27 um). The outline was
-fixed at RTL freeze to the figures above (`core_size` in `settings.tcl`) and never grows.
+fixed at RTL freeze to 283.122 x 203.040 um (`core_size` in `settings.tcl`) and never grows.
 
 Scan flops and repair buffers grow the cell area after the core is sized, so the placed utilization comes out
-about two points above the target (53.7 % on the current RTL).
+about two points above the target (53.7 % in P3 and P4).
 
 ## Macros
 
@@ -168,24 +168,25 @@ share stays at the tree's few hundred cells.
 
 After the tree, `func.sdc` is read again with `clock_tree_built` set, so that the port budgets count from the
 propagated tree, and setup is repaired at SS. Every stage loads its parasitics before it reads the SDC, because
-the SDC picks the register that its port budgets count from by the arrivals it sees when it is read. Hold is repaired in a session of its own with only the FF views,
-with 10 ps of margin over the Liberty's windows and `scan_en` and `test_mode` left free. Most hold buffers sit
-at the banks' inputs, whose Liberty asks 50 ps of hold.
+the SDC picks the register that its port budgets count from by the arrivals it sees when it is read. Hold is
+repaired in a session of its own with only the FF views, with 10 ps of margin over the Liberty's windows and
+`scan_en` and `test_mode` left free. Most hold buffers sit at the banks' inputs, whose Liberty asks 50 ps of
+hold.
 
 ## Routing
 
 Signals and clocks are routed on M2 to M7, clocks from M4, and M8 and M9 carry only the supply mesh. The global
-router's capacity is reduced by 0.5 on M2, 0.35 on M3, 0.25 on M4 and 0.2 above, because pin access on a
-crowded M2 made the first detailed route slow. `groute.tcl` loads the SS views only, stops with an error and
-writes `route_failed.odb` if the global route overflows after 50 congestion iterations, and then repairs slew
-and capacitance with 15% margins (`repair_design`) and setup on the global route's parasitics. `groute_hold.tcl`
+router's capacity is reduced by 0.5 on M2, 0.35 on M3, 0.25 on M4 and 0.2 above, because pin access on a crowded
+M2 made the first detailed route slow. `groute.tcl` loads the SS views only, stops with an error and writes
+`route_failed.odb` if the global route overflows after 50 congestion iterations, and then repairs slew and
+capacitance with 15% margins (`repair_design`) and setup on the global route's parasitics. `groute_hold.tcl`
 loads only the FF views, routes globally again and repairs hold with 15 ps of margin on those parasitics, since
 in R3 hold repaired on placement parasitics lost up to 30 ps to routing. `route.tcl` routes in detail on the
-guides that the second stage saved. The ASAP7 technology LEF has no antenna rules,
-so `repair_antennas` and `check_antennas` find nothing. The detailed router runs at most 30 iterations with
-`FLOW_THREADS` threads and writes its markers to `reports/route_drc.rpt`. Fill is `FILLER` and `FILLERxp5` of every
-flavour in the layout, since the placer asks for fill of the SLVT implant beside SLVT cells, and no decap,
-because decap placed after routing can sit against wires. Fill is placed after the ECO.
+guides that the second stage saved. The ASAP7 technology LEF has no antenna rules, so `repair_antennas` and
+`check_antennas` find nothing. The detailed router runs at most 30 iterations with `FLOW_THREADS` threads and
+writes its markers to `reports/route_drc.rpt`. Fill is `FILLER` and `FILLERxp5` of every flavour in the layout,
+since the placer asks for fill of the SLVT implant beside SLVT cells, and no decap, because decap placed after
+routing can sit against wires. Fill is placed after the ECO.
 
 ## Timing ECO
 
@@ -199,8 +200,8 @@ timer reports a slew miss, then setup, first by swapping the cells of the worst 
 FF where it misses. Clock nets and tree buffers are left as built. A swap to another Vt flavour keeps
 footprint and pins and needs no routing. New and resized cells are placed with every other cell locked,
 the nets whose pins changed lose their wires and guides and are routed globally alone, and the detailed
-router runs; a net that stops it with DRT-1231 in pin access is routed again as well. That detailed route
-works through the whole die (about half an hour and 27 GB on R5) and has not yet been seen to finish.
+router runs. A net that stops it with DRT-1231 in pin access is routed again as well. That detailed route
+works through the whole die (about half an hour and 27 GB on R5) and has not been shown to finish.
 R5 needed 100 swaps and no routing. Fill (`fill.tcl`) follows on `eco_final.odb`.
 
 ## Final views
@@ -208,9 +209,10 @@ R5 needed 100 swaps and no routing. Fill (`fill.tcl`) follows on `eco_final.odb`
 `final.tcl` writes the DEF, the netlist and an abstract LEF from `final.odb`, and streams `final.gds` with the
 platform's KLayout setup. The `.lyt` is generated into the build folder, because its LEF paths count from the
 DEF's folder, and `GDS_ALLOW_EMPTY` is `fake.*` because neither macro has a GDS. KLayout returns success even
-when it loses vias or cells, so the stage fails on any error or warning in its log other than the DEF's units. `final_timing.tcl` runs once for SS and once for FF, each session with only
-that corner's Liberty, parasitics extracted with the platform's RCX rules. It writes that corner's SPEF and `final.sdc`. The
-Liberty models are written by `scripts/views.tcl` (`make views`), from constraints without the driving cell on
+when it loses vias or cells, so the stage fails on any error or warning in its log other than the DEF's units.
+`final_timing.tcl` runs once for SS and once for FF, each session with only that corner's Liberty and
+parasitics extracted with the platform's RCX rules. It writes that corner's SPEF and `final.sdc`. The Liberty
+models are written by `scripts/views.tcl` (`make views`), from constraints without the driving cell on
 `clk`, which would be counted into every arc.
 
 ## Checks
@@ -230,10 +232,10 @@ registers behind the gates show as unclocked there, and only the other findings 
 | scan chains | 8, lengths within one flop, every scan flop in one chain, none on a synchronizer |
 | layers | straps on M1, M2, M5 to M9; supply pins on M9; signal pins on M7 or below |
 
-## Run record
+## Run record, placement
 
-The current RTL (50,900 cells after synthesis, 62,200 placed with taps, scan and repair, 8,912 scan flops in
-eight chains of 1,114) was run with four threads. Times are wall-clock, about 7 minutes in all.
+The RTL of P3 (0eccee7, 50,900 cells after synthesis, 62,200 placed with taps, scan and repair, 8,912 scan
+flops in eight chains of 1,114) was run with four threads. Times are wall-clock, about 7 minutes in all.
 
 | Stage | Time (s) | Peak memory (GB) |
 | --- | --- | --- |
@@ -254,12 +256,11 @@ Placed timing at SS, from `reports/placed_summary.txt`, as the RTL moved on:
 | first RTL, `repair_design` only | -469 | -381,725 |
 | pipelined RTL, `repair_design` only | -112 | -633 |
 | same, RVT and LVT (14 % LVT cells), `repair_design` only | -48 | -151 |
-| next RTL, with `repair_timing -setup` | -44 | -119 |
-| current RTL, with `repair_timing -setup` | -73 | -620 |
+| P2 RTL (lane split), with `repair_timing -setup` | -44 | -119 |
+| P3 RTL (0eccee7), with `repair_timing -setup` | -73 | -620 |
 
 The first RTL failed by up to 470 ps on paths of 21 to 26 cells (multiplies in the ray setup's exit count, the
-step unit's quotient and the SD position update). The current one fails on these, from
-`reports/worst_endpoints.txt`:
+step unit's quotient and the SD position update). P3 fails on these, from `reports/worst_endpoints.txt`:
 
 ```
 slack     depth  endpoint                                  startpoint
@@ -271,14 +272,16 @@ slack     depth  endpoint                                  startpoint
 ```
 
 `result_ready` arrives on the east edge after 420 ps of input delay and reaches registers that drive the west
-edge through ten cells, so it is not registered at the block edge as the port rules ask. Global placement
-ended at -70 ps, so detailed placement costs little. Hold is not repaired before the clock tree, and all of
-this is with ideal clocks.
+edge through ten cells, so it was not registered at the block edge as the port rules ask. The last result's
+acceptance was then registered in the result unit (fe4bb64, P4). Global placement ended at -70 ps, so detailed
+placement costs little. Hold is not repaired before the clock tree, and all of this is with ideal clocks.
 
-## Run record, clock tree to GDS
+## Run record, clock tree and route (R1)
 
-The first tree was built with the builder's balancing on, as the stock flow does. It hung a chain of 22
-`BUFx12f` ahead of the divider's gate, and the AXI4-Lite registers ended up 600 ps after the core ones:
+R1 ran the tree and route stages of 20b02ca on P4's database. The tree and routing stages described above
+replaced them in later runs (`runs/README.rst`). The first tree was built with the builder's balancing on, as
+the stock flow does. It hung a chain of 22 `BUFx12f` ahead of the divider's gate, and the AXI4-Lite registers
+ended up 600 ps after the core ones:
 
 ```
   21.8  840.5 ^ delaybuf_75_clk/Y (BUFx12f_ASAP7_75t_R)
@@ -292,7 +295,7 @@ With `-no_insertion_delay` the chain is gone. The price is that the 189 ungated 
 worse setup slack before repair (-224 ps against -201), so it was not taken. The same run with `BUFx16f` and a
 `BUFx24` root, or with larger sink clusters, did not lower the latency.
 
-| Stage (this RTL, 8 threads) | Setup WNS (ps) | TNS (ps) | Hold WNS (ps) | Cells | Time (s) |
+| Stage (P4's netlist, 8 threads) | Setup WNS (ps) | TNS (ps) | Hold WNS (ps) | Cells | Time (s) |
 | --- | --- | --- | --- | --- | --- |
 | tree, before repair (SS and FF) | -201.2 | -8,622 | -251.9 (see below) | 53,755 | |
 | tree and setup repair | -148.4 | -2,682 | | 53,918 | 128 |
@@ -314,17 +317,19 @@ two-corner sessions carry the divided clock's corner mixing and are not repaired
 The global route had no overflow after four extra iterations, with 11.6 % of the M2 to M7 capacity in use (18 %
 on M2, 17 % on M3) and 540,404 um of wire.
 
-The detailed router (8 threads, about 27 GB) was stopped in its third pass, before it finished. Its iterations so far:
+The detailed router (8 threads, about 27 GB) was stopped in its third pass, before it finished. Its iterations
+up to the stop:
 
 | Iteration | Markers after it | Time (min) |
 | --- | --- | --- |
 | 0 | 18,034 | 22 |
 | 1 | 2,259 | 29 |
-| 2 | about 1,400 at 90 % | 16 so far |
+| 2 | about 1,400 at 90 % | 16, stopped |
 
 Most markers after the first pass were on M2 (5,118 end-of-line keep-outs, 1,485 shorts), where the 5,747 hold
-buffers crowd the pin access. The final DRC count, the fill, the GDS and the extracted SS and FF timing of this
-run are not recorded yet. `final.tcl` and `final_timing.tcl` were run only on an unrouted database, which showed
-that the stream, the abstract, the picture and the reports work, and that a DEF streamed with the LEFs at the
+buffers crowd the pin access. Because the run was stopped, it has no final DRC count, fill, GDS or extracted
+timing. R3 (`runs/r3_first_routed_signoff.rst`) is the first routed and streamed layout. In R1 `final.tcl` and
+`final_timing.tcl` were run only on an unrouted database, which showed that the stream, the abstract, the
+picture and the reports work, and that a DEF streamed with the LEFs at the
 wrong place fails the stage. The overflow stop was seen to fail a global route whose capacity was cut to 3 %.
 
