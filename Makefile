@@ -55,7 +55,7 @@ check-targets-fault: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/reports/final_ss_summ
 	done
 
 # Whole sign-off from the committed files: layout, signoff and the project's own checks. Outside CI.
-signoff: final views
+signoff: final built-views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_BUILD) --out $(SIGNOFF_OUT)/full || status=1; \
 	$(MAKE) -k check-targets check-targets-fault fourstate fourstate-fault || status=1; \

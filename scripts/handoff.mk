@@ -9,7 +9,7 @@ HANDOFF_VIEWS   := $(HANDOFF_BUILD)/views
 HANDOFF_LAYOUT  := $(HANDOFF_BUILD)/layout.sha
 HANDOFF_SESSION := openroad -no_init -no_splash -threads 1 -exit
 
-.PHONY: views views-fault view-compare bank-table bank-table-fault bank-picture handoff-figures handoff-always
+.PHONY: views built-views views-fault view-compare bank-table bank-table-fault bank-picture handoff-figures handoff-always
 
 # These rules read the layout and never build it (make final first). They rerun when its content changes.
 $(HANDOFF_LAYOUT): handoff-always
@@ -30,8 +30,12 @@ endef
 # views
 HANDOFF_SOURCES := scripts/views.tcl flow/scripts/settings.tcl $(HANDOFF_LAYOUT)
 
-views: views/rigaudon_vre.lef views/rigaudon_vre_ss.lib views/rigaudon_vre_ff.lib \
-    $(HANDOFF_VIEWS)/rigaudon_vre_func.sdc $(HANDOFF_VIEWS)/rigaudon_vre_shift.sdc
+HANDOFF_VIEW_FILES := $(addprefix $(HANDOFF_VIEWS)/rigaudon_vre,.lef _ss.lib _ff.lib _func.sdc _shift.sdc)
+
+# make views refreshes the committed copies. Sign-off builds the views alone and compares.
+views: views/rigaudon_vre.lef views/rigaudon_vre_ss.lib views/rigaudon_vre_ff.lib $(HANDOFF_VIEW_FILES)
+
+built-views: $(HANDOFF_VIEW_FILES)
 
 $(HANDOFF_VIEWS)/rigaudon_vre.lef: $(HANDOFF_SOURCES)
 	$(call handoff_session,HANDOFF_VIEW=lef,scripts/views.tcl,views_lef)

@@ -41,7 +41,6 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 
 # clock tree
-set primary_flavour [string map {VT ""} [lindex $vt_list 0]]
 # The tree and its gates are SLVT, read beside the mapped flavour, to stay under the 350 ps insertion cap.
 # Repair after the tree may not use SLVT.
 set clock_vt SLVT
@@ -99,24 +98,6 @@ proc read_timing_views {{tag SS}} {
     read_liberty $platform_dir/lib/NLDM/fakeregfile_64x64.lib
 }
 
-# Slow and fast views in one session. The stages load one corner each instead, because a second loaded
-# corner leaks its latency into the divided clock. The macros have only a typical view, read at both.
-proc read_corner_views {} {
-    global platform_dir liberty_releases
-    source $platform_dir/liberty_suppressions.tcl
-    define_corners slow fast
-    foreach {corner tag} {slow SS fast FF} {
-        foreach vt [view_flavours] {
-            dict for {group release} $liberty_releases {
-                set file [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_${release}.lib*]
-                read_liberty -corner $corner $file
-            }
-        }
-        read_liberty -corner $corner $platform_dir/lib/NLDM/fakeram_256x128.lib
-        read_liberty -corner $corner $platform_dir/lib/NLDM/fakeregfile_64x64.lib
-    }
-}
-
 proc read_physical_views {} {
     global platform_dir
     read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -131,12 +112,6 @@ proc read_physical_views {} {
 proc load_stage {name {tag SS}} {
     global build_dir
     read_timing_views $tag
-    read_db $build_dir/$name.odb
-}
-
-proc load_stage_corners {name} {
-    global build_dir
-    read_corner_views
     read_db $build_dir/$name.odb
 }
 
@@ -247,50 +222,6 @@ proc set_layer_adjustments {} {
     }
 }
 
-proc cell_masters {} {
-    set masters {}
-    foreach inst [[ord::get_db_block] getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
-    return $masters
-}
-
-# Places the cells that are new or resized since masters_before with every other cell locked, takes the wires
-# off the nets whose pins changed (and off touched_nets), and routes them again. Call global_route
-# -start_incremental (after set_layer_adjustments) before the edits.
-proc route_changes {masters_before touched_nets drc_report} {
-    set block [ord::get_db_block]
-    set changed {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
-            lappend changed $inst
-        } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-        }
-    }
-    detailed_placement
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} { $inst setPlacementStatus PLACED }
-    }
-    foreach inst $changed {
-        foreach term [$inst getITerms] {
-            set net [$term getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend touched_nets $net }
-        }
-    }
-    set touched_nets [lsort -unique $touched_nets]
-    foreach net $touched_nets {
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-    # Congestion is allowed because the incremental router reports overflow that the detailed route of
-    # these nets does not have. The detailed router's markers decide.
-    global_route -end_incremental -allow_congestion
-    puts "eco: [llength $changed] cells added or resized, [llength $touched_nets] nets routed again"
-    if {![llength $touched_nets]} return
-    detailed_route -output_drc $drc_report -verbose 1
-    set markers [expr {[file exists $drc_report] ? [regexp -all -line {^\s*violation type} [read [open $drc_report]]] : 0}]
-    puts "eco detailed route: $markers DRC markers"
-}
-
 # Hold repair with the test controls free, so that shift paths are repaired as well.
 proc repair_hold {{margin ""}} {
     global hold_margin scan_enable_port
@@ -302,8 +233,3 @@ proc repair_hold {{margin ""}} {
     set_case_analysis 0 [get_ports test_mode]
 }
 
-proc extract_routed {} {
-    global platform_dir
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-}
