@@ -534,11 +534,9 @@ the hold requirement of ``load_data[121]``.
 Open
 ====
 
-R5 has no sign-off miss.  These items remain open:
+R5 has no sign-off miss, and R6 rebuilt it bit for bit from a clean
+checkout.  These items remain open:
 
-* R5 was built over several ``make`` calls in one build folder, each
-  redoing the stages whose sources had changed.  A single ``make
-  signoff`` from a clean checkout of the final commit has not been run.
 * The latest ``clk`` sink at SS is 348.6 ps, which keeps only 1.4 ps
   against the 350 ps insertion target.
 * Hold at FF keeps less than 5 ps at 13 endpoints (scan inputs and bank

@@ -36,8 +36,9 @@ stages whose sources had changed:
 
 Every stage of the build folder matches the content of 6bc2f48, and no
 later commit changes a stage's sources, so ``make`` at the final commit
-finds the folder up to date.  A single ``make signoff`` from a clean
-checkout of the final commit has not been run.
+finds the folder up to date.  R6, one ``make signoff`` from a clean
+checkout of e56ab41, rebuilt this layout bit for bit
+(``r6_clean_checkout.rst``).
 
 .. image:: r5_final.png
 
