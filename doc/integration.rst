@@ -408,9 +408,11 @@ Hand-off views
 ``make final`` writes the layout's views into the flow's build folder,
 and ``make views`` writes the abstract, the timing models and the applied
 constraints from that layout into ``build/handoff/views``.  The abstract
-and the two timing models are also committed under ``views/``, and
-sign-off checks that the committed copies equal the ones just built.  The
-committed ones are from R5.
+and the two timing models are also committed under ``views/``.  ``make
+views`` refreshes those copies, while ``make signoff`` only builds the
+views, so that sign-off's rebuilt check compares the committed copies
+with the layout.  The committed ones were written from R5, and R7
+(release 1.0) built the same files byte for byte.
 
 .. list-table::
    :header-rows: 1

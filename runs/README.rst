@@ -131,6 +131,16 @@ use propagated clocks.
      - 0 router markers, DRC and LVS pass
      - 8,423
      - ``r6_clean_checkout.rst``
+   * - R7
+     - 4e40e97 (release 1.0), clean checkout, ``make signoff``
+     - routed, ECO, filled, GDS, views; whole ``signoff run``; own checks
+     - +8.4 (signoff, SS), the same layout as R5 bit for bit
+     - 0
+     - +1.4 at FF, +18.4 at TT (signoff)
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 8,423
+     - ``r7_release.rst``
 
 The whole sign-off run of R5 is recorded in ``signoff.csv`` (``signoff run
 --record``), which replaced R3's record.  The closure of each class of
