@@ -543,8 +543,9 @@ checkout.  These items remain open:
   against the 350 ps insertion target.
 * Hold at FF keeps less than 5 ps at 13 endpoints (scan inputs and bank
   write data), which leaves little margin for the SoC's flat timing.
-* The timing ECO's detailed route of new cells has not been shown to
-  finish.  On R5 the ECO needed only Vt swaps, which change no wire.
+* The timing ECO can only swap Vt flavours today.  Its sizing and
+  buffering path crashes at the first resize in the installed OpenROAD
+  (``runs/c5_routed_eco.rst``).  R5 to R7 needed only Vt swaps.
 * Mutants 98 and 99 survive sign-off's mutant check.  The memory watch,
   which runs outside sign-off, catches both.
 * The SoC's own clock arrival at the four ``clk`` pins, the supply bumps

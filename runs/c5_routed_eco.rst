@@ -101,3 +101,41 @@ the hold repair run only where the timer reports a miss.  On R5:
 
 The SS stage took 62 s and the FF stage 59 s, with no detailed route.
 Sign-off's figures after the ECO are in ``runs/r5_closure.rst``.
+
+Sizing and buffering after R7
+=============================
+
+The path that sizes and buffers has not been used since the Vt swaps came
+first, so we ran it on R7's routed database with the swaps left out
+(``tests/eco/resize_probe.sh``, which runs ``eco.tcl`` without its
+``swap_to_slvt`` line and writes nothing into the build folder).  It
+crashes at the first resize, before any routing::
+
+    [INFO RSZ-0099] Repairing 13 out of 13 (100.00%) violating endpoints...
+    Signal 11 received
+     2# grt::GlobalRouter::addDirtyNet(odb::dbNet*) in /usr/local/bin/openroad.bin
+     3# grt::GRouteDbCbk::instItermsDirty(odb::dbInst*) in /usr/local/bin/openroad.bin
+     4# odb::dbInst::swapMaster(odb::dbMaster*) in /usr/local/bin/openroad.bin
+     5# rsz::BaseMove::replaceCell(sta::Instance*, sta::LibertyCell const*) in /usr/local/bin/openroad.bin
+     6# rsz::SizeUpMove::doMove(sta::Path const*, float) in /usr/local/bin/openroad.bin
+
+``repair_timing`` starts the global router's incremental mode on this
+database, whose nets have no global route in the session, and the
+router's callback fails on the first changed cell.  Two probes narrowed it
+down.  A ``swapMaster`` by hand after loading, after the estimates and
+after ``set_routing_layers`` passes, so the callback comes in with
+``repair_timing`` itself.  Clearing every net's guides first still
+crashed.  A full ``global_route -allow_congestion`` ahead of the repair
+avoided the crash, but the repair then stopped on the first buffered net::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_lane1.t1_weight\[3\]$_DFF_P_/QN' and net '_05462_' at grid (145635, 71535): found route to 1 pins, expected 4
+
+So, in the installed OpenROAD, the ECO can today only swap Vt flavours,
+which R5 to R7 needed, and a layout that needs a resize or a buffer after
+routing would stop the chain.  The hold repair goes through the same
+``repair_timing`` and is likely to fail the same way.  It is called only
+on a miss, and R5 to R7 had none after routing, so it was not exercised.
+The ECO's path for new cells stays open.  Next attempts are a resize by
+``replace_cell`` from a list of the worst path's cells (which the Vt swap
+already uses without a crash), and buffers placed with ``insert_buffer``
+ahead of ``route_eco_changes``.

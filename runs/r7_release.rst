@@ -120,7 +120,8 @@ Open at release
 ===============
 
 R7 repeats R5, so the items left open there stand: ``clk`` insertion keeps
-1.4 ps against 350 ps, FF hold keeps under 5 ps at 13 endpoints, the
-ECO's route of new cells is not exercised by this layout and has not been
-shown to finish, and mutants 98 and 99 survive sign-off's mutant check
-while the memory watch catches both.
+1.4 ps against 350 ps, FF hold keeps under 5 ps at 13 endpoints, and
+mutants 98 and 99 survive sign-off's mutant check while the memory watch
+catches both.  The ECO's path for new cells, which this layout does not
+need, was run on R7's routed database after the release run and crashes
+at its first resize (``c5_routed_eco.rst``).

@@ -204,6 +204,10 @@ router runs. A net that stops it with DRT-1231 in pin access is routed again as 
 works through the whole die (about half an hour and 27 GB on R5) and has not been shown to finish.
 R5 needed 100 swaps and no routing. Fill (`fill.tcl`) follows on `eco_final.odb`.
 
+The sizing and buffering path does not work in the installed OpenROAD. With the swaps left out
+(`tests/eco/resize_probe.sh FLOW_BUILD`), `repair_timing` crashes at its first resize inside the global
+router's incremental update (`runs/c5_routed_eco.rst`), so today the ECO can only swap Vt flavours.
+
 ## Final views
 
 `final.tcl` writes the DEF, the netlist and an abstract LEF from `final.odb`, and streams `final.gds` with the
