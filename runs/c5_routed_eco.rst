@@ -139,3 +139,35 @@ The ECO's path for new cells stays open.  Next attempts are a resize by
 ``replace_cell`` from a list of the worst path's cells (which the Vt swap
 already uses without a crash), and buffers placed with ``insert_buffer``
 ahead of ``route_eco_changes``.
+
+A resize that avoids ``repair_timing`` was then tried to reach the route
+(``tests/eco/size_route_probe.tcl``, on R7's routed database).  It upsizes
+up to three cells of the worst path at a time with ``replace_cell``, as
+the Vt swap does, and hands the result to ``route_eco_changes``.  The
+resizes went through, 12 cells in all.  The naive choice of cells made
+setup worse (-21.1 to -49.5 ps), which does not matter for the route
+test.  The route did not finish:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - What happened
+   * - 1
+     - 27 nets routed globally in 4 s, then DRT-1231 in pin access on
+       ``g_context[1].tag_value[11]``'s scan input, a net the ECO did not
+       touch
+   * - 2
+     - that net rerouted too, then iterations 0 and 1 over the whole die
+       with 1,454 and 1,351 markers (15 to 20 min each, 27 GB), then
+       DRT-1231 on ``b5_low_position[7]``'s scan input, another untouched
+       net
+   * - 3
+     - stopped by hand as it began, since each round starts again from
+       iteration 0
+
+So the route of a real resize, 12 cells and 29 nets, costs a whole-die
+detailed route and trips over pin access of untouched scan inputs one net
+at a time.  Routing only the changed nets in a window of the die, or
+taking the wires off every net around each changed cell, are the next
+things to try.

@@ -206,7 +206,9 @@ R5 needed 100 swaps and no routing. Fill (`fill.tcl`) follows on `eco_final.odb`
 
 The sizing and buffering path does not work in the installed OpenROAD. With the swaps left out
 (`tests/eco/resize_probe.sh FLOW_BUILD`), `repair_timing` crashes at its first resize inside the global
-router's incremental update (`runs/c5_routed_eco.rst`), so today the ECO can only swap Vt flavours.
+router's incremental update (`runs/c5_routed_eco.rst`), so today the ECO can only swap Vt flavours. A resize
+by `replace_cell` gets through, but its route (`tests/eco/size_route_probe.tcl`, 12 cells and 29 nets) ran
+the detailed router over the whole die and stopped twice on pin access of untouched scan inputs.
 
 ## Final views
 
