@@ -4,11 +4,12 @@ SHELL := /bin/bash
 SIGNOFF_CONFIG := signoff/rigaudon_vre.toml
 SIGNOFF_OUT    ?= build/signoff
 
-.PHONY: all test model-test cases bench mutants early ci-flow signoff check-targets check-targets-fault clean
+.PHONY: all test model-test cases bench mutants early ci-flow signoff signoff-1.0 check-targets check-targets-fault clean
 
 all: place
 
 include flow/flow.mk
+include flow/eco/eco.mk
 include scripts/checks.mk
 include scripts/handoff.mk
 
@@ -36,32 +37,52 @@ early: $(FLOW_BUILD)/placed.odb
 # what CI runs on the physical side
 ci-flow: place check-flow check-floorplan check-faults early
 
-# targets that signoff does not measure, on the final layout
-TARGET_CHECK = CHECK_DB=$(FLOW_BUILD)/final.odb CHECK_SPEF=$(FLOW_BUILD)/final_SS.spef CHECK_SYNTH=$(FLOW_BUILD)/synth.v \
+# targets that signoff does not measure, on a final layout: $(1) the folder of final.odb and final_SS.spef,
+# $(2) the checks folder
+CHECKS_BUILD ?= build/checks
+target_check = CHECK_DB=$(1)/final.odb CHECK_SPEF=$(1)/final_SS.spef CHECK_SYNTH=$(FLOW_BUILD)/synth.v \
     openroad -no_init -no_splash -exit scripts/check_targets.tcl
 
-check-targets: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/reports/final_ss_summary.txt
-	@mkdir -p build/checks/targets
-	$(TARGET_CHECK) 2>&1 | tee build/checks/targets/check.log | grep -E '^(PASS|FAIL|targets)'; exit $${PIPESTATUS[0]}
+define target_check_recipe
+	@mkdir -p $(2)/targets
+	CHECK_OUT=$(2)/targets $(call target_check,$(1)) 2>&1 | tee $(2)/targets/check.log | grep -E '^(PASS|FAIL|targets)'; \
+	    exit $${PIPESTATUS[0]}
+endef
 
 # Each fault spoils one input and must fail its check.
-check-targets-fault: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/reports/final_ss_summary.txt
+define target_fault_recipe
 	@for fault in slvt:'SLVT share' outline:'core ' insertion:'insertion delay of clk' bank:'bank access: worst'; do \
-	    name=$${fault%%:*}; line=$${fault#*:}; out=build/checks/targets_$$name; mkdir -p $$out; \
-	    if CHECK_FAULT=$$name CHECK_OUT=$$out $(TARGET_CHECK) > $$out/check.log 2>&1; then \
+	    name=$${fault%%:*}; line=$${fault#*:}; out=$(2)/targets_$$name; mkdir -p $$out; \
+	    if CHECK_FAULT=$$name CHECK_OUT=$$out $(call target_check,$(1)) > $$out/check.log 2>&1; then \
 	        echo "check-targets-fault $$name: FAIL (passed)"; exit 1; fi; \
 	    grep -q "^FAIL: $$line" $$out/check.log || { echo "check-targets-fault $$name: FAIL (no failing '$$line' line)"; exit 1; }; \
 	    echo "check-targets-fault $$name: PASS (caught)"; \
 	done
+endef
 
-# Whole sign-off from the committed files: layout, signoff and the project's own checks. Outside CI.
+check-targets: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/reports/final_ss_summary.txt
+	$(call target_check_recipe,$(FLOW_BUILD),$(CHECKS_BUILD))
+
+check-targets-fault: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/reports/final_ss_summary.txt
+	$(call target_fault_recipe,$(FLOW_BUILD),$(CHECKS_BUILD))
+
+# Whole sign-off from the committed files: release 1.0's layout, the hold ECO on it (release 1.1), signoff
+# of both and the project's own checks on both. Release 1.0 is signed off while the ECO runs, and 1.1's
+# signoff beside its own checks. Outside CI.
 signoff: final built-views
+	status=0; \
+	$(MAKE) -k -j2 signoff-1.0 eco-built-views || status=1; \
+	$(MAKE) -k -j2 eco-signoff eco-checks || status=1; \
+	exit $$status
+
+# release 1.0: signoff and the own checks
+signoff-1.0: final built-views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_BUILD) --out $(SIGNOFF_OUT)/full || status=1; \
 	$(MAKE) -k check-targets check-targets-fault fourstate fourstate-fault || status=1; \
-	$(MAKE) -k bank-table bank-table-fault views-fault || status=1; \
+	$(MAKE) -k bank-table bank-table-fault views-fault view-hold-check view-hold-check-fault || status=1; \
 	SCAN_DB=$(FLOW_BUILD)/final.odb $(MAKE) -k scan-shift scan-shift-fault || status=1; \
 	exit $$status
 
 clean:
-	rm -rf build/flow build/signoff
+	rm -rf build/flow build/eco build/signoff

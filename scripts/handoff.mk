@@ -3,13 +3,14 @@
 FLOW_BUILD    ?= build/flow
 HANDOFF_BUILD ?= build/handoff
 HANDOFF_RUN   ?= $(FLOW_BUILD)
+BANK_DOC      ?= doc/bank_table.rst
 export FLOW_BUILD HANDOFF_BUILD
 
 HANDOFF_VIEWS   := $(HANDOFF_BUILD)/views
 HANDOFF_LAYOUT  := $(HANDOFF_BUILD)/layout.sha
 HANDOFF_SESSION := openroad -no_init -no_splash -threads 1 -exit
 
-.PHONY: views built-views views-fault view-compare bank-table bank-table-fault bank-picture handoff-figures handoff-always
+.PHONY: views built-views views-fault view-hold-check view-hold-check-fault view-compare bank-table bank-table-fault bank-picture handoff-figures handoff-always
 
 # These rules read the layout and never build it (make final first). They rerun when its content changes.
 $(HANDOFF_LAYOUT): handoff-always
@@ -68,6 +69,21 @@ views-fault: $(HANDOFF_LAYOUT)
 	    echo "views-fault $$name: PASS (caught)"; \
 	done
 
+# The FF view must be safe for hold against the routed timing; the model as write_timing_model gives it
+# (raw_ff.lib, kept beside the built views) must fail the same check.
+view-hold-check: $(HANDOFF_VIEWS)/rigaudon_vre_ff.lib
+	$(call handoff_session,,scripts/view_hold_check.tcl,view_hold_check)
+	@grep -E '^(PASS|FAIL)' $(HANDOFF_BUILD)/logs/view_hold_check.log | tail -1
+
+view-hold-check-fault: $(HANDOFF_VIEWS)/rigaudon_vre_ff.lib
+	@mkdir -p $(HANDOFF_BUILD)/logs
+	@if HANDOFF_CHECK_VIEW=$(HANDOFF_BUILD)/raw_ff.lib $(HANDOFF_SESSION) scripts/view_hold_check.tcl \
+	    > $(HANDOFF_BUILD)/logs/view_hold_check_fault.log 2>&1; then \
+	    echo "view-hold-check-fault: FAIL (the raw model passed)"; exit 1; fi
+	@grep -q '^FAIL: optimistic arc' $(HANDOFF_BUILD)/logs/view_hold_check_fault.log \
+	    || { echo "view-hold-check-fault: FAIL (refused for another reason)"; tail -5 $(HANDOFF_BUILD)/logs/view_hold_check_fault.log; exit 1; }
+	@echo "view-hold-check-fault: PASS (the raw model's optimistic arcs are caught)"
+
 # model arcs beside the block's own routed timing
 view-compare: $(HANDOFF_BUILD)/compare_ss.txt $(HANDOFF_BUILD)/compare_ff.txt
 	@cat $^
@@ -79,7 +95,7 @@ $(HANDOFF_BUILD)/compare_%.txt: scripts/view_compare.tcl $(HANDOFF_VIEWS)/rigaud
 BANK_OUT := $(HANDOFF_BUILD)/bank
 
 bank-table: $(BANK_OUT)/timing_SS.txt $(BANK_OUT)/timing_FF.txt
-	python3 scripts/bank_table.py $(BANK_OUT) doc/bank_table.rst --run "$(HANDOFF_RUN)"
+	python3 scripts/bank_table.py $(BANK_OUT) $(BANK_DOC) --run "$(HANDOFF_RUN)"
 
 $(BANK_OUT)/timing_%.txt: scripts/bank_table.tcl flow/scripts/settings.tcl constraints/func.sdc $(HANDOFF_LAYOUT)
 	$(call handoff_session,BANK_CORNER=$*,scripts/bank_table.tcl,bank_$*)

@@ -1,5 +1,6 @@
 # Hand-off views from the final layout, one view a session (HANDOFF_VIEW lef, ss, ff, func or shift)
 source flow/scripts/settings.tcl
+source scripts/view_arcs.tcl
 
 set view [expr {[info exists ::env(HANDOFF_VIEW)] ? $::env(HANDOFF_VIEW) : ""}]
 set handoff_dir [expr {[info exists ::env(HANDOFF_BUILD)] ? $::env(HANDOFF_BUILD) : "build/handoff"}]
@@ -30,6 +31,34 @@ proc load_corner {corner} {
     read_db $build_dir/final.odb
     read_spef $build_dir/final_$corner.spef
     set ::clock_tree_built 1
+}
+
+# write_timing_model gives each arc the latest path without OCV, which is optimistic for hold at the
+# receiver. The FF view's clock-to-output tables are therefore shifted so that they give the routed
+# earliest arrival at the SDC's load, and its input hold checks are set to the routed requirement, both with
+# the SDC's derates. The shift keeps each table's slope with load. Each arc is listed in the report file.
+set model_load 5.0
+proc hold_safe_model {file report_file} {
+    global model_load
+    set lines [split [read [open $file]] \n]
+    set tables [model_tables $lines]
+    if {![llength $tables]} { error "views: the model has no clock-to-output or hold arcs" }
+    set report [open $report_file w]
+    puts $report [format "%-28s %-12s %-5s %10s %10s %8s" pin arc edge model routed shift]
+    foreach table $tables {
+        lassign $table line pin type rf index values
+        set model [table_value $index $values $model_load]
+        set routed [routed_figure $pin $type $rf]
+        set shift [expr {$routed - $model}]
+        set moved [lmap value $values { format %.5f [expr {$value + $shift}] }]
+        lset lines $line [regsub {values\("[^"]+"\)} [lindex $lines $line] "values(\"[join $moved ,]\")"]
+        puts $report [format "%-28s %-12s %-5s %10.2f %10.2f %8.2f" $pin $type $rf $model $routed $shift]
+    }
+    close $report
+    set out [open $file w]
+    puts -nonewline $out [join $lines \n]
+    close $out
+    puts "views: [llength $tables] arcs of the FF view moved to routed hold figures, see $report_file"
 }
 
 switch -- $view {
@@ -70,10 +99,17 @@ switch -- $view {
 
         set library ${design}_$view
         write_timing_model -library_name $library -cell_name $design $out_dir/$view.tmp
-        finish_view $out_dir/$view.tmp $out_dir/$library.lib [join [list \
+        set note {}
+        if {$view eq "ff"} {
+            file copy -force $out_dir/$view.tmp $handoff_dir/raw_ff.lib
+            hold_safe_model $out_dir/$view.tmp $handoff_dir/hold_view_ff.txt
+            set note [list "   Its clock-to-output arcs are moved to the routed earliest arrival and its input hold checks to the" \
+                "   routed requirement, both with the SDC's OCV derates, at $model_load fF, so that the view is safe for hold."]
+        }
+        finish_view $out_dir/$view.tmp $out_dir/$library.lib [join [concat [list \
             "/* Timing model of $design at $corner, written by scripts/views.tcl (make views) from final.odb" \
-            "   $source_sum and final_$corner.spef, with only the $corner views loaded and no driving cell on clk." \
-            "   Rebuilt by make from the final layout, never edited by hand. */" ""] \n]
+            "   $source_sum and final_$corner.spef, with only the $corner views loaded and no driving cell on clk."] \
+            $note [list "   Rebuilt by make from the final layout, never edited by hand. */" ""]] \n]
     }
     func - shift {
         load_corner SS

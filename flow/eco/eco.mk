@@ -1,0 +1,99 @@
+# Hold ECO on release 1.0's final database (release 1.1), in a build folder of its own
+# (included by the top Makefile after flow/flow.mk)
+#
+# start.odb is a copy of 1.0's final.odb. The ECO's scripts run with FLOW_BUILD set to ECO_BUILD, so that
+# 1.0's final-view and timing scripts serve its final.odb unchanged.
+
+ECO_BUILD ?= build/eco
+ECO_DIR   := flow/eco
+ECO_SHARED := $(ECO_DIR)/eco_settings.tcl $(FLOW_SCRIPTS)/eco_procs.tcl $(FLOW_SCRIPTS)/settings.tcl
+ECO_CORNERS := ff tt ss
+# Shift is left to signoff: with test_mode at 1 the installed OpenSTA passes no edge through the clock
+# gates (their SE pins held at 1), so a session here leaves the gated registers untimed in shift mode.
+ECO_MODES   := func
+
+.PHONY: eco eco-timing
+
+# one openroad session: $(1) log name, $(2) script, $(3) environment, $(4) threads
+define eco_session
+	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+	FLOW_BUILD=$(ECO_BUILD) $(3) /usr/bin/time -a -o $(ECO_BUILD)/logs/times.txt -f "$(1) %e s %M kB" \
+	    openroad -no_init -no_splash -threads $(4) -exit $(2) \
+	    > $(ECO_BUILD)/logs/$(1).log 2>&1 || { tail -20 $(ECO_BUILD)/logs/$(1).log; exit 1; }
+endef
+
+$(ECO_BUILD)/start.odb: $(FLOW_BUILD)/final.odb
+	@mkdir -p $(@D)
+	cp $< $@.tmp && mv $@.tmp $@
+
+$(ECO_BUILD)/%.spef: $(call sum,$(FLOW_SCRIPTS)/eco_extract.tcl $(ECO_SHARED)) $(ECO_BUILD)/%.odb
+	$(call eco_session,$*_spef,$(FLOW_SCRIPTS)/eco_extract.tcl,ECO_STAGE=$*,1)
+
+$(ECO_BUILD)/cells.odb: $(call sum,$(ECO_DIR)/hold_cells.tcl $(ECO_SHARED) constraints/func.sdc) \
+    $(ECO_BUILD)/start.odb $(ECO_BUILD)/start.spef
+	$(call eco_session,cells,$(ECO_DIR)/hold_cells.tcl,FLOW_CORNER=FF,$(FLOW_THREADS))
+
+$(ECO_BUILD)/final.odb: $(call sum,$(ECO_DIR)/route.tcl $(ECO_SHARED) constraints/func.sdc) \
+    $(ECO_BUILD)/cells.odb $(ECO_BUILD)/start.spef
+	$(call eco_session,route,$(ECO_DIR)/route.tcl,FLOW_CORNER=SS,$(FLOW_THREADS))
+
+# Slack before and after the ECO, one corner and one mode a session: timing_STAGE_MODE_CORNER.txt
+define eco_timing_rule
+$(ECO_BUILD)/reports/timing_$(1)_$(2)_$(3).txt: $(call sum,$(ECO_DIR)/timing.tcl $(ECO_SHARED) constraints/$(2).sdc) \
+    $(ECO_BUILD)/$(1).odb $(ECO_BUILD)/$(1).spef
+	$$(call eco_session,timing_$(1)_$(2)_$(3),$(ECO_DIR)/timing.tcl,ECO_STAGE=$(1) ECO_MODE=$(2) FLOW_CORNER=$(3),1)
+endef
+$(foreach stage,start final,$(foreach mode,$(ECO_MODES),$(foreach corner,$(ECO_CORNERS),\
+    $(eval $(call eco_timing_rule,$(stage),$(mode),$(corner))))))
+ECO_TIMING := $(foreach stage,start final,$(foreach mode,$(ECO_MODES),$(foreach corner,$(ECO_CORNERS),\
+    $(ECO_BUILD)/reports/timing_$(stage)_$(mode)_$(corner).txt)))
+
+eco-timing: $(ECO_TIMING)
+	@python3 $(ECO_DIR)/eco_table.py $(ECO_BUILD)/reports
+
+# final views and the SS and FF summaries by 1.0's scripts
+$(ECO_BUILD)/final.gds: $(call sum,$(FLOW_SCRIPTS)/final.tcl $(FLOW_SCRIPTS)/settings.tcl) $(ECO_BUILD)/final.odb
+	$(call eco_session,final_views,$(FLOW_SCRIPTS)/final.tcl,QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$$USER,$(FLOW_THREADS))
+
+$(ECO_BUILD)/reports/final_%_summary.txt: $(call sum,$(FLOW_SCRIPTS)/final_timing.tcl $(FLOW_SCRIPTS)/settings.tcl \
+    constraints/func.sdc) $(ECO_BUILD)/final.odb
+	$(call eco_session,final_$*,$(FLOW_SCRIPTS)/final_timing.tcl,FLOW_CORNER=$*,$(FLOW_THREADS))
+
+eco: $(ECO_BUILD)/final.gds $(ECO_BUILD)/reports/final_ss_summary.txt $(ECO_BUILD)/reports/final_ff_summary.txt
+	$(MAKE) --no-print-directory -j4 eco-timing
+
+# Hand-off views, own checks and sign-off of the ECO's layout. The hand-off rules read FLOW_BUILD and
+# HANDOFF_BUILD only, so a sub-make with the ECO's folders builds its views without touching 1.0's.
+ECO_HANDOFF := $(ECO_BUILD)/handoff
+ECO_SIGNOFF_CONFIG := signoff/rigaudon_vre-eco.toml
+ECO_VIEWS_DIR := views/1.1
+ECO_HANDOFF_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(ECO_BUILD) HANDOFF_BUILD=$(ECO_HANDOFF) \
+    HANDOFF_RUN="R8 (ECO)" BANK_DOC=doc/bank_table_1.1.rst
+
+.PHONY: eco-built-views eco-views eco-check-targets eco-check-targets-fault eco-checks eco-signoff
+
+eco-built-views: eco
+	$(ECO_HANDOFF_MAKE) built-views
+
+# committed copies of release 1.1's views
+eco-views: eco-built-views
+	@mkdir -p $(ECO_VIEWS_DIR)
+	cp $(addprefix $(ECO_HANDOFF)/views/rigaudon_vre,.lef _ss.lib _ff.lib _func.sdc _shift.sdc) $(ECO_VIEWS_DIR)/
+
+eco-check-targets: $(ECO_BUILD)/final.gds $(ECO_BUILD)/reports/final_ss_summary.txt
+	$(call target_check_recipe,$(ECO_BUILD),$(CHECKS_BUILD)/eco)
+
+eco-check-targets-fault: $(ECO_BUILD)/final.gds $(ECO_BUILD)/reports/final_ss_summary.txt
+	$(call target_fault_recipe,$(ECO_BUILD),$(CHECKS_BUILD)/eco)
+
+# the project's own checks on the ECO's layout
+eco-checks: eco-built-views
+	status=0; \
+	$(MAKE) -k eco-check-targets eco-check-targets-fault || status=1; \
+	$(ECO_HANDOFF_MAKE) -k bank-table bank-table-fault views-fault view-hold-check view-hold-check-fault || status=1; \
+	SCAN_DB=$(ECO_BUILD)/final.odb CHECKS_BUILD=$(CHECKS_BUILD)/eco $(MAKE) -k scan-shift scan-shift-fault || status=1; \
+	exit $$status
+
+# sign-off of release 1.1 alone, on layouts already built
+eco-signoff: eco-built-views
+	signoff run $(ECO_SIGNOFF_CONFIG) -D flow=$(FLOW_BUILD) -D eco=$(ECO_BUILD) --out $(SIGNOFF_OUT)/eco
