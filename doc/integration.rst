@@ -411,8 +411,17 @@ constraints from that layout into ``build/handoff/views``.  The abstract
 and the two timing models are also committed under ``views/``.  ``make
 views`` refreshes those copies, while ``make signoff`` only builds the
 views, so that sign-off's rebuilt check compares the committed copies
-with the layout.  The committed ones were written from R5, and R7
-(release 1.0) built the same files byte for byte.
+with the layout.  The committed ones were written from R5's layout, which
+R7 (release 1.0) rebuilt bit for bit.
+
+Release 1.1 is the hold ECO on release 1.0's layout (``flow/eco``,
+``runs/r8_hold_eco.rst``).  Its layout files are in ``build/eco``
+(``final.gds``, ``final.v``, ``final.def``, ``final_SS.spef``,
+``final_FF.spef``), its views in ``build/eco/handoff/views`` (``make
+eco-built-views``), and the committed copies of its abstract and timing
+models in ``views/1.1`` (``make eco-views``).  Its outline, pins, clock
+tree and every cell of 1.0 stay where they were, so the abstract differs
+from 1.0's only in its obstructions.
 
 .. list-table::
    :header-rows: 1
@@ -450,8 +459,26 @@ the constraints, and a run-time copy of ``func.sdc`` that drives the data
 inputs but not ``clk``.  A driver on ``clk`` would be counted into every
 arc.  In R3, the only layout on which it was measured, it made each arc
 13 to 16 ps worse at SS, and ``set_input_transition`` on ``clk`` does not
-take it off.  The model carries no OCV derates, and it has one
-clock-to-output value for each output, the latest.
+take it off.  ``write_timing_model`` gives one clock-to-output value for
+each output, the latest, and no OCV derates.  The SS view is written so.
+
+The FF view is the hold view.  ``scripts/views.tcl`` moves each of its
+clock-to-output tables (rise and fall) so that at 5 fF it gives the
+routed earliest arrival at the port with the SDC's early derate, and sets
+each input hold check to the routed requirement from the port pin (the
+capture clock with the late derate, the register's hold time, less the
+data delay with the early derate).  A table keeps its slope with load.
+Each moved arc is listed in ``hold_view_ff.txt`` beside the built views,
+and the model as ``write_timing_model`` gave it is kept there as
+``raw_ff.lib``.  On R7's layout (release 1.0) the moves took 15 to 125 ps
+off the clock-to-output arcs (125 ps at ``result_valid``, whose latest
+path runs through logic and earliest does not) and added 13 to 35 ps to
+the input hold checks.  ``make view-hold-check`` compares every such arc
+of the built FF view with the routed figures and fails on one that is
+optimistic for hold by more than 0.01 ps; ``make view-hold-check-fault``
+runs it on ``raw_ff.lib``, where it must fail (on R7: 562 of 562 arcs
+optimistic, by up to 125 ps).  The FF view therefore serves hold at FF
+only; setup belongs to the SS view.
 
 .. list-table:: Model arcs beside the block's routed timing, R5 (``scripts/view_compare.tcl``, ps, outputs at 5 fF)
    :header-rows: 1
@@ -524,14 +551,17 @@ clock-to-output value for each output, the latest.
 and "with OCV" adds sign-off's 5% derates.  The input checks and the tree
 agree with routed timing to 0.1 ps.  The model's clock to output lies 5
 to 15 ps above the routed latest arrival, which is safe for setup.  For
-hold at the receiving block it is not, because the earliest routed arrival
-is 14 to 18 ps (FF) and 30 to 40 ps (SS) below the model's single value,
-and 27 to 60 ps with OCV.  The SoC should therefore time hold into the
-receivers of the ``result_*``, ``load_ready``, ``setup_ready``,
-``axi_clock_enable`` and ``s_axi_*`` outputs with the flat netlist and
-parasitics, or derate the model's arcs down to those earliest figures.
-The model's input checks carry no OCV either, which at FF takes 14 ps off
-the hold requirement of ``load_data[121]``.
+hold at the receiving block it was not, because the earliest routed
+arrival is 14 to 18 ps (FF) and 30 to 40 ps (SS) below the model's single
+value, and 27 to 60 ps with OCV, and the model's input checks carried no
+OCV either (14 ps off the hold requirement of ``load_data[121]`` at FF).
+The table above shows the models as ``write_timing_model`` wrote them on
+R5; the FF view is now moved to the "FF with OCV" figures, as described
+above, so hold at FF into the receivers of the ``result_*``,
+``load_ready``, ``setup_ready``, ``axi_clock_enable`` and ``s_axi_*``
+outputs may be timed on it.  Hold at SS or TT on the SS view stays
+optimistic in the same way and should use the flat netlist and
+parasitics.
 
 Open
 ====

@@ -171,3 +171,40 @@ detailed route and trips over pin access of untouched scan inputs one net
 at a time.  Routing only the changed nets in a window of the die, or
 taking the wires off every net around each changed cell, are the next
 things to try.
+
+Why the router stopped on untouched scan-enable pins
+=====================================================
+
+The two pins of the rounds above are the SE pins of ``SDFHx1`` flops,
+and the first ECO run of release 1.1 (``runs/r8_hold_eco.rst``) stopped
+on the first of them again, although a ``pin_access`` pass on 1.0's
+final database had found every signal pin with a preferred access point.
+The pin's geometry and a reading of the router's worker set-up
+(``FlexDRWorker::initNet_term_helper`` in the OpenROAD source) explain
+it; the mechanism was not traced in a debugger.  ``g_context[1].tag_value[11]``'s SE pin spans x =
+230.413 to 231.452 um and has a single access point, at x = 231.417 um.
+The router's workers are tiles of 7 global-route cells of 0.570 um, so a
+worker boundary lies at x = 231.420 um, 3 nm beyond the access point.
+With wires already in the database, the router runs its first three
+iterations in incremental mode, and a worker collects a net whose
+existing shapes (here the via on the access point) reach into its box,
+together with the pins those shapes touch.  It then keeps only the
+access points inside its own box, finds none for the SE pin, and stops
+with DRT-1231.  A net without wires is collected from its guides
+instead, like a new one.
+
+The first fix tried in R8 took the wires off the nets on every scan
+flop's SE pin (498 nets) along with the ECO's own, and kept every other
+net's wires and guides (the probes above had cleared the guides).  It
+cleared the SE pins, but stopped in the third iteration on the D pin of
+``g_context[7].position_value[22]``, another ``SDFHx1`` pin on M2 with
+few access points.  The M2 pins of the scan flops (D, SI, SE), the clock
+gates' CLK pins and a few others are all of that kind: 2,743 nets, 56 of
+them clock nets, have an M2 pin across a boundary of the workers of the
+first three iterations, among them both D and SE pins that stopped the
+router.  A prediction from the access points themselves was not
+possible, since the installed OpenROAD gives Tcl and Python only a pin's
+preferred access point.  The ECO of release 1.1 therefore takes every
+wire off and keeps every guide, so that the router works as 1.0's route
+stage did, from the global-route stages' guides, with the ECO's nets on
+guides of their own (``runs/r8_hold_eco.rst``).

@@ -12,7 +12,7 @@ ECO_CORNERS := ff tt ss
 # gates (their SE pins held at 1), so a session here leaves the gated registers untimed in shift mode.
 ECO_MODES   := func
 
-.PHONY: eco eco-timing
+.PHONY: hold-eco eco-timing
 
 # one openroad session: $(1) log name, $(2) script, $(3) environment, $(4) threads
 define eco_session
@@ -22,9 +22,18 @@ define eco_session
 	    > $(ECO_BUILD)/logs/$(1).log 2>&1 || { tail -20 $(ECO_BUILD)/logs/$(1).log; exit 1; }
 endef
 
+# The rules below are left out in a sub-make whose FLOW_BUILD is the ECO's folder (the hand-off rules), where
+# they would clash with the flow's own rules for that folder.
+ifneq ($(abspath $(FLOW_BUILD)),$(abspath $(ECO_BUILD)))
+
 $(ECO_BUILD)/start.odb: $(FLOW_BUILD)/final.odb
 	@mkdir -p $(@D)
 	cp $< $@.tmp && mv $@.tmp $@
+
+# the synthesized netlist beside the ECO's layout, which the hand-off rules read with it
+$(ECO_BUILD)/synth.v: $(FLOW_BUILD)/synth.v
+	@mkdir -p $(@D)
+	cp $< $@
 
 $(ECO_BUILD)/%.spef: $(call sum,$(FLOW_SCRIPTS)/eco_extract.tcl $(ECO_SHARED)) $(ECO_BUILD)/%.odb
 	$(call eco_session,$*_spef,$(FLOW_SCRIPTS)/eco_extract.tcl,ECO_STAGE=$*,1)
@@ -59,8 +68,15 @@ $(ECO_BUILD)/reports/final_%_summary.txt: $(call sum,$(FLOW_SCRIPTS)/final_timin
     constraints/func.sdc) $(ECO_BUILD)/final.odb
 	$(call eco_session,final_$*,$(FLOW_SCRIPTS)/final_timing.tcl,FLOW_CORNER=$*,$(FLOW_THREADS))
 
-eco: $(ECO_BUILD)/final.gds $(ECO_BUILD)/reports/final_ss_summary.txt $(ECO_BUILD)/reports/final_ff_summary.txt
+# the ECO's cells at lane 1's bank 2
+$(ECO_BUILD)/reports/eco_final.png: $(call sum,$(ECO_DIR)/picture.tcl $(ECO_SHARED)) $(ECO_BUILD)/final.odb
+	$(call eco_session,picture,-gui $(ECO_DIR)/picture.tcl,QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$$USER,1)
+
+hold-eco: $(ECO_BUILD)/final.gds $(ECO_BUILD)/reports/final_ss_summary.txt $(ECO_BUILD)/reports/final_ff_summary.txt \
+    $(ECO_BUILD)/reports/eco_final.png $(ECO_BUILD)/synth.v
 	$(MAKE) --no-print-directory -j4 eco-timing
+
+endif
 
 # Hand-off views, own checks and sign-off of the ECO's layout. The hand-off rules read FLOW_BUILD and
 # HANDOFF_BUILD only, so a sub-make with the ECO's folders builds its views without touching 1.0's.
@@ -72,7 +88,7 @@ ECO_HANDOFF_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(ECO_BUILD) HANDOFF_
 
 .PHONY: eco-built-views eco-views eco-check-targets eco-check-targets-fault eco-checks eco-signoff
 
-eco-built-views: eco
+eco-built-views: hold-eco
 	$(ECO_HANDOFF_MAKE) built-views
 
 # committed copies of release 1.1's views

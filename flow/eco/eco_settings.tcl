@@ -1,7 +1,9 @@
 # Settings and procedures of the hold ECO on release 1.0's final database (sourced after eco_procs.tcl)
 
-# The ECO's goal is 6 ps of hold at FF; the extra 2 ps cover the estimates of the new nets before routing.
-set eco_hold_margin 8.0
+# The ECO's goal is 6 ps of hold at FF. The route takes every wire off and routes the block again, which in
+# R8's first full route cost the write data of lane 1's bank 2 up to 3.4 ps of hold at FF; 2 ps more cover
+# the estimates of the new nets before routing, so endpoints under 11 ps get a cell.
+set eco_hold_margin 11.0
 # RVT BUFx2 gives about 12 ps at FF. The platform bars the xp delay cells, and so does the ECO.
 set eco_cell BUFx2_ASAP7_75t_R
 set eco_max_series 3

@@ -2,9 +2,8 @@
 #
 # Each cell that cells.tcl added is kept only if the paths through it still meet setup at SS (estimates
 # for the new nets, extracted parasitics for the rest). The nets on the kept cells lose their wires and
-# guides and are routed globally alone. Every other net keeps its guides, so that the detailed router
-# routes the tiles around the change and leaves the rest as it is. The nets on scan-enable pins lose their
-# wires too (see below). Writes final.odb and reports/eco_route.txt.
+# guides and are routed globally alone. Every other net keeps its guides, and the detailed router routes
+# the whole block again from them (see below). Writes final.odb and reports/eco_route.txt.
 source [file join [file dirname [info script]] .. scripts eco_procs.tcl]
 source [file join [file dirname [info script]] eco_settings.tcl]
 
@@ -82,51 +81,32 @@ set guided_after [count_guided]
 puts $record "nets with guides: $guided_before before the global route, $guided_after after"
 if {$guided_after < $guided_before} { error "eco route: the global route dropped guides ($guided_before, now $guided_after)" }
 
-# Nets on scan-enable pins are routed again as well. On this database the detailed router stopped with
-# DRT-1231 on the SE pin of SDFHx1 flops that the ECO had not touched (runs/c5_routed_eco.rst and the first
-# ECO run). Such a pin has a single access point, and where that point lies just outside a routing
-# worker's box while the net's existing via reaches into it, the worker finds no access point. Without
-# wires, the net is routed from its guides like a new one. The scan-enable nets are held constant in both
-# modes, so their new wires change no timed path.
-set scan_enable {}
-foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    set net [[$inst findITerm SE] getNet]
-    if {$net eq "NULL" || [dict exists $nets [$net getName]]} continue
-    if {[$net getSigType] eq "CLOCK"} { error "eco route: scan-enable net [$net getName] is a clock net" }
-    dict set scan_enable [$net getName] $net
+# Every wire is taken off and every guide kept, so that the detailed router routes the whole block from the
+# guides of the global-route stages, as 1.0's route stage did, with the ECO's nets on guides of their own.
+# With wires left in place the router runs its first three iterations in incremental mode, and there it
+# stops with DRT-1231 on pins of nets that the ECO did not touch: the first run of this stage stopped so on
+# a D pin in its third iteration, after taking the wires off the scan-enable nets had cleared the SE pins
+# that stopped the earlier probes (runs/r8_hold_eco.rst, runs/c5_routed_eco.rst). About 2,700 nets, 56 of
+# them clock nets, have an M2 pin across a router worker's boundary, where it can happen. Fill is taken out
+# for the route and placed again after it, as in 1.0's chain.
+set destroyed 0
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+    }
 }
-dict for {name net} $scan_enable {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    dict set nets $name $net
-}
-puts $record "scan-enable nets routed again: [dict size $scan_enable]"
+puts $record "wires taken off: $destroyed nets; guides kept"
+remove_fillers
 
-# detailed route, as the flow's route stage runs it. Should it still stop on a pin without an access point,
-# that pin's net loses its wires too and the route runs again, up to three times; each such round is in
-# the record.
+# detailed route, as the flow's route stage runs it
 flush $record
 set start [clock seconds]
-for {set round 1} {1} {incr round} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -droute_end_iter 30 -output_drc $report_dir/eco_route_drc.rpt \
-                           -drc_report_iter_step 5 -verbose 1} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} break
-    if {$round > 3 || ![regexp {Pin (\S+)/(\S+) does not have access point} $log -> inst_name pin_name]} {
-        close $record
-        error "eco route: $message"
-    }
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} { error "eco route: DRT-1231 names $inst_name, which is not in the block" }
-    set net [[$inst findITerm $pin_name] getNet]
-    puts $record "round $round: DRT-1231 at $inst_name/$pin_name after [expr {[clock seconds] - $start}] s, net [$net getName] routed again"
-    flush $record
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    dict set nets [$net getName] $net
-}
+detailed_route -droute_end_iter 30 -output_drc $report_dir/eco_route_drc.rpt -drc_report_iter_step 5 -verbose 1
 set seconds [expr {[clock seconds] - $start}]
 check_antennas
+filler_placement $fill_cells
+check_placement
 set drc_report $report_dir/eco_route_drc.rpt
 set markers [expr {[file exists $drc_report] ? [regexp -all -line {^\s*violation type} [read [open $drc_report]]] : 0}]
 set open {}
@@ -135,7 +115,7 @@ foreach net [$block getNets] {
         lappend open [$net getName]
     }
 }
-puts $record "detailed route: $seconds s, $markers markers, [llength $open] nets without wires, [dict size $nets] nets rerouted"
+puts $record "detailed route: $seconds s, $markers markers, [llength $open] nets without wires"
 close $record
 puts [read [open $report_dir/eco_route.txt]]
 

@@ -26,6 +26,7 @@ primary first, default `RVT`).
 | `route` | `5_1_global_route.odb`, `5_2_global_route_hold.odb` and `routed.odb` |
 | `eco` | `eco_ss.odb` and `eco_final.odb`, the routed database after the timing ECO, and its timing at SS and FF |
 | `final` | `final.gds`, `final.def`, `final.v`, `final.lef`, `final_SS.spef`, `final_FF.spef`, `rigaudon_vre_ss.lib`, `rigaudon_vre_ff.lib`, `final.sdc` and the final timing reports |
+| `hold-eco` | the hold ECO of release 1.1 on `final.odb`, in `ECO_BUILD` (default `build/eco`): its `final.odb`, `final.gds`, the other final views and SPEFs, and its timing before and after (see "Hold ECO") |
 
 The stages are, in order:
 
@@ -204,11 +205,50 @@ router runs. A net that stops it with DRT-1231 in pin access is routed again as 
 works through the whole die (about half an hour and 27 GB on R5) and has not been shown to finish.
 R5 needed 100 swaps and no routing. Fill (`fill.tcl`) follows on `eco_final.odb`.
 
-The sizing and buffering path does not work in the installed OpenROAD. With the swaps left out
-(`tests/eco/resize_probe.sh FLOW_BUILD`), `repair_timing` crashes at its first resize inside the global
-router's incremental update (`runs/c5_routed_eco.rst`), so today the ECO can only swap Vt flavours. A resize
-by `replace_cell` gets through, but its route (`tests/eco/size_route_probe.tcl`, 12 cells and 29 nets) ran
-the detailed router over the whole die and stopped twice on pin access of untouched scan inputs.
+The sizing and buffering path of these stages does not work in the installed OpenROAD. With the swaps left
+out (`tests/eco/resize_probe.sh FLOW_BUILD`), `repair_timing` crashes at its first resize inside the global
+router's incremental update (`runs/c5_routed_eco.rst`). A resize by `replace_cell` gets through, but its
+route (`tests/eco/size_route_probe.tcl`, 12 cells and 29 nets) cleared every other net's guides, ran the
+detailed router over the whole die and stopped twice with DRT-1231 on the SE pins of untouched scan flops.
+Both probes stay as listed misses of this path: no make target runs them. New cells after routing go
+through the hold ECO's stages below, which place them without `repair_timing`, keep the other nets' guides
+and reroute the scan-enable nets.
+
+## Hold ECO (release 1.1)
+
+`flow/eco/eco.mk` runs a hold ECO on release 1.0's `final.odb` in a build folder of its own (`ECO_BUILD`,
+default `build/eco`), after 1.0's chain and without changing it. Its scripts run with `FLOW_BUILD` set to
+that folder, so that 1.0's `final.tcl`, `final_timing.tcl` and `eco_extract.tcl` serve its `final.odb` as
+they are.
+
+| Stage | Script | Result |
+| --- | --- | --- |
+| copy of 1.0's `final.odb` | `eco.mk` | `start.odb` |
+| its extracted SPEF | `flow/scripts/eco_extract.tcl` | `start.spef` |
+| delay cells at FF | `flow/eco/hold_cells.tcl` | `cells.odb`, `reports/eco_cells.txt` |
+| setup check at SS, route | `flow/eco/route.tcl` | `final.odb`, `reports/eco_route.txt` |
+| DEF, netlist, abstract, GDS, picture; SS and FF timing and SPEF | `final.tcl`, `final_timing.tcl` | `final.gds`, `final_SS.spef`, `final_FF.spef` |
+| timing before and after, func mode, FF, TT and SS | `flow/eco/timing.tcl`, `flow/eco/eco_table.py` | `reports/timing_*` |
+
+`hold_cells.tcl` loads FF alone with the extracted parasitics and finds every endpoint whose hold slack is
+under 8 ps (6 ps is the goal; 2 ps cover the estimated parasitics of the new nets). Each gets an RVT `BUFx2`
+between its net and its input pin, in the free sites nearest the pin: runs of RVT fill cells within 6 um,
+of which those under the new cell are deleted. No other cell moves, and `repair_timing` is not used, since
+its first resize crashes on this database. The timing is estimated again and a second cell goes in series
+where one is not enough (up to three); fill then closes the gaps under names of its own, and
+`check_placement` must pass. `route.tcl` loads SS and keeps a cell only if the worst path through it meets
+setup; the nets on the kept cells lose their wires and guides and are routed globally alone. Every other net
+keeps its guides, and its wires, so that the detailed router (`detailed_route`, as in `route.tcl`) takes
+them as they are: with existing wires it runs its first three iterations in incremental mode and routes only
+the nets without wires. The nets on the SE pins of the scan flops lose their wires too. Their pins have a
+single access point, and where that point lies just outside a router worker's box while the net's via
+reaches into it, the worker stops with DRT-1231: this stopped every earlier ECO route on this layout, on
+nets it had not touched. Those nets are constant in both modes, so their new wires move no timed path. Should
+the router still stop on a pin without an access point, that net loses its wires too and the route runs
+again, up to three times. The stage fails on any marker left or any net without wires.
+
+The ECO's shift-mode timing is left to `signoff`: with `test_mode` at 1 the installed OpenSTA passes no edge
+through a clock gate whose test enable is held, so a session here leaves the gated registers untimed.
 
 ## Final views
 
