@@ -566,16 +566,21 @@ parasitics.
 Open
 ====
 
-R5 has no sign-off miss, and R6 rebuilt it bit for bit from a clean
-checkout.  These items remain open:
+R5 has no sign-off miss, and R6 and R7 rebuilt it bit for bit from clean
+checkouts.  These items remain open:
 
-* The latest ``clk`` sink at SS is 348.6 ps, which keeps only 1.4 ps
-  against the 350 ps insertion target.
-* Hold at FF keeps less than 5 ps at 13 endpoints (scan inputs and bank
-  write data), which leaves little margin for the SoC's flat timing.
-* The timing ECO can only swap Vt flavours today.  Its sizing and
+* The latest ``clk`` sink at SS is 348.6 ps (348.7 ps after the hold ECO
+  of R8), which keeps only 1.3 to 1.4 ps against the 350 ps target.
+* Release 1.0 keeps less than 6 ps of hold at FF at 26 endpoints (scan
+  inputs and bank write data), which leaves little margin for the SoC's
+  flat timing.  The hold ECO of release 1.1 lifts hold at FF to +9.6 ps
+  with no endpoint under 6 ps (R8, ``runs/r8_hold_eco.rst``), but 1.1 has
+  not yet been built from a clean checkout, so the hand-off is still
+  1.0's.
+* 1.0's timing ECO stages can only swap Vt flavours; their sizing and
   buffering path crashes at the first resize in the installed OpenROAD
-  (``runs/c5_routed_eco.rst``).  R5 to R7 needed only Vt swaps.
+  (``runs/c5_routed_eco.rst``).  New cells after routing go through the
+  hold ECO's stages instead.
 * Mutants 98 and 99 survive sign-off's mutant check.  The memory watch,
   which runs outside sign-off, catches both.
 * The SoC's own clock arrival at the four ``clk`` pins, the supply bumps

@@ -141,6 +141,18 @@ use propagated clocks.
      - 0 router markers, DRC and LVS pass
      - 8,423
      - ``r7_release.rst``
+   * - R8
+     - ECO stages of 4e88a0a, on a copy of R7's build folder
+     - hold ECO on 1.0's ``final.odb`` (release 1.1's layout): 94 delay
+       cells, full reroute; whole ``signoff run`` of the ECO configuration,
+       recorded; own checks
+     - +6.7 (signoff, SS)
+     - 0
+     - +9.6 at FF, +20.5 at TT (signoff)
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 8,430
+     - ``r8_hold_eco.rst``
 
 The whole sign-off run of R5 is recorded in ``signoff.csv`` (``signoff run
 --record``), which replaced R3's record.  The closure of each class of
@@ -149,7 +161,9 @@ port paths into clock gates (``c2_port_paths_into_clock_gates.rst``),
 clock-pin slew (``c3_clock_pin_slew.rst``), signal slew
 (``c4_signal_slew.rst``) and the routed-database ECO (``c5_routed_eco.rst``).
 The mutant survivors and the memory watch that catches them are in
-``mutants.rst``.
+``mutants.rst``.  R8's ``signoff run`` of ``signoff/rigaudon_vre-eco.toml``
+added that configuration's rows to ``signoff.csv``; its record also holds
+the route attempts A to C and the first hold margin, which missed.
 
 Bench figures come from ``signoff run signoff/rigaudon_vre.toml --only
 lock,design,bench`` on the same commits: 1.99 samples per cycle at

@@ -14,3 +14,18 @@ rigaudon_vre,setup_slack_ns,0.008391
 rigaudon_vre,synth_cells,50863
 rigaudon_vre,timed_endpoints,41387
 rigaudon_vre,wire_length_um,437910
+rigaudon_vre-eco,bench_cycles,17749
+rigaudon_vre-eco,bench_samples_per_cycle,1.99
+rigaudon_vre-eco,cell_area_um2,8429.91
+rigaudon_vre-eco,core_area_um2,57485.1
+rigaudon_vre-eco,die_area_um2,59604
+rigaudon_vre-eco,excepted_endpoints,20
+rigaudon_vre-eco,exceptions,8
+rigaudon_vre-eco,hold_slack_ns,0.009552
+rigaudon_vre-eco,max_delays_ns,0.938
+rigaudon_vre-eco,period_ns,0.938
+rigaudon_vre-eco,power_mw,84.7071
+rigaudon_vre-eco,setup_slack_ns,0.0067
+rigaudon_vre-eco,synth_cells,50863
+rigaudon_vre-eco,timed_endpoints,41387
+rigaudon_vre-eco,wire_length_um,438135

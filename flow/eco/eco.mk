@@ -94,7 +94,7 @@ eco-built-views: hold-eco
 # committed copies of release 1.1's views
 eco-views: eco-built-views
 	@mkdir -p $(ECO_VIEWS_DIR)
-	cp $(addprefix $(ECO_HANDOFF)/views/rigaudon_vre,.lef _ss.lib _ff.lib _func.sdc _shift.sdc) $(ECO_VIEWS_DIR)/
+	cp $(addprefix $(ECO_HANDOFF)/views/rigaudon_vre,.lef _ss.lib _ff.lib) $(ECO_VIEWS_DIR)/
 
 eco-check-targets: $(ECO_BUILD)/final.gds $(ECO_BUILD)/reports/final_ss_summary.txt
 	$(call target_check_recipe,$(ECO_BUILD),$(CHECKS_BUILD)/eco)

@@ -216,7 +216,7 @@ and reroute the scan-enable nets.
 
 ## Hold ECO (release 1.1)
 
-`flow/eco/eco.mk` runs a hold ECO on release 1.0's `final.odb` in a build folder of its own (`ECO_BUILD`,
+`flow/eco/eco.mk` (`make hold-eco`) runs a hold ECO on release 1.0's `final.odb` in a build folder of its own (`ECO_BUILD`,
 default `build/eco`), after 1.0's chain and without changing it. Its scripts run with `FLOW_BUILD` set to
 that folder, so that 1.0's `final.tcl`, `final_timing.tcl` and `eco_extract.tcl` serve its `final.odb` as
 they are.
@@ -227,25 +227,25 @@ they are.
 | its extracted SPEF | `flow/scripts/eco_extract.tcl` | `start.spef` |
 | delay cells at FF | `flow/eco/hold_cells.tcl` | `cells.odb`, `reports/eco_cells.txt` |
 | setup check at SS, route | `flow/eco/route.tcl` | `final.odb`, `reports/eco_route.txt` |
+| picture of the ECO's cells at lane 1's bank 2 | `flow/eco/picture.tcl` | `reports/eco_final.png` |
 | DEF, netlist, abstract, GDS, picture; SS and FF timing and SPEF | `final.tcl`, `final_timing.tcl` | `final.gds`, `final_SS.spef`, `final_FF.spef` |
 | timing before and after, func mode, FF, TT and SS | `flow/eco/timing.tcl`, `flow/eco/eco_table.py` | `reports/timing_*` |
 
 `hold_cells.tcl` loads FF alone with the extracted parasitics and finds every endpoint whose hold slack is
-under 8 ps (6 ps is the goal; 2 ps cover the estimated parasitics of the new nets). Each gets an RVT `BUFx2`
-between its net and its input pin, in the free sites nearest the pin: runs of RVT fill cells within 6 um,
-of which those under the new cell are deleted. No other cell moves, and `repair_timing` is not used, since
-its first resize crashes on this database. The timing is estimated again and a second cell goes in series
-where one is not enough (up to three); fill then closes the gaps under names of its own, and
-`check_placement` must pass. `route.tcl` loads SS and keeps a cell only if the worst path through it meets
-setup; the nets on the kept cells lose their wires and guides and are routed globally alone. Every other net
-keeps its guides, and its wires, so that the detailed router (`detailed_route`, as in `route.tcl`) takes
-them as they are: with existing wires it runs its first three iterations in incremental mode and routes only
-the nets without wires. The nets on the SE pins of the scan flops lose their wires too. Their pins have a
-single access point, and where that point lies just outside a router worker's box while the net's via
-reaches into it, the worker stops with DRT-1231: this stopped every earlier ECO route on this layout, on
-nets it had not touched. Those nets are constant in both modes, so their new wires move no timed path. Should
-the router still stop on a pin without an access point, that net loses its wires too and the route runs
-again, up to three times. The stage fails on any marker left or any net without wires.
+under 11 ps: the 6 ps goal, 3.4 ps that the full route below cost some endpoints in R8, and 2 ps for the
+estimated parasitics of the new nets. Each gets an RVT `BUFx2` between its net and its input pin, in the
+free sites nearest the pin: runs of RVT fill cells within 6 um, of which those under the new cell are
+deleted. No other cell moves, and `repair_timing` is not used, since its first resize crashes on this
+database. The timing is estimated again and a second cell goes in series where one is not enough (up to
+three); fill then closes the gaps under names of its own, and `check_placement` must pass. `route.tcl`
+loads SS and keeps a cell only if the worst path through it meets setup. The nets on the kept cells lose
+their wires and guides and are routed globally alone; then every net loses its wires, every guide stays,
+fill is taken out, and `detailed_route` (as in `route.tcl`) routes the whole block from the guides, after
+which fill goes back. With wires left in place the router runs its first three iterations in incremental
+mode, and there it stopped twice with DRT-1231 on M2 pins of nets the ECO had not touched: first on a scan
+flop's SE pin, then, with the scan-enable nets rerouted, on a D pin (`runs/c5_routed_eco.rst`,
+`runs/r8_hold_eco.rst`). The stage fails on any marker left or any net without wires. In R8 it took
+74 minutes and 30 GB at 8 threads, as long as 1.0's route.
 
 The ECO's shift-mode timing is left to `signoff`: with `test_mode` at 1 the installed OpenSTA passes no edge
 through a clock gate whose test enable is held, so a session here leaves the gated registers untimed.
@@ -379,3 +379,8 @@ timing. R3 (`runs/r3_first_routed_signoff.rst`) is the first routed and streamed
 picture and the reports work, and that a DEF streamed with the LEFs at the
 wrong place fails the stage. The overflow stop was seen to fail a global route whose capacity was cut to 3 %.
 
+
+The hold ECO's hand-off targets: `make eco-built-views` builds its views in `build/eco/handoff`, `make
+eco-views` copies the abstract and the Liberty views into `views/1.1`, `make eco-checks` runs the project's
+own checks on its layout and `make eco-signoff` runs `signoff/rigaudon_vre-eco.toml`. `flow/eco/signoff_table.py`
+writes the before-and-after table from two `signoff run` folders.
