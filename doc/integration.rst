@@ -12,9 +12,11 @@ budgets below.  The ports and registers themselves are in
 :doc:`interface`.
 
 Measured figures come from run R5, the signed-off layout of RTL cf3c9b9,
-and are marked so.  The scripts run on any finished layout through ``make
-handoff-figures``, ``make view-compare`` and ``make views`` (``FLOW_BUILD``
-names the layout's build folder).
+and are marked so.  Release 1.1, the hand-off, keeps R5's outline, pins,
+clock tree and cells and adds 94 delay cells (runs R8 and R9), so the pin
+map and the scan chains below hold for it as well.  The scripts run on any
+finished layout through ``make handoff-figures``, ``make view-compare``
+and ``make views`` (``FLOW_BUILD`` names the layout's build folder).
 
 
 Pins
@@ -414,14 +416,16 @@ views, so that sign-off's rebuilt check compares the committed copies
 with the layout.  The committed ones were written from R5's layout, which
 R7 (release 1.0) rebuilt bit for bit.
 
-Release 1.1 is the hold ECO on release 1.0's layout (``flow/eco``,
-``runs/r8_hold_eco.rst``).  Its layout files are in ``build/eco``
-(``final.gds``, ``final.v``, ``final.def``, ``final_SS.spef``,
-``final_FF.spef``), its views in ``build/eco/handoff/views`` (``make
-eco-built-views``), and the committed copies of its abstract and timing
-models in ``views/1.1`` (``make eco-views``).  Its outline, pins, clock
-tree and every cell of 1.0 stay where they were, so the abstract differs
-from 1.0's only in its obstructions.
+The hand-off is release 1.1, the hold ECO on release 1.0's layout
+(``flow/eco``, run R9, ``runs/r9_release.rst``).  Its layout files are in
+``build/eco`` (``final.gds``, ``final.v``, ``final.def``,
+``final_SS.spef``, ``final_FF.spef``), its views in
+``build/eco/handoff/views`` (``make eco-built-views``), and the committed
+copies of its abstract and timing models in ``views/1.1`` (``make
+eco-views``).  Its outline, pins, clock tree and every cell of 1.0 stay
+where they were, so the abstract differs from 1.0's only in its
+obstructions.  The files of release 1.0 are those of ``build/flow`` and
+``views/``, and they stay buildable for a SoC that still uses them.
 
 .. list-table::
    :header-rows: 1
@@ -566,17 +570,16 @@ parasitics.
 Open
 ====
 
-R5 has no sign-off miss, and R6 and R7 rebuilt it bit for bit from clean
-checkouts.  These items remain open:
+Release 1.0 (R5, rebuilt bit for bit by R6, R7 and R9) and release 1.1
+(R9, first built as R8) have no sign-off miss.  These items remain open:
 
-* The latest ``clk`` sink at SS is 348.6 ps (348.7 ps after the hold ECO
-  of R8), which keeps only 1.3 to 1.4 ps against the 350 ps target.
-* Release 1.0 keeps less than 6 ps of hold at FF at 26 endpoints (scan
-  inputs and bank write data), which leaves little margin for the SoC's
-  flat timing.  The hold ECO of release 1.1 lifts hold at FF to +9.6 ps
-  with no endpoint under 6 ps (R8, ``runs/r8_hold_eco.rst``), but 1.1 has
-  not yet been built from a clean checkout, so the hand-off is still
-  1.0's.
+* The latest ``clk`` sink at SS is 348.7 ps in release 1.1 (348.6 ps in
+  1.0), which keeps only 1.3 ps against the 350 ps target.
+* Release 1.1 keeps at least 9.6 ps of hold at FF at every endpoint in
+  both modes, against the 4 to 6 ps by which a block's hold reads worse
+  in flat timing on this kit.  Release 1.0 keeps less than 6 ps at 26
+  endpoints (scan inputs and bank write data) and should not be timed
+  flat without that in mind.
 * 1.0's timing ECO stages can only swap Vt flavours; their sizing and
   buffering path crashes at the first resize in the installed OpenROAD
   (``runs/c5_routed_eco.rst``).  New cells after routing go through the

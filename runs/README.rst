@@ -153,6 +153,18 @@ use propagated clocks.
      - 0 router markers, DRC and LVS pass
      - 8,430
      - ``r8_hold_eco.rst``
+   * - R9
+     - d4cb072 (release 1.1), clean checkout, ``make signoff``
+     - 1.0's chain and signoff as R7; the hold ECO as R8, signed off;
+       own checks on both
+     - +6.7 (signoff, SS; 1.0: +8.4), both layouts bit for bit as R7's
+       and R8's
+     - 0
+     - +9.6 at FF, +20.5 at TT (signoff; 1.0: +1.4, +18.4)
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 8,430
+     - ``r9_release.rst``
 
 The whole sign-off run of R5 is recorded in ``signoff.csv`` (``signoff run
 --record``), which replaced R3's record.  The closure of each class of
@@ -163,7 +175,8 @@ clock-pin slew (``c3_clock_pin_slew.rst``), signal slew
 The mutant survivors and the memory watch that catches them are in
 ``mutants.rst``.  R8's ``signoff run`` of ``signoff/rigaudon_vre-eco.toml``
 added that configuration's rows to ``signoff.csv``; its record also holds
-the route attempts A to C and the first hold margin, which missed.
+the route attempts A to C and the first hold margin, which missed.  R9,
+the release run of 1.1, passed both record checks against those rows.
 
 Bench figures come from ``signoff run signoff/rigaudon_vre.toml --only
 lock,design,bench`` on the same commits: 1.99 samples per cycle at

@@ -245,7 +245,8 @@ which fill goes back. With wires left in place the router runs its first three i
 mode, and there it stopped twice with DRT-1231 on M2 pins of nets the ECO had not touched: first on a scan
 flop's SE pin, then, with the scan-enable nets rerouted, on a D pin (`runs/c5_routed_eco.rst`,
 `runs/r8_hold_eco.rst`). The stage fails on any marker left or any net without wires. In R8 it took
-74 minutes and 30 GB at 8 threads, as long as 1.0's route.
+74 minutes and 30 GB at 8 threads, as long as 1.0's route, and 75 minutes in R9, the release run of 1.1
+(`runs/r9_release.rst`).
 
 The ECO's shift-mode timing is left to `signoff`: with `test_mode` at 1 the installed OpenSTA passes no edge
 through a clock gate whose test enable is held, so a session here leaves the gated registers untimed.
