@@ -251,7 +251,9 @@ register each.  Bits not listed read 0 and are ignored on write.
      - ``CTRL``
      - RW
      - 0
-     - [0] ``COMMIT``: writing 1 sets ``STATUS.COMMITTED``; reads 0
+     - [0] ``COMMIT``: writing 1 sets ``STATUS.COMMITTED``; reads 0.
+       [1] ``CLEAR_COUNTS`` (release 1.2): writing 1 clears ``SAMPLES``
+       and ``SKIPS``; reads 0
    * - 0x008
      - ``STATUS``
      - RO
@@ -288,7 +290,103 @@ register each.  Bits not listed read 0 and are ignored on write.
      - RW
      - 0
      - [19:0] for z
+   * - 0x030
+     - ``SAMPLES``
+     - RO
+     - 0
+     - [31:0] trilinear samples taken by both lanes since the last clear
+       (release 1.2)
+   * - 0x034
+     - ``SKIPS``
+     - RO
+     - 0
+     - [31:0] node skips made by both lanes since the last clear
+       (release 1.2)
 
 A write to any of ``STEP_X`` to ``RECIP_Z`` clears ``STATUS.COMMITTED``,
 whatever its strobes.  A write of 1 to ``CTRL.COMMIT`` sets it.  The
 configuration copy is described in :doc:`plan`.
+
+Registers by release
+--------------------
+
+Releases 1.0 and 1.1 have the same RTL and the same registers, ``ID`` to
+``RECIP_Z``, with ``CTRL[0]`` only.  Release 1.2 adds ``CTRL[1]``
+``CLEAR_COUNTS``, ``SAMPLES`` and ``SKIPS``.  In 1.0 and 1.1, addresses
+0x030 and 0x034 are outside the map (SLVERR), and ``CTRL[1]`` is ignored.
+
+
+Work counters
+=============
+
+``SAMPLES`` and ``SKIPS`` (release 1.2) count the work of both lanes, so
+that a driver can balance screen tiles between engines.  Each issue slot
+of a lane (plan: Lanes) is one of three kinds, decided at SD:
+
+* a sample: the ray's exit count was not 0 and the slot was not skipped.
+  ``SAMPLES`` counts it.
+* a node skip: the exit count was not 0 and the slot was skipped.  ``SKIPS``
+  counts it.  A node whose skip takes two slots (a short n, plan: Step
+  unit) counts twice.
+* a killed slot of a ray with exit count 0.  Neither counts it.
+
+Counting edge
+-------------
+A slot is counted at the ``clk`` edge that ends its UP stage (cycle 6 of
+the lane pipeline).  At each ``clk`` edge each counter adds the slots of
+both lanes counted at that edge (0, 1 or 2), so both lanes' counts stand
+at one edge.  The counters are 32 bits wide and saturate: a sum that
+would pass 0xFFFF_FFFF gives 0xFFFF_FFFF, and a saturated counter stays
+there until it is cleared.
+
+For a lone ray (plan: Latency), with its setup beat accepted in cycle 0,
+slot k (from 0) is counted at the edge that ends cycle 18 + 6k.  Its last
+slot is therefore counted at the edge that ends cycle L - 11, where L is
+the cycle in which its result is first valid.
+
+Read edge
+---------
+A read of ``SAMPLES`` or ``SKIPS`` returns the counter's value after the
+``clk`` edge one core cycle before the ``axi_clk`` edge at which
+``s_axi_rvalid`` rises for that read.  After the last result of a chunk
+(the one with ``result_last``) has been accepted, every slot of the chunk
+has been counted, and no slot is counted until a ray of a later chunk is
+issued.  A driver that reads both registers after it has taken the
+chunk's last result and before it sends the next chunk's rays therefore
+reads counts of the same work.  During rendering two reads are two
+different edges, and the counts may differ by the slots in between.
+
+Clearing
+--------
+A write with ``s_axi_wstrb[0]`` set and ``s_axi_wdata[1]`` = 1 to
+``CTRL`` clears both counters.  It takes effect at the ``axi_clk`` edge at
+which ``s_axi_bvalid`` rises for it (the write edge).  The counters read 0
+after the ``clk`` edge that coincides with the next ``axi_clk`` edge (the
+clear edge), and count only slots counted at later edges: slots counted
+at the clear edge or at the core edge before it are not counted, so a
+clear in the same cycle as an increment wins.  ``COMMIT`` and
+``CLEAR_COUNTS`` may be written together; each has its own effect.
+
+Resets
+------
+``rst_n`` clears both counters, and they stay 0 until the first slot after
+the reset is counted.  ``axi_rst_n`` alone does not change them: they go on
+counting, and reads after the reset return the counts since the last clear
+or core reset.  A ``CLEAR_COUNTS`` write whose write edge has passed
+completes its clear whatever either reset does afterwards; one that a
+reset aborts before its write edge clears nothing.
+
+Exact values
+------------
+The skip decision reads a running max that can be older than samples
+still in flight (plan: Node test), by at most the two most recent slots of
+the ray, since two slots of one ray are at least six cycles apart and a
+sample is merged at MX, thirteen cycles after the slot's IS2.  Where an
+older max would change a slot's decision, the counts depend on issue
+timing.  The model (``model/vre_model.py``) gives, for every ray, the
+least and the greatest ``SAMPLES`` and ``SKIPS`` over every such timing;
+they are equal for a ray whose decisions no in-flight sample can change,
+which includes every ray whose running max never changes.  For a
+workload of such rays the counts are exact, and the bench compares them
+for equality; for any other workload it compares them with the model's
+range.

@@ -540,6 +540,33 @@ becomes a scan flop after synthesis, in eight chains of equal length from
 is clock gated by a gate whose test enable is ``scan_en``.
 
 
+Work counters (release 1.2)
+---------------------------
+
+``SAMPLES`` and ``SKIPS`` (:doc:`interface`, Work counters) are two 32-bit
+saturating counters on ``clk``, beside the lanes' issue logic.  Each lane
+gives two flags from its UP-stage registers: a sample (``up_valid`` and
+``up_kept``) and a node skip (``up_valid``, ``up_skip`` and a non-zero
+``up_exit``).  Each counter adds its two flags, 0 to 2, at every edge.
+Its flops sit behind clock gates enabled by the core reset, the clear or
+a flag, and are scan flops in the existing chains.
+
+``CTRL.CLEAR_COUNTS`` sets a register on ``axi_clk`` at the write edge,
+reset by the AXI4-Lite reset and held for one ``axi_clk`` period.  The
+counters clear at every ``clk`` edge that sees it, which are the edge in
+the middle of that period and the next ``axi_clk`` edge.  The register
+file's read multiplexer reads the counters directly.  Both crossings are
+timed paths of one ``clk`` period between the two clocks of one family,
+like ``STATUS.PHASE`` and the commit flag, with no exception.
+
+The change is made as a functional ECO on release 1.1's layout: the
+changed registers' fan-in cones are copied from a synthesis of the
+patched RTL into the routed database, the counter flops are clocked by
+new gates of at most 12 sinks hung on existing leaves of the tree, and
+only the nets that change are routed.  ``flow/README.md`` describes the
+steps.
+
+
 Clock tree
 ----------
 
