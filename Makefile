@@ -12,6 +12,7 @@ include flow/flow.mk
 include flow/eco/eco.mk
 include scripts/checks.mk
 include scripts/handoff.mk
+include eco/counters/counters.mk
 
 # reference model and vectors
 model-test:
@@ -20,12 +21,21 @@ model-test:
 cases:
 	python3 model/gen_cases.py
 
+# Release 1.0's generator writes only its own files, so it checks a copy of the cases without release
+# 1.2's (counts.hex and the counters case), which the patched generator checks in counters-check-cases.
 check-cases:
-	python3 model/gen_cases.py --check
+	rm -rf build/cases-1.0
+	mkdir -p build/cases-1.0/tests
+	cp -r model build/cases-1.0/
+	cp -r tests/cases build/cases-1.0/tests/
+	find build/cases-1.0/tests/cases -name counts.hex -delete
+	rm -rf build/cases-1.0/tests/cases/counters
+	python3 build/cases-1.0/model/gen_cases.py --check
 
 # the README's test command
 test: model-test check-cases fourstate fourstate-fault memory-watch memory-watch-fault
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/test
+	$(MAKE) counters-model-test counters-check-cases counters-test counters-saturation counters-saturation-fault
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench

@@ -126,3 +126,88 @@ never skips an upper node passes the lone pass and fails both paired
 passes::
 
     BENCH FAIL latency chunk 0 pass 1 ray 1 tag 0x28de: 125 cycles for 13 slots, expected 101
+
+
+Release 1.2
+===========
+
+``make counters-test`` runs ``signoff run signoff/rigaudon_vre-counters.toml
+--only lock,design,bench,coverage,mutants`` on the tree that
+``make counters-src`` patches from ``eco/counters``.  With the twelve bench
+runs of ``eco/counters/design.json`` it passed both bars, 29 of 30 mutants
+over all modules and 17 of 20 in control logic.  Lines and branches are
+covered in full once the saturating arms of ``vre_work_counters`` are
+excluded (below).  Two mutants of the draw fall in the counters.  The bench
+catches 29 (``sample_increment[1]`` stuck at 1, which adds 2 to every
+counted slot), and 4 survives.  The patch leaves ``vre_loader``,
+``vre_bank_channel`` and ``vre_chunk_control`` as they are, so 98, 99 and
+106 are the survivors of release 1.0, and the memory watch, which runs on
+release 1.0's RTL, still stands for 98 and 99.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Module
+     - Mutant
+     - Outcome
+   * - 4
+     - ``vre_work_counters``
+     - bit 30 of ``sample_sum`` stuck at 0 in the arm that does not
+       saturate: ``SAMPLES`` loses 2^30 once it passes 0x3FFF_FFFF
+     - survives the bench, whose longest run counts far fewer than 2^30
+       slots.  Caught by the saturation bench (below)
+   * - 98
+     - ``vre_loader``
+     - ``finishing`` stuck at 1
+     - caught by the memory watch
+   * - 99
+     - ``vre_bank_channel``
+     - read enable of lane 1 bank 1 stuck on while idle
+     - caught by the memory watch
+   * - 106
+     - ``vre_chunk_control``
+     - ``at_last_beat`` inverted in ``last_beat_accept``
+     - equivalent
+
+
+Saturation bench
+================
+
+The counters reach 0xFFFF_FFFF only after 2^32 - 1 counted slots, which no
+bench run comes near.  Sign-off excludes the two saturating arms from
+coverage, and the saturation bench checks them instead
+(``tests/counters/run.sh``).  It builds the whole block from the patched RTL
+in Verilator, holds both lanes' count flags from the bench, and writes the
+counters by hierarchical assignment between clock edges.  From 0xFFFF_FFFD,
+0xFFFF_FFFE and 0xFFFF_FFFF it counts 1 on either lane and 2 on both.  It
+checks that a saturated counter stays at 0xFFFF_FFFF over 200 cycles of
+random counting, that ``CLEAR_COUNTS`` and ``rst_n`` clear it, and that
+``axi_rst_n`` alone does not.  ``SAMPLES`` and ``SKIPS`` are read over
+AXI4-Lite when saturated, after the clear and after each reset.  The
+sign-off bench may not reach inside the design, so this bench stays outside
+sign-off, and 4 still counts as a survivor there.
+
+Mutant 4 was applied by hand to a copy of the patched RTL, as the draw
+describes it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Saturation bench
+     - First report
+   * - as patched
+     - pass, 44 checks
+     -
+   * - 4, ``sample_sum[30]`` stuck at 0 in ``sample_next``
+     - fail, 8 failures
+     - ``samples +1 from 0xfffffffd gave 0xbffffffe, expected 0xfffffffe``
+   * - counters that wrap (``--wrap``)
+     - fail, 14 failures
+     - ``samples +1 from 0xffffffff gave 0x00000000, expected 0xffffffff``
+
+``make test`` runs the bench and its fault (``counters-saturation`` and
+``counters-saturation-fault``).  The fault passes only when the wrapping
+run fails on the samples +2 step from 0xFFFF_FFFE and the skips +1 step
+from 0xFFFF_FFFF, with no failure that expects another value.

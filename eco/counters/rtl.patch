@@ -1,0 +1,217 @@
+diff -ruN a/rtl/rigaudon_vre.sv b/rtl/rigaudon_vre.sv
+--- a/rtl/rigaudon_vre.sv	2026-12-26 05:01:11.484161323 +0000
++++ b/rtl/rigaudon_vre.sv	2026-12-26 05:01:11.663725589 +0000
+@@ -93,6 +93,11 @@
+     logic [1:0]  phase;
+     logic [2:0][11:0] register_step;
+     logic [2:0][19:0] register_recip;
++    logic        clear_counts;
++    logic [31:0] samples;
++    logic [31:0] skips;
++    logic [1:0]  count_sample;
++    logic [1:0]  count_skip;
+ 
+     vre_axi_slave u_axi_slave (
+         .axi_clk       (axi_clk),
+@@ -141,7 +146,10 @@
+         .phase        (phase),
+         .committed    (committed),
+         .step         (register_step),
+-        .recip        (register_recip)
++        .recip        (register_recip),
++        .clear_counts (clear_counts),
++        .samples      (samples),
++        .skips        (skips)
+     );
+ 
+     // Chunk phases and configuration copy
+@@ -290,7 +298,9 @@
+         .done_position           (done_position0),
+         .done_max                (done_max0),
+         .done_tag                (done_tag0),
+-        .done_take               (done_take0)
++        .done_take               (done_take0),
++        .count_sample            (count_sample[0]),
++        .count_skip              (count_skip[0])
+     );
+ 
+     vre_lane #(
+@@ -326,7 +336,21 @@
+         .done_position           (done_position1),
+         .done_max                (done_max1),
+         .done_tag                (done_tag1),
+-        .done_take               (done_take1)
++        .done_take               (done_take1),
++        .count_sample            (count_sample[1]),
++        .count_skip              (count_skip[1])
++    );
++
++    // Work counters on clk, cleared from the register file on axi_clk
++    vre_work_counters u_work_counters (
++        .clk          (clk),
++        .rst          (rst),
++        .scan_en      (scan_en),
++        .clear        (clear_counts),
++        .count_sample (count_sample),
++        .count_skip   (count_skip),
++        .samples      (samples),
++        .skips        (skips)
+     );
+ 
+     // Result port
+diff -ruN a/rtl/vre_lane.sv b/rtl/vre_lane.sv
+--- a/rtl/vre_lane.sv	2026-12-26 05:01:11.484846355 +0000
++++ b/rtl/vre_lane.sv	2026-12-26 05:01:11.663360976 +0000
+@@ -36,7 +36,9 @@
+     output logic [50:0]  done_position,
+     output logic [7:0]   done_max,
+     output logic [13:0]  done_tag,
+-    input  logic         done_take
++    input  logic         done_take,
++    output logic         count_sample,
++    output logic         count_skip
+ );
+ 
+     localparam int INDEX_WIDTH = $clog2(CONTEXTS);
+@@ -421,6 +423,11 @@
+         up_kept <= sd_kept;
+     end
+ 
++    // Work counter flags of the slot in UP: a sample, or a node skip of a ray
++    // whose exit count was not 0 (a killed slot counts as neither)
++    assign count_sample = up_valid & up_kept;
++    assign count_skip = up_valid & up_skip & (up_exit != 8'd0);
++
+     // UP
+     vre_skip_decision u_skip_decision (
+         .step                (step),
+diff -ruN a/rtl/vre_registers.sv b/rtl/vre_registers.sv
+--- a/rtl/vre_registers.sv	2026-12-26 05:01:11.485173257 +0000
++++ b/rtl/vre_registers.sv	2026-12-26 05:01:11.663946222 +0000
+@@ -17,7 +17,11 @@
+     input  logic [1:0]         phase,
+     output logic               committed,
+     output logic [2:0][11:0]   step,
+-    output logic [2:0][19:0]   recip
++    output logic [2:0][19:0]   recip,
++
++    output logic               clear_counts,
++    input  logic [31:0]        samples,
++    input  logic [31:0]        skips
+ );
+ 
+     localparam logic [31:0] IDENTIFIER = 32'h5652_4531;
+@@ -28,6 +32,8 @@
+     localparam logic [9:0] STATUS_INDEX = 10'd2;
+     localparam logic [9:0] STEP_INDEX = 10'd4;
+     localparam logic [9:0] RECIP_INDEX = 10'd8;
++    localparam logic [9:0] SAMPLES_INDEX = 10'd12;
++    localparam logic [9:0] SKIPS_INDEX = 10'd13;
+ 
+     logic rst;
+     logic commit_write;
+@@ -48,6 +54,8 @@
+     assign write_mapped = write_index == ID_INDEX
+                         | write_index == CTRL_INDEX
+                         | write_index == STATUS_INDEX
++                        | write_index == SAMPLES_INDEX
++                        | write_index == SKIPS_INDEX
+                         | (|step_select)
+                         | (|recip_select);
+ 
+@@ -65,6 +73,12 @@
+         end
+     end
+ 
++    // CTRL.CLEAR_COUNTS: high for the one axi_clk period after the write edge,
++    // which the counters on clk see at two edges
++    always_ff @(posedge axi_clk) begin
++        clear_counts <= ~rst & write_enable & write_index == CTRL_INDEX & write_strobe[0] & write_data[1];
++    end
++
+     // Step and reciprocal registers, one clock gate per byte lane
+     for (genvar axis = 0; axis < 3; axis++) begin : g_axis
+         logic [1:0] step_load;
+@@ -129,6 +143,8 @@
+             RECIP_INDEX: read_data = {12'd0, recip[0]};
+             RECIP_INDEX + 10'd1: read_data = {12'd0, recip[1]};
+             RECIP_INDEX + 10'd2: read_data = {12'd0, recip[2]};
++            SAMPLES_INDEX: read_data = samples;
++            SKIPS_INDEX: read_data = skips;
+             default: read_mapped = 1'b0;
+         endcase
+     end
+diff -ruN a/rtl/vre_work_counters.sv b/rtl/vre_work_counters.sv
+--- a/rtl/vre_work_counters.sv	1970-01-01 00:00:00.000000000 +0000
++++ b/rtl/vre_work_counters.sv	2026-12-26 05:01:11.673263598 +0000
+@@ -0,0 +1,70 @@
++// Work counters: trilinear samples and node skips of both lanes, 32 bits each, saturating at all ones.
++// Each counter adds both lanes' flags of the slots in UP at every clk edge. The clear comes from a
++// register on axi_clk that is high for one axi_clk period, so it clears at two clk edges.
++module vre_work_counters (
++    input  logic        clk,
++    input  logic        rst,
++    input  logic        scan_en,
++    input  logic        clear,
++    input  logic [1:0]  count_sample,
++    input  logic [1:0]  count_skip,
++    output logic [31:0] samples,
++    output logic [31:0] skips
++);
++
++    logic [1:0]  sample_increment;
++    logic [1:0]  skip_increment;
++    logic [32:0] sample_sum;
++    logic [32:0] skip_sum;
++    logic [31:0] sample_next;
++    logic [31:0] skip_next;
++    logic        sample_enable;
++    logic        skip_enable;
++    logic        sample_clk;
++    logic        skip_clk;
++
++    assign sample_increment = 2'(count_sample[0]) + 2'(count_sample[1]);
++    assign skip_increment = 2'(count_skip[0]) + 2'(count_skip[1]);
++    assign sample_sum = {1'b0, samples} + 33'(sample_increment);
++    assign skip_sum = {1'b0, skips} + 33'(skip_increment);
++
++    // Saturation at all ones
++    always_comb begin
++        if (sample_sum[32]) begin
++            sample_next = '1;
++        end else begin
++            sample_next = sample_sum[31:0];
++        end
++        if (skip_sum[32]) begin
++            skip_next = '1;
++        end else begin
++            skip_next = skip_sum[31:0];
++        end
++    end
++
++    assign sample_enable = rst | clear | (|count_sample);
++    assign skip_enable = rst | clear | (|count_skip);
++
++    vre_clock_gate u_sample_gate (
++        .clk         (clk),
++        .enable      (sample_enable),
++        .test_enable (scan_en),
++        .gated_clk   (sample_clk)
++    );
++
++    vre_clock_gate u_skip_gate (
++        .clk         (clk),
++        .enable      (skip_enable),
++        .test_enable (scan_en),
++        .gated_clk   (skip_clk)
++    );
++
++    always_ff @(posedge sample_clk) begin
++        samples <= (rst | clear) ? 32'd0 : sample_next;
++    end
++
++    always_ff @(posedge skip_clk) begin
++        skips <= (rst | clear) ? 32'd0 : skip_next;
++    end
++
++endmodule

@@ -1,0 +1,17 @@
+# Sign-off configuration of release 1.2, release 1.0's block with the work counters. Its RTL, model and
+# bench are the patched copies that make counters-src builds from eco/counters.
+include = ["signoff/rigaudon_vre.limits.toml", "signoff/rigaudon_vre.common.toml"]
+design = "eco/counters/design.json"
+patience = 4
+
+# FLOW_BUILD of release 1.0's chain, the hold ECO's build folder and the patched tree's
+[vars]
+flow = "build/flow"
+eco = "build/eco"
+counters = "build/counters"
+
+# The arms that give '1 (sample_next = '1 and skip_next = '1) are listed under their if lines.
+[[coverage.exclude]]
+module = "vre_work_counters"
+text = ["if (sample_sum[32])", "if (skip_sum[32])"]
+reason = "saturation needs 2^32 counted slots, so it is checked by the saturation bench (tests/counters, make counters-saturation), which preloads the counters near the top"
