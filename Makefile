@@ -13,6 +13,7 @@ include flow/eco/eco.mk
 include scripts/checks.mk
 include scripts/handoff.mk
 include eco/counters/counters.mk
+include flow/counters/flow.mk
 
 # reference model and vectors
 model-test:
@@ -76,13 +77,16 @@ check-targets: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/reports/final_ss_summary.tx
 check-targets-fault: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/reports/final_ss_summary.txt
 	$(call target_fault_recipe,$(FLOW_BUILD),$(CHECKS_BUILD))
 
-# Whole sign-off from the committed files: release 1.0's layout, the hold ECO on it (release 1.1), signoff
-# of both and the project's own checks on both. Release 1.0 is signed off while the ECO runs, and 1.1's
-# signoff beside its own checks. Outside CI.
+# Whole sign-off from the committed files: release 1.0's layout, the hold ECO on it (release 1.1), the
+# counters ECO on that (release 1.2), signoff of all three and the project's own checks on each. Outside CI.
+# 1.1's route (about 29 GB) runs alone. R9 ran 1.0's signoff beside it and peaked at 37.7 of 47 GB.
 signoff: final built-views
 	status=0; \
-	$(MAKE) -k -j2 signoff-1.0 eco-built-views || status=1; \
-	$(MAKE) -k -j2 eco-signoff eco-checks || status=1; \
+	$(MAKE) -k signoff-1.0 || status=1; \
+	$(MAKE) -k eco-built-views || status=1; \
+	$(MAKE) -k -j2 eco-signoff counters-built-views || status=1; \
+	$(MAKE) -k eco-checks || status=1; \
+	$(MAKE) -k -j2 counters-signoff counters-checks || status=1; \
 	exit $$status
 
 # release 1.0: signoff and the own checks
@@ -95,4 +99,4 @@ signoff-1.0: final built-views
 	exit $$status
 
 clean:
-	rm -rf build/flow build/eco build/signoff
+	rm -rf build/flow build/eco build/counters build/signoff

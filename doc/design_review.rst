@@ -150,3 +150,170 @@ is open.
        ports are unchanged.
      - whole bench (11 runs) and mutants at cf3c9b9 and later; ``signoff``
        slack in R5
+
+
+Release 1.2: work counters
+==========================
+
+The plan of the counters was reviewed once before the specification, and
+the specification once more, by a reviewer who had only the requirements
+and the counters' specification.  The first table keeps the plan review's
+numbers, the second the specification review's.  Rows whose cover is a
+run of release 1.2's layout stay open until that run.
+
+Plan of the change
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 9
+     - The tree is frozen, so a new gate drives its flops unbuffered.  32
+       clock pins on one ICGx2 give over 60 ps of slew at TT and add 45 to
+       65 ps at SS, against 348.7 ps of ``clk`` insertion under 350 ps.
+     - High
+     - Six gates of at most 12 flops each, and a new buffer beside the
+       read data's leaf buffer for the 11 new read-data flops, each hung
+       on an existing tree net chosen for its arrival and listed under
+       ``except``.
+     - ``reports/clock.txt`` of the ECO (arrivals at SS before the
+       route), the ECO's timing sessions and ``signoff`` on 1.2's layout
+   * - 10
+     - Spare scan flops are on no chain, and stitching new flops into the
+       nearest chains breaks the chain spread of one.
+     - High
+     - The scan checks count spares by their prefix and still fail on
+       any other flop off a chain.  New flops are stitched so that the
+       chains stay within one flop (1,124 or 1,123).
+     - scan shift simulation and floorplan check on 1.2's layout, with
+       their faults
+   * - 11
+     - Saturation needs 2^32 events, the sign-off bench cannot preload the
+       counters, so the saturating branch is never reached and a wrap
+       mutant survives.
+     - High
+     - Saturation bench (``make counters-saturation``), which preloads the
+       counters by hierarchical assignment, with a wrapping fault.  The
+       branch is excluded from coverage with that bench named, and the
+       surviving mutant is listed in ``runs/mutants.rst``.
+     - ``make counters-saturation`` and ``counters-saturation-fault``
+   * - 12
+     - With ``scan_en`` and ``test_mode`` at 1 the installed timer passes
+       no edge through a clock gate, so a shift-mode ECO session leaves
+       the gated registers untimed.
+     - Medium
+     - The shift session creates a generated clock at each gate's output.
+     - ECO record: shift hold at FF from the session and from ``signoff``
+   * - 13
+     - CI would run only the lock, design and bench checks on 1.2, so a
+       dropped counter test or a surviving mutant would pass CI.
+     - Medium
+     - ``make test`` runs lock, design, bench, coverage and mutants on
+       1.2's configuration too.
+     - CI log; ``make test`` took 5 min 45 s with both releases
+
+Specification of the counters
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - Read as "the new exit count", a non-zero ``up_exit`` would not
+       count the skip that ends a ray (E = 40 skipped whole gives E - n =
+       0), so SKIPS would read one low for most rays.
+     - High
+     - The specification says that the skip flag uses the exit count
+       that the slot read, before the step, as the RTL does.
+     - exact compares of ``+test=counters`` (rays whose last slot is a
+       skip) and of every chunk whose rays are exact
+   * - S2
+     - If the AXI4-Lite reset cleared the clear register at once, a reset
+       just after the write edge would cut the clear short.
+     - Medium
+     - The clear register is reset synchronously, at an ``axi_clk`` edge,
+       so once set it lasts its two core edges.
+     - ``+test=counters``: AXI4-Lite reset swept through a clear write,
+       4 edges before to 3 after
+   * - S3
+     - A read whose ``s_axi_rvalid`` rises at the clear edge had no
+       defined value.
+     - Medium
+     - Cleared at both core edges after the write edge; such a read
+       returns 0, one at the write edge the old count.
+     - Open: the bench places clears to the edge but not reads
+   * - S4
+     - A clear in mid-traffic can only be checked loosely.
+     - Low
+     - The invariant T - 6 <= V1 + V2 <= T is specified, and exact clear
+       timing is tested with lone rays.
+     - ``+test=counters`` lone-ray clears one edge before, on and after a
+       counting edge (exact); mid-render clears checked against the
+       upper bound only, the lower bound is open
+   * - S5
+     - New gates hung on a gated leaf would miss edges, and gates on
+       ungated leaves arrive one gate later than the rest.
+     - Medium
+     - Gates are hung only on free-running tree nets, chosen for an
+       arrival that keeps the flops level with the mean register arrival.
+     - ``reports/clock.txt``, the ECO's timing sessions and ``signoff``
+   * - S6
+     - No budget was given for the three new crossings.
+     - Medium
+     - One ``clk`` period each, stated in the plan.  Placement by
+       connection puts the counters by the register file, so four flag
+       nets cross the die.
+     - setup at SS in the ECO's sessions and ``signoff``
+   * - S7
+     - Saturation cannot be reached from the ports, and a driver reading
+       less often than every 2 s gets a saturated count.
+     - Low
+     - The saturation bench covers the rule; the specification tells the
+       driver to read and clear more often than every 2 s.
+     - ``make counters-saturation``
+   * - S8
+     - 76 new flops do not split evenly over eight chains.
+     - Low
+     - Chains may differ by one flop; the new flops join the nearest
+       chains that allow it.
+     - ``reports/scan.txt``, scan shift simulation on 1.2's layout
+   * - S9
+     - The rule for reading counts of the same work refers to the result
+       port, which the driver does not see.
+     - Low
+     - The specification adds that no slot is counted while
+       ``STATUS.PHASE`` reads 0 or 1.
+     - Open: no bench run reads the counters against ``STATUS.PHASE``
+   * - S10
+     - The Reset column did not say which reset it means.
+     - Low
+     - It gives the value after ``rst_n``; the counters keep their
+       values through ``axi_rst_n``.
+     - ``+test=counters``: AXI4-Lite reset in mid-traffic
+   * - S11
+     - A driver cannot tell 1.2 from 1.1, since ``ID`` is the same, and an
+       SLVERR from 0x030 may fault the CPU.
+     - Low
+     - Not taken: ``ID`` stays the block's identifier, and the release is
+       known to the SoC that integrates the block.  Listed in the
+       integration notes.
+     - none
+   * - S12
+     - The plan cited the flow notes by file name and named no ECO
+       targets.
+     - Low
+     - The plan cites the flow notes by title and names the ECO's
+       sign-off configuration, which holds its targets.
+     - reading of the plan

@@ -404,6 +404,36 @@ pins on the south edge.
 ``clk`` like the rest.  Both controls must be 0 in functional mode.
 
 
+Work counters for the driver (release 1.2)
+==========================================
+
+Release 1.2 adds ``SAMPLES`` (0x030) and ``SKIPS`` (0x034), two read-only
+32-bit counts of the work of both lanes, and ``CTRL[1]``
+``CLEAR_COUNTS`` (:doc:`interface`, Work counters).  Releases 1.0 and 1.1
+answer SLVERR at both addresses and ignore ``CTRL[1]``, and all three
+releases have the same ``ID``, so the driver must know which release the
+SoC carries.
+
+A driver that rebalances tiles between the four engines should, for each
+engine:
+
+#. write 0x2 to ``CTRL`` (``CLEAR_COUNTS``, with ``wstrb[0]`` set) before
+   the tile's first chunk, or together with ``COMMIT`` as 0x3;
+#. after the tile, once ``STATUS.PHASE`` reads 0 or 1, read ``SAMPLES``
+   and ``SKIPS``.  No slot is counted in those phases, so both reads cover
+   the same work;
+#. use ``SAMPLES`` + ``SKIPS`` as the engine's issue slots for the tile.
+   One slot is one core cycle of one lane, so at two slots a cycle the
+   engine spent about (``SAMPLES`` + ``SKIPS``) / 2 cycles rendering.
+
+The counters saturate at 0xFFFF_FFFF after about 2 s of rendering at two
+slots a cycle, so they should be read and cleared more often than that.
+``rst_n`` clears them, and ``axi_rst_n`` alone leaves them counting.  The
+counts are exact for a given workload wherever the skip decisions cannot
+depend on issue timing, and otherwise lie in the range that the model
+gives (``model/vre_model.py`` in the patched tree).
+
+
 Hand-off views
 ==============
 

@@ -325,7 +325,8 @@ of a lane (plan: Lanes) is one of three kinds, decided at SD:
 
 * a sample: the ray's exit count was not 0 and the slot was not skipped.
   ``SAMPLES`` counts it.
-* a node skip: the exit count was not 0 and the slot was skipped.  ``SKIPS``
+* a node skip: the exit count that the slot read was not 0 and the slot
+  was skipped.  ``SKIPS``
   counts it.  A node whose skip takes two slots (a short n, plan: Step
   unit) counts twice.
 * a killed slot of a ray with exit count 0.  Neither counts it.
@@ -353,24 +354,40 @@ A read of ``SAMPLES`` or ``SKIPS`` returns the counter's value after the
 has been counted, and no slot is counted until a ray of a later chunk is
 issued.  A driver that reads both registers after it has taken the
 chunk's last result and before it sends the next chunk's rays therefore
-reads counts of the same work.  During rendering two reads are two
-different edges, and the counts may differ by the slots in between.
+reads counts of the same work.  A driver that sees only the AXI4-Lite port
+can use ``STATUS.PHASE``: no slot is counted while it reads 0 (load) or 1
+(tail), so reads of both counters taken while it stays 0 or 1 cover the
+same work.  During rendering two reads are two different edges, and the
+counts may differ by the slots in between.
+
+At two slots a cycle, ``SAMPLES`` saturates after about 2 s of rendering,
+so a driver should read and clear the counters more often than that.
 
 Clearing
 --------
 A write with ``s_axi_wstrb[0]`` set and ``s_axi_wdata[1]`` = 1 to
 ``CTRL`` clears both counters.  It takes effect at the ``axi_clk`` edge at
-which ``s_axi_bvalid`` rises for it (the write edge).  The counters read 0
-after the ``clk`` edge that coincides with the next ``axi_clk`` edge (the
-clear edge), and count only slots counted at later edges: slots counted
-at the clear edge or at the core edge before it are not counted, so a
-clear in the same cycle as an increment wins.  ``COMMIT`` and
-``CLEAR_COUNTS`` may be written together; each has its own effect.
+which ``s_axi_bvalid`` rises for it (the write edge).  The counters are
+cleared at both ``clk`` edges after the write edge, the second of which
+coincides with the next ``axi_clk`` edge (the clear edge).  They count
+only slots counted after the clear edge, so a clear in the same cycle as
+an increment wins.  A read whose ``s_axi_rvalid`` rises at the write edge
+returns the count before the clear, and one whose ``s_axi_rvalid`` rises
+at the clear edge returns 0.  ``COMMIT`` and ``CLEAR_COUNTS`` may be
+written together, and each has its own effect.
+
+A clear during rendering loses the slots counted at the write edge and at
+the two edges after it, at most two an edge.  With V1 the value of a read
+whose ``s_axi_rvalid`` rises at the write edge, V2 the count after the
+render and T the chunk's total, T - 6 <= V1 + V2 <= T.  Which slots fall
+before the clear depends on issue timing, so exact clear timing is tested
+with lone rays.
 
 Resets
 ------
 ``rst_n`` clears both counters, and they stay 0 until the first slot after
-the reset is counted.  ``axi_rst_n`` alone does not change them: they go on
+the reset is counted.  The Reset column of the register table gives the
+value after ``rst_n``.  ``axi_rst_n`` alone does not change them: they go on
 counting, and reads after the reset return the counts since the last clear
 or core reset.  A ``CLEAR_COUNTS`` write whose write edge has passed
 completes its clear whatever either reset does afterwards; one that a

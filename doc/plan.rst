@@ -535,7 +535,7 @@ next chunks keep that copy until software commits a new set.
        AXI4-Lite side shifts on ``clk``
 
 Every flip-flop but the synchronizers and the divider's enable registers
-becomes a scan flop after synthesis, in eight chains of equal length from
+becomes a scan flop after synthesis, in eight chains whose lengths differ by at most one flop, from
 ``scan_in[7:0]`` to ``scan_out[7:0]``.  Every register bank with an enable
 is clock gated by a gate whose test enable is ``scan_en``.
 
@@ -547,24 +547,36 @@ Work counters (release 1.2)
 saturating counters on ``clk``, beside the lanes' issue logic.  Each lane
 gives two flags from its UP-stage registers: a sample (``up_valid`` and
 ``up_kept``) and a node skip (``up_valid``, ``up_skip`` and a non-zero
-``up_exit``).  Each counter adds its two flags, 0 to 2, at every edge.
+``up_exit``, which holds the exit count that the slot read, before the
+step).  Each counter adds its two flags, 0 to 2, at every edge.
 Its flops sit behind clock gates enabled by the core reset, the clear or
 a flag, and are scan flops in the existing chains.
 
-``CTRL.CLEAR_COUNTS`` sets a register on ``axi_clk`` at the write edge,
-reset by the AXI4-Lite reset and held for one ``axi_clk`` period.  The
+``CTRL.CLEAR_COUNTS`` sets a register on ``axi_clk`` at the write edge.
+It is reset synchronously, at an ``axi_clk`` edge, by the AXI4-Lite side's
+reset, so once set it always lasts one ``axi_clk`` period.  The
 counters clear at every ``clk`` edge that sees it, which are the edge in
 the middle of that period and the next ``axi_clk`` edge.  The register
 file's read multiplexer reads the counters directly.  Both crossings are
 timed paths of one ``clk`` period between the two clocks of one family,
 like ``STATUS.PHASE`` and the commit flag, with no exception.
 
-The change is made as a functional ECO on release 1.1's layout: the
-changed registers' fan-in cones are copied from a synthesis of the
-patched RTL into the routed database, the counter flops are clocked by
-new gates of at most 12 sinks hung on existing leaves of the tree, and
-only the nets that change are routed.  ``flow/README.md`` describes the
-steps.
+Each crossing has one ``clk`` period (938 ps less 28 ps of uncertainty
+and the derates): the lane flags to the counters' adders and gate enables,
+the clear register to the 64 counter flops and their gates, and the
+counters to the read multiplexer.
+
+The change is made as a functional ECO on release 1.1's layout.  The
+changed registers' fan-in cones are copied from a synthesis of the patched
+RTL into the routed database and placed by their connections, which puts
+the counters beside the register file, so four flag nets cross the die
+instead of 64 count nets.  The counter flops are clocked by new gates of
+at most 12 sinks, each hung on a free-running net of the ``clk`` tree
+whose arrival keeps the flops level with the mean register arrival, under
+the 350 ps insertion target.  The new flops join the nearest scan chains,
+which stay within one flop of each other, and only the nets that change
+are routed.  The flow notes (Release 1.2 ECO) give the steps, and
+``signoff/rigaudon_vre-counters.toml`` holds the ECO's targets.
 
 
 Clock tree

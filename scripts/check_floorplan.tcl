@@ -259,9 +259,12 @@ proc is_excluded {name} {
     return 0
 }
 
+# Spare flops (release 1.2) stay off the chains and are counted apart.
 set scan_flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} { dict set scan_flops [$inst getName] 0 }
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[string match spare_* [$inst getName]]} { incr spare_flops } else { dict set scan_flops [$inst getName] 0 }
 }
 set lengths {}
 set chain_notes {}
@@ -302,7 +305,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 set unchained [llength [lsearch -all [dict values $scan_flops] 0]]
 set spread [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] : -1}]
 verdict [expr {[llength $lengths] == $scan_chains && $spread >= 0 && $spread <= 1 && !$unchained && ![llength $chain_notes]}] \
-    "scan chains of [join $lengths {, }] flops, $unchained scan flops unchained[expr {[llength $chain_notes] ? ": [lrange $chain_notes 0 4]" : ""}]"
+    "scan chains of [join $lengths {, }] flops, $unchained scan flops unchained, $spare_flops spare flops apart[expr {[llength $chain_notes] ? ": [lrange $chain_notes 0 4]" : ""}]"
 
 set synchronizer_flops 0
 foreach inst [$block getInsts] {

@@ -10,7 +10,7 @@ HANDOFF_VIEWS   := $(HANDOFF_BUILD)/views
 HANDOFF_LAYOUT  := $(HANDOFF_BUILD)/layout.sha
 HANDOFF_SESSION := openroad -no_init -no_splash -threads 1 -exit
 
-.PHONY: views built-views views-fault view-hold-check view-hold-check-fault view-compare bank-table bank-table-fault bank-picture handoff-figures handoff-always
+.PHONY: views built-views views-fault view-hold-check view-hold-check-fault view-compare bank-table bank-doc bank-table-fault bank-picture handoff-figures handoff-always
 
 # These rules read the layout and never build it (make final first). They rerun when its content changes.
 $(HANDOFF_LAYOUT): handoff-always
@@ -94,8 +94,13 @@ $(HANDOFF_BUILD)/compare_%.txt: scripts/view_compare.tcl $(HANDOFF_VIEWS)/rigaud
 # bank placement and access slack
 BANK_OUT := $(HANDOFF_BUILD)/bank
 
+# The table is written into the build folder, so a release run leaves the checkout as it was. make bank-doc
+# refreshes the committed copy.
 bank-table: $(BANK_OUT)/timing_SS.txt $(BANK_OUT)/timing_FF.txt
-	python3 scripts/bank_table.py $(BANK_OUT) $(BANK_DOC) --run "$(HANDOFF_RUN)"
+	python3 scripts/bank_table.py $(BANK_OUT) $(HANDOFF_BUILD)/bank_table.rst --run "$(HANDOFF_RUN)"
+
+bank-doc: bank-table
+	cp $(HANDOFF_BUILD)/bank_table.rst $(BANK_DOC)
 
 $(BANK_OUT)/timing_%.txt: scripts/bank_table.tcl flow/scripts/settings.tcl constraints/func.sdc $(HANDOFF_LAYOUT)
 	$(call handoff_session,BANK_CORNER=$*,scripts/bank_table.tcl,bank_$*)

@@ -15,3 +15,37 @@ counters = "build/counters"
 module = "vre_work_counters"
 text = ["if (sample_sum[32])", "if (skip_sum[32])"]
 reason = "saturation needs 2^32 counted slots, so it is checked by the saturation bench (tests/counters, make counters-saturation), which preloads the counters near the top"
+
+[files]
+synth = "$counters/synth.v"
+odb = "$counters/final.odb"
+gds = "$counters/final.gds"
+
+# Release 1.1's final layout is the start. The logic changes, so it is not kept.
+[frozen]
+start = "$eco/final.odb"
+keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+except = []
+reason = "filled in from the first frozen check of the ECO's layout"
+
+# the ECO's own targets
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.006
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0
+
+# hand-off views of release 1.2, which make counters-views rebuilds from the ECO's layout
+[[rebuilt]]
+committed = "views/1.2/rigaudon_vre.lef"
+built = "$counters/handoff/views/rigaudon_vre.lef"
+
+[[rebuilt]]
+committed = "views/1.2/rigaudon_vre_ss.lib"
+built = "$counters/handoff/views/rigaudon_vre_ss.lib"
+
+[[rebuilt]]
+committed = "views/1.2/rigaudon_vre_ff.lib"
+built = "$counters/handoff/views/rigaudon_vre_ff.lib"

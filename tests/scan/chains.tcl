@@ -41,9 +41,13 @@ proc scan_loads {net} {
     return $ends
 }
 
+# Spare flops (release 1.2) are on no chain by design and are counted apart. Any other scan flop that no
+# chain reaches still fails the check below.
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_flops }
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[string match spare_* [$inst getName]]} { incr spare_flops } else { incr scan_flops }
 }
 
 set summary [open $out_dir/chains.txt w]
@@ -83,6 +87,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 close $summary
 close $order
 if {$total != $scan_flops} { error "chains hold $total of $scan_flops scan flops" }
-puts "scan chains: $total flops in $chain_count chains"
+puts "scan chains: $total flops in $chain_count chains, $spare_flops spare flops off the chains"
 
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $out_dir/placed.v

@@ -1,0 +1,49 @@
+# Settings of release 1.2's functional ECO on release 1.1's final database (sourced after eco_procs.tcl)
+
+set cell_prefix eco12_
+set scan_flop SDFHx1_ASAP7_75t_R
+set port_buffer BUFx2_ASAP7_75t_R
+
+# Spares: 48 groups of ten on an 8 x 6 grid, about 1% of the block's cells. Each group has what a
+# metal-only fix most often needs: inverters and buffers to repair polarity and drive, NAND2, NOR2, AOI21
+# and OAI21 for small logic changes, XOR2 for a parity or compare bit (the library has no MUX2), and a
+# scan flop for a state bit.
+set spare_prefix spare_
+set spare_columns 8
+set spare_rows 6
+set spare_masters {INVx2_ASAP7_75t_R INVx2_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R NAND2x1_ASAP7_75t_R
+    NOR2x1_ASAP7_75t_R AOI21x1_ASAP7_75t_R OAI21x1_ASAP7_75t_R XOR2x2_ASAP7_75t_R SDFHx1_ASAP7_75t_R}
+
+# The constraints and parasitics of load_eco_timing, on the database already in the session
+proc counters_timing {spef} {
+    global func_sdc
+    read_parasitics $spef
+    set ::clock_tree_built 1
+    read_sdc $func_sdc
+    foreach clock [all_clocks] { if {![$clock is_virtual]} { set_propagated_clock $clock } }
+    sta::set_analysis_type_cmd on_chip_variation
+    sta::set_recovery_removal_checks_enabled 1
+    sta::set_gated_clk_checks_enabled 1
+    read_parasitics $spef
+}
+
+# DEF has no LOCKED status and no dont_touch, so both come back after read_def.
+proc restore_status {file} {
+    global spare_prefix
+    set block [ord::get_db_block]
+    set names [open $file]
+    foreach name [split [read $names] \n] {
+        if {$name eq ""} continue
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} { error "no instance $name" }
+        $inst setPlacementStatus LOCKED
+    }
+    close $names
+    foreach inst [$block getInsts] {
+        if {[string match ${spare_prefix}* [$inst getName]]} { $inst setDoNotTouch 1 }
+    }
+}
+
+# Held nets with M1 or M2 metal this close to a new cell are routed again (two M2 tracks), binned by 4 um.
+set route_release_margin 0.072
+set bin_size 16000

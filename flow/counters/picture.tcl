@@ -1,0 +1,31 @@
+# Picture of release 1.2's new cells (red) and spares (yellow) in the placement of its final layout
+# (reports/counters_final.png). Highlights are drawn only with the GUI up, so this runs as 'openroad -gui'
+# and must end in exit, also on an error, or the session would wait for input.
+if {[catch {
+    source [file join [file dirname [info script]] .. scripts settings.tcl]
+    source [file join [file dirname [info script]] counters_settings.tcl]
+    set picture $report_dir/counters_final.png
+    read_db $build_dir/final.odb
+    set block [ord::get_db_block]
+    set names [open $build_dir/new_cells.txt]
+    set count 0
+    foreach name [split [read $names] \n] {
+        if {$name eq "" || [$block findInst $name] eq "NULL"} continue
+        gui::highlight_inst $name [expr {[string match ${spare_prefix}* $name] ? 2 : 0}]
+        incr count
+    }
+    close $names
+    if {!$count} { error "no new cell in $build_dir/final.odb" }
+    set options {}
+    foreach {control visible} {"Nets/*" false "Instances/Physical/*" false "Misc/Scale bar" true} {
+        lappend options -display_option [list $control $visible]
+    }
+    file mkdir [file dirname $picture]
+    save_image -width 640 {*}$options $picture.tmp.png
+    file rename -force $picture.tmp.png $picture
+    puts "counters picture: $count cells highlighted in $picture"
+} message]} {
+    puts "counters picture: $message"
+    exit 1
+}
+exit 0

@@ -251,6 +251,60 @@ flop's SE pin, then, with the scan-enable nets rerouted, on a D pin (`runs/c5_ro
 The ECO's shift-mode timing is left to `signoff`: with `test_mode` at 1 the installed OpenSTA passes no edge
 through a clock gate whose test enable is held, so a session here leaves the gated registers untimed.
 
+## Functional ECO (release 1.2)
+
+`flow/counters/flow.mk` (`make counters-eco`) adds the work counters to release 1.1's `final.odb` in
+`build/counters`, after 1.1's chain and without changing it. `make counters-src` first builds the patched
+source tree from `eco/counters` (RTL, model and bench patches applied to a copy).
+
+| Stage | Script | Result |
+| --- | --- | --- |
+| synthesis of the patched RTL with 1.0's settings | `flow/config.mk` (ORFS) | `synth.v` |
+| copy of 1.1's `final.odb` and its SPEF | `flow.mk` | `start.odb`, `start.spef` |
+| patch, spares, clock, placement, scan, one session | `flow/counters/cells.tcl` | `cells.def`, `changed_nets.txt`, `reports/` |
+| route of the changed nets, every other wire held | `flow/counters/route.tcl` | `routed.def`, `reports/route.txt` |
+| database from the DEF | `flow/counters/finish.tcl` | `final.odb` |
+| DEF, netlist, abstract, GDS; SS and FF timing and SPEF | `final.tcl`, `final_timing.tcl` | `final.gds`, `final_SS.spef`, `final_FF.spef` |
+| timing of 1.1 and 1.2, both modes, FF, TT and SS | `flow/counters/timing.tcl`, `timing_table.py` | `reports/timing_*` |
+
+No tool computes a functional patch. `patch_cones.py` reads the patched synthesis and the start database's
+instance names. Registers match by name, gates and nets do not. The new registers are those of the
+synthesis that the database lacks (the 64 counter flops, `clear_counts` and the read-data bits 20 to 31
+except 28, which release 1.0's synthesis had merged or tied), and the changed ones are the read data and the
+two response codes, whose decode gains the counter addresses. Each one's fan-in cone is copied back to
+register outputs, ports, macro outputs and constants, which the edit list names by the database's pins.
+`patch.tcl` applies the edits, turns the new registers into scan flops and hands the new output ports to
+their existing port buffers. `place.tcl` then sweeps the gates whose outputs reach nothing (149 in the
+first run: the old read multiplexer and the ties of the read-data bits), and moves every new cell from the
+mean of its pins into free sites with every start cell locked.
+
+Every cell is created before any is removed, in one session. Cells created after others had been removed
+came out with another master's pins (the DEF listed a scan flop's pins as A, B and Y), and `read_db` could
+not read such a database back. The session therefore ends in `cells.def`, and the route reads that.
+
+The clock follows the tree's leaf rule: at most 12 sinks within 25 um for each new gate or buffer. Each
+counter's gate is cloned into three groups of 10 or 11 flops, each hung on a free-running net of the `clk`
+tree whose arrival keeps the flops level with the mean register arrival (285.6 ps at SS), and no net takes
+more than one new gate where another is in reach. The 11 new read-data flops are port registers on
+`axi_clk`, so they get a buffer of their own beside the read data's leaf buffer, on the same input net, and
+arrive with the other read-data flops. `clear_counts` joins an `axi_clk` leaf that keeps 5 sinks.
+
+The 76 new flops join the chain of the nearest chained flop that may still grow, right after it and with its
+scan enable, so that the eight chains end at 1,124 or 1,123 flops. The spares are 48 groups on an 8 x 6 grid,
+528 cells with their ties (about 1% of the block): two INVx2 and two BUFx2 for polarity and drive, NAND2,
+NOR2, AOI21 and OAI21 for small logic changes, an XOR2 (the library has no MUX2) and a scan flop for a state
+bit. Their inputs are tied low by the group's own tie cell, their outputs stay open, they are `dont_touch`
+and named `spare_`, and they are on no chain and no clock. The scan checks count them apart by that prefix.
+
+`route.tcl` reads `cells.def` and routes only what the ECO changed, the way that `signoff help closing`
+gives for holding other wires. Each held net's wire is copied as special wires (its path shapes and vias)
+and detached, so the routers see it as fixed metal, and after the route each held net gets its own wire back
+as it was. The first attempt held everything but the 852 changed nets and stopped at 43 markers after ten
+iterations: shorts and end-of-line spacing between the new cells' pins and held M1 and M2 wires over or
+beside them. The route now also takes the held nets with M1 or M2 metal within two M2 tracks (0.072 um) of a
+new cell, 1,386 of them, so it routes 2,238 nets in all. Fill is taken out before and placed after, and
+antenna repair runs while the held wires are still special.
+
 ## Final views
 
 `final.tcl` writes the DEF, the netlist and an abstract LEF from `final.odb`, and streams `final.gds` with the
