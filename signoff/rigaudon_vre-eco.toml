@@ -1,5 +1,5 @@
 # Sign-off configuration of the hold ECO on release 1.0's final layout (release 1.1)
-include = ["signoff/rigaudon_vre.limits.toml", "signoff/rigaudon_vre.common.toml"]
+include = ["signoff/rigaudon_vre.limits.toml", "signoff/rigaudon_vre.common.toml", "signoff/rigaudon_vre.allow.toml"]
 design = "design.json"
 patience = 4
 

@@ -1,5 +1,5 @@
 # Sign-off configuration of the flat block
-include = ["signoff/rigaudon_vre.limits.toml", "signoff/rigaudon_vre.common.toml"]
+include = ["signoff/rigaudon_vre.limits.toml", "signoff/rigaudon_vre.common.toml", "signoff/rigaudon_vre.allow.toml"]
 design = "design.json"
 patience = 4
 

@@ -47,3 +47,7 @@ proc restore_status {file} {
 # Held nets with M1 or M2 metal this close to a new cell are routed again (two M2 tracks), binned by 4 um.
 set route_release_margin 0.072
 set bin_size 16000
+
+# Endpoints under this hold slack at FF on the placed ECO get delay cells: the 6 ps goal, 3 ps that the
+# route can move a path, and 2 ps for the estimates of the new nets
+set hold_margin_counters 11.0

@@ -53,8 +53,13 @@ $(COUNTERS_BUILD)/cells.def: $(call sum,$(COUNTERS_SCRIPTS) $(ECO_SHARED) constr
     $(COUNTERS_BUILD)/synth.v $(COUNTERS_BUILD)/start.odb $(COUNTERS_BUILD)/start.spef
 	$(call counters_session,cells,$(COUNTERS_DIR)/cells.tcl,,4)
 
+# delay cells at the ECO's own endpoints under the hold margin at FF
+$(COUNTERS_BUILD)/hold.def: $(call sum,$(COUNTERS_DIR)/hold.tcl $(COUNTERS_SHARED) $(ECO_DIR)/eco_settings.tcl \
+    constraints/func.sdc) $(COUNTERS_BUILD)/cells.def
+	$(call counters_session,hold,$(COUNTERS_DIR)/hold.tcl,,4)
+
 # the changed nets alone, every other wire held
-$(COUNTERS_BUILD)/routed.def: $(call sum,$(COUNTERS_DIR)/route.tcl $(COUNTERS_SHARED)) $(COUNTERS_BUILD)/cells.def
+$(COUNTERS_BUILD)/routed.def: $(call sum,$(COUNTERS_DIR)/route.tcl $(COUNTERS_SHARED)) $(COUNTERS_BUILD)/hold.def
 	$(call counters_session,route,$(COUNTERS_DIR)/route.tcl,,$(FLOW_THREADS))
 
 $(COUNTERS_BUILD)/final.odb: $(call sum,$(COUNTERS_DIR)/finish.tcl $(COUNTERS_SHARED)) $(COUNTERS_BUILD)/routed.def

@@ -8,8 +8,12 @@ if {[catch {
     read_db $build_dir/final.odb
     set block [ord::get_db_block]
     set names [open $build_dir/new_cells.txt]
+    set list [split [read $names] \n]
+    close $names
+    set names [open $build_dir/hold_cells.txt]
+    lappend list {*}[split [read $names] \n]
     set count 0
-    foreach name [split [read $names] \n] {
+    foreach name $list {
         if {$name eq "" || [$block findInst $name] eq "NULL"} continue
         gui::highlight_inst $name [expr {[string match ${spare_prefix}* $name] ? 2 : 0}]
         incr count

@@ -1,6 +1,6 @@
 # Route of release 1.2's changed nets alone, every other wire held
 #
-# A session from cells.def. Each net that the ECO did not change gets its wire's shapes as special wires
+# A session from hold.def. Each net that the ECO did not change gets its wire's shapes as special wires
 # and its own wire detached, so the global and detailed routers see it as fixed metal and route only the
 # changed nets (changed_nets.txt). The held wires are then attached again, exactly as they were. With the
 # wires in place as ordinary nets, the detailed router's incremental passes stopped on DRT-1231 at pins of
@@ -10,20 +10,22 @@ source [file join [file dirname [info script]] .. scripts eco_procs.tcl]
 source [file join [file dirname [info script]] counters_settings.tcl]
 
 read_physical_views
-read_def $build_dir/cells.def
+read_def $build_dir/hold.def
 set block [ord::get_db_block]
 set record [open $report_dir/route.txt w]
 restore_status $build_dir/locked.txt
 
 set changed {}
-set file [open $build_dir/changed_nets.txt]
-foreach name [split [read $file] \n] {
-    if {$name eq ""} continue
-    set net [$block findNet $name]
-    if {$net eq "NULL"} { error "route: no net $name" }
-    dict set changed $name $net
+foreach list {changed_nets.txt hold_nets.txt} {
+    set file [open $build_dir/$list]
+    foreach name [split [read $file] \n] {
+        if {$name eq ""} continue
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        dict set changed $name $net
+    }
+    close $file
 }
-close $file
 
 # Held wires on M1, V1 or M2 that reach within the margin of a new cell block its pins: the first route
 # (every other wire held) stopped at 43 shorts and spacing markers between new pins and such wires. Those
@@ -31,7 +33,12 @@ close $file
 set margin [um $route_release_margin]
 set bins {}
 set names [open $build_dir/new_cells.txt]
-foreach name [split [read $names] \n] {
+set new_names [split [read $names] \n]
+close $names
+set names [open $build_dir/hold_cells.txt]
+lappend new_names {*}[split [read $names] \n]
+close $names
+foreach name $new_names {
     if {$name eq ""} continue
     set inst [$block findInst $name]
     if {$inst eq "NULL"} { error "route: no instance $name" }
@@ -42,7 +49,6 @@ foreach name [split [read $names] \n] {
         for {set y [expr {$y1 / $bin_size}]} {$y <= $y2 / $bin_size} {incr y} { dict lappend bins $x,$y $area }
     }
 }
-close $names
 
 proc near_new_cell {wire} {
     global bins bin_size

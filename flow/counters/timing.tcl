@@ -31,13 +31,30 @@ foreach path_end [sta::find_timing_paths -path_delay min -group_path_count 10000
 }
 lassign [endpoint_slack min] hold_count hold_worst hold_total
 
-# latest clk arrival at a register or macro clock pin
-set latest 0.0
+# Hold from registers alone. In shift mode the scan inputs' budgets are measured from the mean arrival
+# that the SDC saw when it was read, with the gated registers still untimed.
+set register_hold ""
+foreach path_end [find_timing_paths -from [all_registers -clock_pins] -path_delay min -group_path_count 1] {
+    set slack [sta::time_sta_ui [$path_end slack]]
+    if {$register_hold eq "" || $slack < $register_hold} { set register_hold $slack }
+}
+
+# latest arrival at the clock pins of each clock's registers (and of the macros, on clk)
+# (all_registers -clock clk also returns the registers of axi_clk, which is generated from it)
+set latest {clk 0.0 axi_clk 0.0}
 set untimed 0
-foreach pin [clock_sink_pins] {
+set axi_pins {}
+foreach pin [all_registers -clock [get_clocks axi_clk] -clock_pins] { dict set axi_pins [get_full_name $pin] 1 }
+set pins [all_registers -clock_pins]
+foreach cell [get_cells -hierarchical -filter "ref_name =~ fake*"] { lappend pins {*}[get_pins -quiet [get_full_name $cell]/clk] }
+foreach pin $pins {
     set arrival [get_property $pin arrival_max_rise]
     if {![string is double -strict $arrival]} { incr untimed; continue }
-    set latest [expr {max($latest, $arrival)}]
+    set clock [expr {[dict exists $axi_pins [get_full_name $pin]] ? "axi_clk" : "clk"}]
+    dict set latest $clock [expr {max([dict get $latest $clock], $arrival)}]
+}
+foreach pin [clock_sink_pins] {
+    if {![string is double -strict [get_property $pin arrival_max_rise]]} { incr untimed }
 }
 
 set name ${stage}_${mode}_[string tolower $eco_corner]
@@ -49,9 +66,11 @@ foreach {label value} [list \
     "hold TNS (ps)" [format %.1f $hold_total] \
     "hold under 0" $hold_count \
     "hold under 6 ps" $under \
-    "latest clock pin (ps)" [format %.1f $latest] \
+    "hold from registers (ps)" [format %.1f $register_hold] \
+    "latest clk sink (ps)" [format %.1f [dict get $latest clk]] \
+    "latest axi_clk sink (ps)" [format %.1f [dict get $latest axi_clk]] \
     "untimed clock pins" $untimed] {
-    puts $file [format "%-22s %s" $label $value]
+    puts $file [format "%-26s %s" $label $value]
 }
 close $file
 puts [read [open $report_dir/timing_$name.txt]]

@@ -11,7 +11,7 @@ import sys
 MODES = ("func", "shift")
 CORNERS = ("ff", "tt", "ss")
 FIELDS = ("setup WNS (ps)", "hold WNS (ps)", "hold TNS (ps)", "hold under 0", "hold under 6 ps",
-          "latest clock pin (ps)", "untimed clock pins")
+          "hold from registers (ps)", "latest clk sink (ps)", "latest axi_clk sink (ps)", "untimed clock pins")
 
 
 def read_report(path):
@@ -38,9 +38,10 @@ def read_report(path):
 def main():
     if len(sys.argv) not in (2, 3):
         raise SystemExit(__doc__)
-    shown = ("setup WNS (ps)", "hold WNS (ps)", "hold under 6 ps", "latest clock pin (ps)")
+    shown = ("setup WNS (ps)", "hold WNS (ps)", "hold under 6 ps", "hold from registers (ps)",
+             "latest clk sink (ps)", "latest axi_clk sink (ps)")
     lines = [".. list-table::", "   :header-rows: 1", ""]
-    lines.append("   * - " + "\n     - ".join(("Mode", "Corner") + tuple(f.replace(" (ps)", " (ps)") for f in shown)))
+    lines.append("   * - " + "\n     - ".join(("Mode", "Corner") + shown))
     for mode in MODES:
         for corner in CORNERS:
             before = read_report(os.path.join(sys.argv[1], f"timing_start_{mode}_{corner}.txt"))

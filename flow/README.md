@@ -262,6 +262,7 @@ source tree from `eco/counters` (RTL, model and bench patches applied to a copy)
 | synthesis of the patched RTL with 1.0's settings | `flow/config.mk` (ORFS) | `synth.v` |
 | copy of 1.1's `final.odb` and its SPEF | `flow.mk` | `start.odb`, `start.spef` |
 | patch, spares, clock, placement, scan, one session | `flow/counters/cells.tcl` | `cells.def`, `changed_nets.txt`, `reports/` |
+| delay cells at the ECO's endpoints under 11 ps at FF | `flow/counters/hold.tcl` | `hold.def`, `reports/hold.txt` |
 | route of the changed nets, every other wire held | `flow/counters/route.tcl` | `routed.def`, `reports/route.txt` |
 | database from the DEF | `flow/counters/finish.tcl` | `final.odb` |
 | DEF, netlist, abstract, GDS; SS and FF timing and SPEF | `final.tcl`, `final_timing.tcl` | `final.gds`, `final_SS.spef`, `final_FF.spef` |
@@ -296,7 +297,15 @@ NOR2, AOI21 and OAI21 for small logic changes, an XOR2 (the library has no MUX2)
 bit. Their inputs are tied low by the group's own tie cell, their outputs stay open, they are `dont_touch`
 and named `spare_`, and they are on no chain and no clock. The scan checks count them apart by that prefix.
 
-`route.tcl` reads `cells.def` and routes only what the ECO changed, the way that `signoff help closing`
+The 11 new read-data flops hang on a buffer one level above their leaf, level with the other read-data
+flops, while the read multiplexer's short paths from the AXI4-Lite registers reach them unbuffered: on the
+placed ECO they missed hold at FF by up to 12.6 ps. `hold.tcl` gives the ECO's own endpoints (new cells and
+the registers whose D changed) under 11 ps at FF a delay cell as release 1.1's hold ECO did, an RVT `BUFx2`
+beside the pin, in series up to three, without `repair_timing`. The first run placed 20 (15 and then 5 in
+series) at 15 endpoints of the read data, `clear_counts`' and two counter flops' scan inputs. Endpoints of
+1.1's logic keep their routed hold (9.6 ps at FF or more) and are left alone.
+
+`route.tcl` reads `hold.def` and routes only what the ECO changed, the way that `signoff help closing`
 gives for holding other wires. Each held net's wire is copied as special wires (its path shapes and vias)
 and detached, so the routers see it as fixed metal, and after the route each held net gets its own wire back
 as it was. The first attempt held everything but the 852 changed nets and stopped at 43 markers after ten
