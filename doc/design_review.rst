@@ -317,3 +317,13 @@ Specification of the counters
      - The plan cites the flow notes by title and names the ECO's
        sign-off configuration, which holds its targets.
      - reading of the plan
+   * - S13
+     - Found on the first routed layout of the ECO (run R10, attempt C),
+       not by the review: the counters' ``+`` was mapped to a chain of
+       OR gates twelve deep from the lane flags to the counter flops,
+       601 ps over the period at SS.
+     - High
+     - Both counters add through ``vre_prefix_adder`` (Kogge-Stone), as
+       the lanes' own adders do.
+     - setup at SS in the ECO's timing sessions and ``signoff`` on R10's
+       final layout

@@ -1,5 +1,5 @@
 diff -ruN a/rtl/rigaudon_vre.sv b/rtl/rigaudon_vre.sv
---- a/rtl/rigaudon_vre.sv	2026-12-26 05:01:11.484161323 +0000
+--- a/rtl/rigaudon_vre.sv	2026-12-26 08:26:22.138561836 +0000
 +++ b/rtl/rigaudon_vre.sv	2026-12-26 05:01:11.663725589 +0000
 @@ -93,6 +93,11 @@
      logic [1:0]  phase;
@@ -60,7 +60,7 @@ diff -ruN a/rtl/rigaudon_vre.sv b/rtl/rigaudon_vre.sv
  
      // Result port
 diff -ruN a/rtl/vre_lane.sv b/rtl/vre_lane.sv
---- a/rtl/vre_lane.sv	2026-12-26 05:01:11.484846355 +0000
+--- a/rtl/vre_lane.sv	2026-12-26 08:26:22.139043678 +0000
 +++ b/rtl/vre_lane.sv	2026-12-26 05:01:11.663360976 +0000
 @@ -36,7 +36,9 @@
      output logic [50:0]  done_position,
@@ -86,7 +86,7 @@ diff -ruN a/rtl/vre_lane.sv b/rtl/vre_lane.sv
      vre_skip_decision u_skip_decision (
          .step                (step),
 diff -ruN a/rtl/vre_registers.sv b/rtl/vre_registers.sv
---- a/rtl/vre_registers.sv	2026-12-26 05:01:11.485173257 +0000
+--- a/rtl/vre_registers.sv	2026-12-26 08:26:22.139298695 +0000
 +++ b/rtl/vre_registers.sv	2026-12-26 05:01:11.663946222 +0000
 @@ -17,7 +17,11 @@
      input  logic [1:0]         phase,
@@ -143,8 +143,8 @@ diff -ruN a/rtl/vre_registers.sv b/rtl/vre_registers.sv
      end
 diff -ruN a/rtl/vre_work_counters.sv b/rtl/vre_work_counters.sv
 --- a/rtl/vre_work_counters.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/vre_work_counters.sv	2026-12-26 05:01:11.673263598 +0000
-@@ -0,0 +1,70 @@
++++ b/rtl/vre_work_counters.sv	2026-12-26 08:26:22.118979553 +0000
+@@ -0,0 +1,86 @@
 +// Work counters: trilinear samples and node skips of both lanes, 32 bits each, saturating at all ones.
 +// Each counter adds both lanes' flags of the slots in UP at every clk edge. The clear comes from a
 +// register on axi_clk that is high for one axi_clk period, so it clears at two clk edges.
@@ -172,8 +172,24 @@ diff -ruN a/rtl/vre_work_counters.sv b/rtl/vre_work_counters.sv
 +
 +    assign sample_increment = 2'(count_sample[0]) + 2'(count_sample[1]);
 +    assign skip_increment = 2'(count_skip[0]) + 2'(count_skip[1]);
-+    assign sample_sum = {1'b0, samples} + 33'(sample_increment);
-+    assign skip_sum = {1'b0, skips} + 33'(skip_increment);
++
++    // The flags come from both lanes' UP registers across the die, so the adders are parallel prefix
++    // ones: a plain + was mapped to a ripple of OR gates 600 ps over the period at SS.
++    vre_prefix_adder #(
++        .WIDTH (33)
++    ) u_sample_adder (
++        .a   ({1'b0, samples}),
++        .b   (33'(sample_increment)),
++        .sum (sample_sum)
++    );
++
++    vre_prefix_adder #(
++        .WIDTH (33)
++    ) u_skip_adder (
++        .a   ({1'b0, skips}),
++        .b   (33'(skip_increment)),
++        .sum (skip_sum)
++    );
 +
 +    // Saturation at all ones
 +    always_comb begin
