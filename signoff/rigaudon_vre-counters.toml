@@ -39,8 +39,31 @@ gds = "$counters/final.gds"
 [frozen]
 start = "$eco/final.odb"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "filled in from the first frozen check of the ECO's layout"
+except = [
+    # the flops, gates and clock buffer that the ECO adds to the tree, and the spare flops, which no clock reaches
+    "u_work_counters.*", "u_registers.clear_counts*", "u_axi_slave.s_axi_rdata[2*", "u_axi_slave.s_axi_rdata[3*",
+    "eco12_clock_*", "spare_*",
+    # the dead gates that flow/counters/place.tcl sweeps (reports/place.txt of R10): the old read multiplexer
+    # and the ties of the read-data bits
+    "_79149_", "_79150_", "_79151_", "_79152_", "_79154_", "_79155_", "_79157_", "_79158_", "_79162_",
+    "_79164_", "_79165_", "_79166_", "_79167_", "_79168_", "_79169_", "_79170_", "_79172_", "_79173_",
+    "_79174_", "_79175_", "_79176_", "_79177_", "_79180_", "_79181_", "_79182_", "_79183_", "_79184_",
+    "_79186_", "_79187_", "_79188_", "_79189_", "_79190_", "_79191_", "_79192_", "_79193_", "_79195_",
+    "_79196_", "_79197_", "_79198_", "_79199_", "_79200_", "_79201_", "_79202_", "_79205_", "_79207_",
+    "_79208_", "_79209_", "_79210_", "_79212_", "_79213_", "_79214_", "_79215_", "_79217_", "_79218_",
+    "_79219_", "_79220_", "_79221_", "_79222_", "_79223_", "_79224_", "_79225_", "_79226_", "_79227_",
+    "_79228_", "_79229_", "_79230_", "_79232_", "_79233_", "_79234_", "_79235_", "_79236_", "_79237_",
+    "_79238_", "_79239_", "_79240_", "_79241_", "_79242_", "_79243_", "_79244_", "_79245_", "_79246_",
+    "_79247_", "_79248_", "_79250_", "_79251_", "_79252_", "_79253_", "_79254_", "_79255_", "_79256_",
+    "_79258_", "_79259_", "_79260_", "_79261_", "_79262_", "_79263_", "_79264_", "_79265_", "_79266_",
+    "_79267_", "_79268_", "_79269_", "_79270_", "_79271_", "_79272_", "_79273_", "_79274_", "_79275_",
+    "_79276_", "_79277_", "_79278_", "_79279_", "_79280_", "_79281_", "_79282_", "_79283_", "_79284_",
+    "_79285_", "_79286_", "_79287_", "_79288_", "_79290_", "_79291_", "_79292_", "_79293_", "_79294_",
+    "_79295_", "_79296_", "_79297_", "_79298_", "_79299_", "_79300_", "_79301_", "_79302_", "_79303_",
+    "_79304_", "_79305_", "_79306_", "_84786_", "_84787_", "_84788_", "place7534", "place7702", "place7703",
+    "place7925", "place7926", "place7927", "place7928", "place7929"
+]
+reason = "the counters add registers, gates and a clock buffer to the tree and spare flops beside it, and the patch replaces the read multiplexer, whose dead gates are removed"
 
 # the ECO's own targets
 [[goal]]

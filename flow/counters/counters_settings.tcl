@@ -51,3 +51,6 @@ set bin_size 16000
 # Endpoints under this hold slack at FF on the placed ECO get delay cells: the 6 ps goal, 3 ps that the
 # route can move a path, and 2 ps for the estimates of the new nets
 set hold_margin_counters 11.0
+# Up to five delay cells in series: a new read-data flop's scan input started 32.6 ps short at FF, and
+# three cells left it at 3.3 ps (R10, attempt D).
+set hold_series_counters 5

@@ -2,8 +2,8 @@
 # the margin, as release 1.1's hold ECO placed them, without repair_timing
 #
 # A session from cells.def, at FF alone, on 1.1's extracted parasitics with estimates for the new nets.
-# Each endpoint under the margin gets an RVT BUFx2 between its net and its pin, placed beside the pin; a
-# second and a third go in series where one is not enough. Detailed placement then moves only the new cells.
+# Each endpoint under the margin gets an RVT BUFx2 between its net and its pin, placed beside the pin, and
+# more go in series where one is not enough. Detailed placement then moves only the new cells.
 # Writes hold.def, the new cells (hold_cells.txt) and the nets they change (hold_nets.txt).
 source [file join [file dirname [info script]] .. scripts eco_procs.tcl]
 source [file join [file dirname [info script]] .. eco eco_settings.tcl]
@@ -46,7 +46,7 @@ close $edits
 
 set master [[ord::get_db] findMaster $eco_cell]
 set cells {}
-for {set round 1} {$round <= $eco_max_series} {incr round} {
+for {set round 1} {$round <= $hold_series_counters} {incr round} {
     set short {}
     foreach path_end [sta::find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
                           -slack_max $hold_margin_counters] {

@@ -301,7 +301,7 @@ The 11 new read-data flops hang on a buffer one level above their leaf, level wi
 flops, while the read multiplexer's short paths from the AXI4-Lite registers reach them unbuffered: on the
 placed ECO they missed hold at FF by up to 12.6 ps. `hold.tcl` gives the ECO's own endpoints (new cells and
 the registers whose D changed) under 11 ps at FF a delay cell as release 1.1's hold ECO did, an RVT `BUFx2`
-beside the pin, in series up to three, without `repair_timing`. The first run placed 20 (15 and then 5 in
+beside the pin, in series up to five, without `repair_timing`. The first run placed 20 (15 and then 5 in
 series) at 15 endpoints of the read data, `clear_counts`' and two counter flops' scan inputs. Endpoints of
 1.1's logic keep their routed hold (9.6 ps at FF or more) and are left alone.
 
