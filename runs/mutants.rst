@@ -170,6 +170,31 @@ release 1.0's RTL, still stands for 98 and 99.
      - ``at_last_beat`` inverted in ``last_beat_accept``
      - equivalent
 
+The counters' adders were then replaced twice for timing (``vre_prefix_adder``,
+then ``vre_increment`` with a kept prefix AND tree, review row S13), which
+redrew the mutants.  With ``vre_increment`` the check passed again at 28 of
+30 over all modules (93.3%) and 17 of 20 in control logic, lines and
+branches 100%.  The survivors are 4 (as above, now in
+``u_sample_adder.sum[30]``), 98, 99, 106 and a new one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Module
+     - Mutant
+     - Outcome
+   * - 8
+     - ``vre_increment``
+     - ``ones[2][19]`` of the sample adder stuck at 1: a count whose bits
+       1 to 14 are all ones carries into bit 19 whatever bits 15 to 18 hold
+     - survives the bench, whose runs count fewer than 32,766 slots.  The
+       saturation bench gained a carry test (every bit k, from 2^k - 2 and
+       2^k - 1 with the bits above clear and mixed, +1 and +2), which
+       fails on this mutant applied by hand to the build copy (49 failures,
+       first ``samples +1 from 0x00007fff gave 0x00088000``) and passes on
+       the patched RTL (540 checks)
+
 
 Saturation bench
 ================

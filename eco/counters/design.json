@@ -28,6 +28,7 @@
     "build/counters/src/rtl/vre_sync.sv",
     "build/counters/src/rtl/vre_trilinear.sv",
     "build/counters/src/rtl/vre_voxel_bank.sv",
+    "build/counters/src/rtl/vre_increment.sv",
     "build/counters/src/rtl/vre_work_counters.sv"
   ],
   "inc": [],

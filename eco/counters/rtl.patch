@@ -1,5 +1,5 @@
 diff -ruN a/rtl/rigaudon_vre.sv b/rtl/rigaudon_vre.sv
---- a/rtl/rigaudon_vre.sv	2026-12-26 08:26:22.138561836 +0000
+--- a/rtl/rigaudon_vre.sv	2026-12-26 09:21:04.540155845 +0000
 +++ b/rtl/rigaudon_vre.sv	2026-12-26 05:01:11.663725589 +0000
 @@ -93,6 +93,11 @@
      logic [1:0]  phase;
@@ -59,8 +59,55 @@ diff -ruN a/rtl/rigaudon_vre.sv b/rtl/rigaudon_vre.sv
      );
  
      // Result port
+diff -ruN a/rtl/vre_increment.sv b/rtl/vre_increment.sv
+--- a/rtl/vre_increment.sv	1970-01-01 00:00:00.000000000 +0000
++++ b/rtl/vre_increment.sv	2026-12-26 09:15:30.402260412 +0000
+@@ -0,0 +1,43 @@
++// Adds 0, 1 or 2 to a count, with the carries taken from a prefix AND tree of the count's own bits. The
++// tree's levels are kept, so that synthesis cannot fold them into a chain: the increment arrives late,
++// from both lanes, and only meets the tree's result in the last two gates of each bit.
++module vre_increment #(
++    parameter int WIDTH = 32
++) (
++    input  logic [WIDTH-1:0] value,
++    input  logic [1:0]       increment,
++    output logic [WIDTH:0]   sum
++);
++
++    localparam int LEVELS = $clog2(WIDTH);
++
++    // ones[level][i]: the bits of value from 1 to i - 1 that the level has reached are all ones
++    (* keep *) logic [LEVELS:0][WIDTH:0] ones;
++    logic carry_in;
++
++    assign ones[0][1:0] = 2'b11;
++    assign ones[0][WIDTH:2] = value[WIDTH-1:1];
++
++    for (genvar level = 1; level <= LEVELS; level++) begin : g_level
++        localparam int SPAN = 1 << (level - 1);
++        for (genvar i = 0; i <= WIDTH; i++) begin : g_bit
++            if (i - SPAN >= 2) begin : g_and
++                assign ones[level][i] = ones[level-1][i] & ones[level-1][i-SPAN];
++            end else begin : g_pass
++                assign ones[level][i] = ones[level-1][i];
++            end
++        end
++    end
++
++    // An increment of 2 and the carry out of bit 0 never come together, so bit 1 sees one carry at most.
++    assign carry_in = increment[1] | (value[0] & increment[0]);
++    assign sum[0] = value[0] ^ increment[0];
++    assign sum[1] = value[1] ^ carry_in;
++
++    for (genvar i = 2; i < WIDTH; i++) begin : g_bit
++        assign sum[i] = value[i] ^ (carry_in & ones[LEVELS][i]);
++    end
++
++    assign sum[WIDTH] = carry_in & ones[LEVELS][WIDTH];
++
++endmodule
 diff -ruN a/rtl/vre_lane.sv b/rtl/vre_lane.sv
---- a/rtl/vre_lane.sv	2026-12-26 08:26:22.139043678 +0000
+--- a/rtl/vre_lane.sv	2026-12-26 09:21:04.541217953 +0000
 +++ b/rtl/vre_lane.sv	2026-12-26 05:01:11.663360976 +0000
 @@ -36,7 +36,9 @@
      output logic [50:0]  done_position,
@@ -86,7 +133,7 @@ diff -ruN a/rtl/vre_lane.sv b/rtl/vre_lane.sv
      vre_skip_decision u_skip_decision (
          .step                (step),
 diff -ruN a/rtl/vre_registers.sv b/rtl/vre_registers.sv
---- a/rtl/vre_registers.sv	2026-12-26 08:26:22.139298695 +0000
+--- a/rtl/vre_registers.sv	2026-12-26 09:21:04.541736914 +0000
 +++ b/rtl/vre_registers.sv	2026-12-26 05:01:11.663946222 +0000
 @@ -17,7 +17,11 @@
      input  logic [1:0]         phase,
@@ -143,7 +190,7 @@ diff -ruN a/rtl/vre_registers.sv b/rtl/vre_registers.sv
      end
 diff -ruN a/rtl/vre_work_counters.sv b/rtl/vre_work_counters.sv
 --- a/rtl/vre_work_counters.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/vre_work_counters.sv	2026-12-26 08:26:22.118979553 +0000
++++ b/rtl/vre_work_counters.sv	2026-12-26 09:14:19.597587732 +0000
 @@ -0,0 +1,86 @@
 +// Work counters: trilinear samples and node skips of both lanes, 32 bits each, saturating at all ones.
 +// Each counter adds both lanes' flags of the slots in UP at every clk edge. The clear comes from a
@@ -173,22 +220,22 @@ diff -ruN a/rtl/vre_work_counters.sv b/rtl/vre_work_counters.sv
 +    assign sample_increment = 2'(count_sample[0]) + 2'(count_sample[1]);
 +    assign skip_increment = 2'(count_skip[0]) + 2'(count_skip[1]);
 +
-+    // The flags come from both lanes' UP registers across the die, so the adders are parallel prefix
-+    // ones: a plain + was mapped to a ripple of OR gates 600 ps over the period at SS.
-+    vre_prefix_adder #(
-+        .WIDTH (33)
++    // The flags come from both lanes' UP registers across the die. A plain + was mapped to a chain of OR
++    // gates 600 ps over the period at SS, and so was the Kogge-Stone adder once its constant bits folded.
++    vre_increment #(
++        .WIDTH (32)
 +    ) u_sample_adder (
-+        .a   ({1'b0, samples}),
-+        .b   (33'(sample_increment)),
-+        .sum (sample_sum)
++        .value     (samples),
++        .increment (sample_increment),
++        .sum       (sample_sum)
 +    );
 +
-+    vre_prefix_adder #(
-+        .WIDTH (33)
++    vre_increment #(
++        .WIDTH (32)
 +    ) u_skip_adder (
-+        .a   ({1'b0, skips}),
-+        .b   (33'(skip_increment)),
-+        .sum (skip_sum)
++        .value     (skips),
++        .increment (skip_increment),
++        .sum       (skip_sum)
 +    );
 +
 +    // Saturation at all ones

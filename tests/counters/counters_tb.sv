@@ -8,6 +8,7 @@ module counters_tb;
     localparam logic [11:0] ADDR_SKIPS   = 12'h034;
     localparam logic [31:0] CLEAR_COUNTS = 32'h0000_0002;
     localparam logic [31:0] TOP          = 32'hffff_ffff;
+    localparam logic [31:0] CARRY_ABOVE [2] = '{32'h0000_0000, 32'h5a5a_5a5a};
     localparam real         PERIOD_NS    = 0.938;
     localparam int          HOLD_CYCLES  = 200;
 
@@ -225,6 +226,23 @@ module counters_tb;
         count(skip, 2'b11, TOP);
     endtask
 
+    // Carries into every bit: from 2^k - 2 and 2^k - 1, with the bits above k clear and mixed, +1 and +2
+    task automatic test_carries(input bit skip);
+        logic [31:0] base;
+
+        for (int k = 1; k < 32; k++) begin
+            foreach (CARRY_ABOVE[pattern]) begin
+                for (int below = 1; below <= 2; below++) begin
+                    base = ((32'd1 << k) - 32'(below)) | (CARRY_ABOVE[pattern] & ~((32'd2 << k) - 32'd1));
+                    preload(skip, base);
+                    count(skip, 2'b01, base + 32'd1);
+                    preload(skip, base);
+                    count(skip, 2'b11, base + 32'd2);
+                end
+            end
+        end
+    endtask
+
     // Saturated counters counting on both lanes at random for a while
     task automatic test_hold();
         preload(0, TOP);
@@ -295,6 +313,8 @@ module counters_tb;
         expect_read(0, 32'd0, "after power-on reset");
         expect_read(1, 32'd0, "after power-on reset");
 
+        test_carries(0);
+        test_carries(1);
         test_saturation(0);
         test_saturation(1);
         test_hold();
