@@ -165,6 +165,17 @@ use propagated clocks.
      - 0 router markers, DRC and LVS pass
      - 8,430
      - ``r9_release.rst``
+   * - R10
+     - 2a4dbaf to addb9e1, on R9's release 1.1 layout
+     - release 1.2 ECO: patch, spares, clock, scan, hold cells, route of
+       the changed nets (attempts A to F)
+     - -604.6 (E, counters' increment)
+     - not read
+     - +31.4 at SS, -1.2 at FF (E)
+     - 0
+     - 0 markers (C, E)
+     - not read
+     - ``r10_counters_eco.rst``
 
 The whole sign-off run of R5 is recorded in ``signoff.csv`` (``signoff run
 --record``), which replaced R3's record.  The closure of each class of

@@ -32,8 +32,9 @@ proc net_signature {net} {
 set before {}
 foreach net [$block getNets] { dict set before [$net getName] [net_signature $net] }
 
-# The ECO's own endpoints: new cells and the registers whose D the patch changed. Other endpoints keep
-# release 1.1's hold (9.6 ps at FF or more after the route) and are left alone.
+# The ECO's own endpoints: new cells, the registers whose D the patch changed and every pin on a changed
+# net (a scan input after a new flop, for one). Other endpoints keep release 1.1's hold (9.6 ps at FF or
+# more after the route) and are left alone.
 set own {}
 set names [open $build_dir/new_cells.txt]
 foreach name [split [read $names] \n] { if {$name ne ""} { dict set own $name 1 } }
@@ -43,6 +44,11 @@ foreach line [split [read $edits] \n] {
     if {[lindex [split $line " "] 0] eq "d"} { dict set own [string map {[ \\[ ] \\]} [lindex [split $line " "] 1]] 1 }
 }
 close $edits
+
+set changed_nets {}
+set file [open $build_dir/changed_nets.txt]
+foreach name [split [read $file] \n] { if {$name ne ""} { dict set changed_nets $name 1 } }
+close $file
 
 set master [[ord::get_db] findMaster $eco_cell]
 set cells {}
@@ -54,7 +60,10 @@ for {set round 1} {$round <= $hold_series_counters} {incr round} {
         if {$slack >= $hold_margin_counters} continue
         set pin_name [get_full_name [[$path_end path] pin]]
         set inst_name [get_full_name [get_cells -of_objects [get_pins $pin_name]]]
-        if {![dict exists $own [string map {[ \\[ ] \\]} $inst_name]] && ![dict exists $own $inst_name]} continue
+        set net_name [get_full_name [get_nets -of_objects [get_pins $pin_name]]]
+        if {![dict exists $own [string map {[ \\[ ] \\]} $inst_name]] && ![dict exists $own $inst_name]
+            && ![dict exists $changed_nets $net_name]
+            && ![dict exists $changed_nets [string map {[ \\[ ] \\]} $net_name]]} continue
         lappend short [list $pin_name $slack]
     }
     puts $record "round $round: [llength $short] endpoints under $hold_margin_counters ps at FF"

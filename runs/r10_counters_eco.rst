@@ -1,0 +1,164 @@
+=====================================================
+R10: release 1.2's counters as an ECO on release 1.1
+=====================================================
+
+R10 is the development build of the work counters (``flow/counters``) on
+the final layout of release 1.1 that R9 built (``runs/r9_release.rst``).
+Its stages were run one by one, with the commands of
+``flow/counters/flow.mk``, in a build folder of their own, at commits
+2a4dbaf to addb9e1.  It is not a clean-checkout run, and ``make signoff``
+has not yet built release 1.2 end to end.  Six attempts (A to F) decided
+the route method, the hold stage and the counters' adder.
+
+The patch
+=========
+
+The patched synthesis (1.0's settings) has 76 registers that 1.1's
+database lacks: the 64 counter flops, ``clear_counts`` and the read-data
+bits 20 to 31 except 28, which 1.0's synthesis had merged into bit 28 or
+tied.  23 registers keep their names and change their next state: the
+read data and the two response codes.  ``patch_cones.py`` copies their
+fan-in cones (442 gates with the Kogge-Stone adder, 462 with the first
+``+``), ``place.tcl`` sweeps 149 dead gates of the old read multiplexer
+and the ties of the read-data ports, and 546 new cells are placed by
+their connections, 3.4 um on average from the mean of their pins and
+17.8 um at most.  The counters land beside the register file, so the
+lanes' four flags cross the die.
+
+``clock.tcl`` cloned each counter's gate into three (10 or 11 flops each)
+on free-running ``clk`` nets between 243 and 269 ps at SS, and hung the
+11 new read-data flops on a buffer beside the read data's leaf buffer.
+``scan.tcl`` put the 76 new flops into the nearest chains that could
+still grow: 1,124, 1,124, 1,124, 1,124, 1,124, 1,123, 1,123 and 1,123
+flops.  ``spares.tcl`` placed 48 groups of spares, 528 cells with their
+ties.  The frozen check on attempt C's layout passed 6 of 6 with the
+exceptions of ``signoff/rigaudon_vre-counters.toml`` (149 removed, 131
+added to the clock tree: 76 flops, 48 spare flops, six gates and a
+buffer; ``nets_rerouted`` 2,249).
+
+Route
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Nets routed
+     - Detailed route
+     - Result
+   * - A
+     - 852 (every net the patch changed), all others held
+     - ten iterations, about 35 min, stopped by hand
+     - 43 markers left, none falling: 41 shorts and end-of-line
+       spacing between new pins and held M1 and M2 wires over them
+   * - B
+     - 2,238 (852 and 1,386 held nets with M1 or M2 metal within
+       0.072 um of a new cell)
+     - 1,694 s, 0 markers
+     - the session stopped after fill on an unrelated Tcl error
+       (STA-0564); route.tcl had been edited while it ran.  Run again
+       and stopped by hand for the hold stage
+   * - C
+     - 2,265 (20 hold cells added)
+     - 1,721 s, 0 markers, 0 antenna violations
+     - setup at SS -601.0 ps: the counters' ``+`` mapped to a chain of
+       OR gates
+   * - D
+     - (Kogge-Stone adder, 39 hold cells)
+     - stopped by hand
+     - three hold cells in series left a read-data scan input at
+       3.3 ps (estimate)
+   * - E
+     - 2,219 (40 hold cells, up to five in series)
+     - 1,826 s, 0 markers
+     - setup at SS -604.6 ps: the Kogge-Stone adder folded to the same
+       chain once its constant inputs were propagated
+   * - F
+     - (``vre_increment`` with its prefix AND tree kept, 12 hold cells)
+     - running when this record was written
+     - setup at SS -319.8 ps on the placed ECO (estimates)
+
+Each route spends about five minutes on pin access for the whole block
+and then two to fourteen minutes an iteration, because every worker loads
+the held metal as special wires (about 986,000 shapes).  Routing only the
+changed nets works and holds every other wire, but it takes about 30
+minutes, not the few minutes that the method gave on a 17,000-cell block.
+
+Timing
+======
+
+``flow/counters/timing.tcl`` gives the same figures as ``signoff`` on
+1.1's layout in func mode (setup at SS +6.7 ps, hold at FF +9.6 ps, TT
++20.5 ps, SS +34.4 ps, latest ``clk`` sink at SS 348.7 ps).  In shift
+mode it holds ``scan_en`` at 1 on the scan flops' SE pins only and leaves
+``test_mode`` free, so the clock gates pass the clock and the gated
+registers are timed.  Its hold from registers at FF is then +9.6 ps on
+1.1's layout, as ``signoff`` gives in shift mode; over all endpoints it
+is -4.0 ps, at 84 paths from ``scan_in`` to the first flop of a chain,
+which are gated flops and whose budget the SDC takes from the mean
+arrival it sees while the gated registers are untimed.  Generated clocks
+at the 261 gate outputs instead made a session run past 20 minutes, and
+with ``test_mode`` held at 1 the timer traced no source latency to
+``axi_clk`` (the AXI4-Lite side came out 130 ps early).
+
+Release 1.1 (start) against attempt E (final), ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS
+     - Hold WNS
+     - Hold under 6 ps
+     - Latest ``clk`` sink
+     - Latest ``axi_clk`` sink
+   * - func
+     - SS
+     - +6.7 / -604.6
+     - +34.4 / +31.4
+     - 0 / 0
+     - 348.7 / 349.2
+     - 357.3 / 369.5
+   * - func
+     - TT
+     - +145.5 / -112.0
+     - +20.5 / +17.1
+     - 0 / 0
+     - 279.8 / 280.3
+     - 285.3 / 296.2
+   * - func
+     - FF
+     - +202.5 / +168.5
+     - +9.6 / -1.2
+     - 0 / 1
+     - 245.0 / 245.5
+     - 250.2 / 259.8
+   * - shift
+     - FF
+     - +858.6 / +856.5
+     - -4.0 / -2.7 (registers +9.6 / -1.2)
+     - 84 / 75
+     - 245.0 / 245.5
+     - 250.2 / 259.8
+
+The ``clk`` sinks stay under 350 ps (349.2 ps), and the ``axi_clk`` sinks
+under their 420 ps.  E's hold miss at FF (-1.2 ps) is the scan input of
+an existing flop that follows a new flop in its chain, which the hold
+stage did not count as its own; it now counts every pin on a changed net.
+
+Open after R10
+==============
+
+* Setup at SS on the counters: the flags reach the counters' adders after
+  about 450 ps (clock, clock to output and 90 um of wire), and the
+  increment, saturation and clear logic does not fit in the rest of the
+  period.  Next: select among a count plus 0, 1 and 2 computed from the
+  counter alone, so that the flags drive only the last multiplexer, or
+  register the flags beside the counters, which moves the counting edge
+  one cycle and changes the specification and the bench.
+* The counters' gates were hung for the mean register arrival (285.6 ps),
+  and they arrive about 50 ps before the lanes' UP registers that launch
+  the flags, which costs the same on every flag path.
+* Release 1.2 has not had a whole ``signoff run`` or its own checks on a
+  layout, and ``make signoff`` has not yet built it.

@@ -312,7 +312,10 @@ as it was. The first attempt held everything but the 852 changed nets and stoppe
 iterations: shorts and end-of-line spacing between the new cells' pins and held M1 and M2 wires over or
 beside them. The route now also takes the held nets with M1 or M2 metal within two M2 tracks (0.072 um) of a
 new cell, 1,386 of them, so it routes 2,238 nets in all. Fill is taken out before and placed after, and
-antenna repair runs while the held wires are still special.
+antenna repair runs while the held wires are still special. In R10 it reached 0 markers in 1,694 to 1,826 s
+at 8 threads and about 21 GB: pin access for the whole block takes about five minutes, and each iteration
+two to fourteen, since every worker loads the held metal (about 986,000 special shapes). That is half of
+1.1's full reroute, but not the few minutes asked (`runs/r10_counters_eco.rst`).
 
 ## Final views
 
