@@ -323,7 +323,10 @@ Specification of the counters
        OR gates twelve deep from the lane flags to the counter flops,
        601 ps over the period at SS.
      - High
-     - Both counters add through ``vre_prefix_adder`` (Kogge-Stone), as
-       the lanes' own adders do.
-     - setup at SS in the ECO's timing sessions and ``signoff`` on R10's
-       final layout
+     - A Kogge-Stone adder folded to the same chain (-605 ps), and an
+       adder on a kept prefix AND tree still waited for the flags
+       (-320 ps, placed).  Each count's plus one and plus two now come
+       from the count alone (``vre_increment``, its tree kept), and the
+       flags only choose between them.
+     - setup at SS in the ECO's timing sessions and ``signoff`` on 1.2's
+       layout (open until then)

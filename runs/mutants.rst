@@ -170,12 +170,22 @@ release 1.0's RTL, still stands for 98 and 99.
      - ``at_last_beat`` inverted in ``last_beat_accept``
      - equivalent
 
-The counters' adders were then replaced twice for timing (``vre_prefix_adder``,
-then ``vre_increment`` with a kept prefix AND tree, review row S13), which
-redrew the mutants.  With ``vre_increment`` the check passed again at 28 of
-30 over all modules (93.3%) and 17 of 20 in control logic, lines and
-branches 100%.  The survivors are 4 (as above, now in
-``u_sample_adder.sum[30]``), 98, 99, 106 and a new one:
+The counters' adders were then replaced three times for timing
+(``vre_prefix_adder``, ``vre_increment`` with a kept prefix AND tree, and
+``vre_increment`` giving count + 1 and count + 2 for the flags to choose
+from, review row S13), which redrew the mutants each time.  With the
+second the check passed at 28 of 30 (93.3%) with survivors 4 (as above,
+then in ``u_sample_adder.sum[30]``), 98, 99, 106 and 8 below.  With the
+third, the current patch, it passed at 28 of 30 over all modules and
+17 of 20 in control logic, lines and branches 100% with the four
+saturating arms excluded.  Its survivors are 98, 99, 106 and two in
+``vre_increment``: 5 (``value[0] & ones[LEVELS][i]`` stuck at 0 in the skip
+adder's count + 1, a carry out of bit 0 lost at a high bit) and 34 (the
+same ``ones[2][19]`` stuck at 1 as 8 below).  The carry test of the
+saturation bench fails on both, applied by hand to the build copy (5 at
+bit 20: 48 failures, first ``samples +1 from 0x000fffff gave
+0x00000000``), and passes on the patched RTL (540 checks).  The earlier
+draws' survivors:
 
 .. list-table::
    :header-rows: 1

@@ -6,8 +6,8 @@ R10 is the development build of the work counters (``flow/counters``) on
 the final layout of release 1.1 that R9 built (``runs/r9_release.rst``).
 Its stages were run one by one, with the commands of
 ``flow/counters/flow.mk``, in a build folder of their own, at commits
-2a4dbaf to addb9e1.  It is not a clean-checkout run, and ``make signoff``
-has not yet built release 1.2 end to end.  Six attempts (A to F) decided
+2a4dbaf to the commit after addb9e1.  It is not a clean-checkout run, and ``make signoff``
+has not yet built release 1.2 end to end.  Seven attempts (A to G) decided
 the route method, the hold stage and the counters' adder.
 
 The patch
@@ -75,8 +75,17 @@ Route
        chain once its constant inputs were propagated
    * - F
      - (``vre_increment`` with its prefix AND tree kept, 12 hold cells)
-     - running when this record was written
-     - setup at SS -319.8 ps on the placed ECO (estimates)
+     - stopped by hand
+     - setup at SS -319.8 ps on the placed ECO (estimates): the flags
+       still fed the adder's carry into every bit
+   * - G
+     - (count + 1 and count + 2 from the count alone, the flags only
+       choose; 8 hold cells)
+     - not routed
+     - setup at SS -168.6 ps on the placed ECO (estimates), now inside a
+       counter: clock to output 279.6 ps into the kept tree, five levels
+       of x1 NAND and NOR, the choice and the clear, with the counter's
+       own flops 76 ps apart (gates on tree nets from 243 to 269 ps)
 
 Each route spends about five minutes on pin access for the whole block
 and then two to fourteen minutes an iteration, because every worker loads
@@ -150,15 +159,15 @@ stage did not count as its own; it now counts every pin on a changed net.
 Open after R10
 ==============
 
-* Setup at SS on the counters: the flags reach the counters' adders after
-  about 450 ps (clock, clock to output and 90 um of wire), and the
-  increment, saturation and clear logic does not fit in the rest of the
-  period.  Next: select among a count plus 0, 1 and 2 computed from the
-  counter alone, so that the flags drive only the last multiplexer, or
-  register the flags beside the counters, which moves the counting edge
-  one cycle and changes the specification and the bench.
+* Setup at SS on the counters, -168.6 ps on G's placed ECO.  The flags
+  no longer bind; a counter's own loop does: its flops drive the kept tree
+  with x1 cells that were never sized, and its six gates hang on tree nets
+  25 ps apart.  Next: hang a counter's gates on nets of one arrival, and
+  size and buffer the ECO's own cells at SS with every start cell
+  dont_touch (1.0's ``repair_timing`` crashed only inside the incremental
+  global router, which this session does not load).
 * The counters' gates were hung for the mean register arrival (285.6 ps),
-  and they arrive about 50 ps before the lanes' UP registers that launch
-  the flags, which costs the same on every flag path.
+  which puts them up to 50 ps before the lanes' UP registers that launch
+  the flags.
 * Release 1.2 has not had a whole ``signoff run`` or its own checks on a
   layout, and ``make signoff`` has not yet built it.

@@ -24,10 +24,10 @@ flow = "build/flow"
 eco = "build/eco"
 counters = "build/counters"
 
-# The arms that give '1 (sample_next = '1 and skip_next = '1) are listed under their if lines.
+# The arms that give '1 are listed under their if lines.
 [[coverage.exclude]]
 module = "vre_work_counters"
-text = ["if (sample_sum[32])", "if (skip_sum[32])"]
+text = ["if (sample_plus_one[32])", "if (sample_plus_two[32])", "if (skip_plus_one[32])", "if (skip_plus_two[32])"]
 reason = "saturation needs 2^32 counted slots, so it is checked by the saturation bench (tests/counters, make counters-saturation), which preloads the counters near the top"
 
 [files]

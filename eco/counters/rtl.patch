@@ -1,5 +1,5 @@
 diff -ruN a/rtl/rigaudon_vre.sv b/rtl/rigaudon_vre.sv
---- a/rtl/rigaudon_vre.sv	2026-12-26 09:21:04.540155845 +0000
+--- a/rtl/rigaudon_vre.sv	2026-12-26 09:38:17.167469728 +0000
 +++ b/rtl/rigaudon_vre.sv	2026-12-26 05:01:11.663725589 +0000
 @@ -93,6 +93,11 @@
      logic [1:0]  phase;
@@ -61,24 +61,23 @@ diff -ruN a/rtl/rigaudon_vre.sv b/rtl/rigaudon_vre.sv
      // Result port
 diff -ruN a/rtl/vre_increment.sv b/rtl/vre_increment.sv
 --- a/rtl/vre_increment.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/vre_increment.sv	2026-12-26 09:15:30.402260412 +0000
-@@ -0,0 +1,43 @@
-+// Adds 0, 1 or 2 to a count, with the carries taken from a prefix AND tree of the count's own bits. The
-+// tree's levels are kept, so that synthesis cannot fold them into a chain: the increment arrives late,
-+// from both lanes, and only meets the tree's result in the last two gates of each bit.
++++ b/rtl/vre_increment.sv	2026-12-26 09:31:49.132439579 +0000
+@@ -0,0 +1,42 @@
++// A count plus one and plus two, with the carries taken from a prefix AND tree of the count's own bits.
++// The tree's levels are kept, so that synthesis cannot fold them into a chain, and nothing here waits for
++// the lanes: their flags only choose between the results.
 +module vre_increment #(
 +    parameter int WIDTH = 32
 +) (
 +    input  logic [WIDTH-1:0] value,
-+    input  logic [1:0]       increment,
-+    output logic [WIDTH:0]   sum
++    output logic [WIDTH:0]   plus_one,
++    output logic [WIDTH:0]   plus_two
 +);
 +
 +    localparam int LEVELS = $clog2(WIDTH);
 +
 +    // ones[level][i]: the bits of value from 1 to i - 1 that the level has reached are all ones
 +    (* keep *) logic [LEVELS:0][WIDTH:0] ones;
-+    logic carry_in;
 +
 +    assign ones[0][1:0] = 2'b11;
 +    assign ones[0][WIDTH:2] = value[WIDTH-1:1];
@@ -94,20 +93,20 @@ diff -ruN a/rtl/vre_increment.sv b/rtl/vre_increment.sv
 +        end
 +    end
 +
-+    // An increment of 2 and the carry out of bit 0 never come together, so bit 1 sees one carry at most.
-+    assign carry_in = increment[1] | (value[0] & increment[0]);
-+    assign sum[0] = value[0] ^ increment[0];
-+    assign sum[1] = value[1] ^ carry_in;
++    assign plus_one[0] = ~value[0];
++    assign plus_two[0] = value[0];
 +
-+    for (genvar i = 2; i < WIDTH; i++) begin : g_bit
-+        assign sum[i] = value[i] ^ (carry_in & ones[LEVELS][i]);
++    for (genvar i = 1; i < WIDTH; i++) begin : g_sum
++        assign plus_one[i] = value[i] ^ (value[0] & ones[LEVELS][i]);
++        assign plus_two[i] = value[i] ^ ones[LEVELS][i];
 +    end
 +
-+    assign sum[WIDTH] = carry_in & ones[LEVELS][WIDTH];
++    assign plus_one[WIDTH] = value[0] & ones[LEVELS][WIDTH];
++    assign plus_two[WIDTH] = ones[LEVELS][WIDTH];
 +
 +endmodule
 diff -ruN a/rtl/vre_lane.sv b/rtl/vre_lane.sv
---- a/rtl/vre_lane.sv	2026-12-26 09:21:04.541217953 +0000
+--- a/rtl/vre_lane.sv	2026-12-26 09:38:17.168044063 +0000
 +++ b/rtl/vre_lane.sv	2026-12-26 05:01:11.663360976 +0000
 @@ -36,7 +36,9 @@
      output logic [50:0]  done_position,
@@ -133,7 +132,7 @@ diff -ruN a/rtl/vre_lane.sv b/rtl/vre_lane.sv
      vre_skip_decision u_skip_decision (
          .step                (step),
 diff -ruN a/rtl/vre_registers.sv b/rtl/vre_registers.sv
---- a/rtl/vre_registers.sv	2026-12-26 09:21:04.541736914 +0000
+--- a/rtl/vre_registers.sv	2026-12-26 09:38:17.168280576 +0000
 +++ b/rtl/vre_registers.sv	2026-12-26 05:01:11.663946222 +0000
 @@ -17,7 +17,11 @@
      input  logic [1:0]         phase,
@@ -190,8 +189,8 @@ diff -ruN a/rtl/vre_registers.sv b/rtl/vre_registers.sv
      end
 diff -ruN a/rtl/vre_work_counters.sv b/rtl/vre_work_counters.sv
 --- a/rtl/vre_work_counters.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/vre_work_counters.sv	2026-12-26 09:14:19.597587732 +0000
-@@ -0,0 +1,86 @@
++++ b/rtl/vre_work_counters.sv	2026-12-26 09:31:49.310947628 +0000
+@@ -0,0 +1,116 @@
 +// Work counters: trilinear samples and node skips of both lanes, 32 bits each, saturating at all ones.
 +// Each counter adds both lanes' flags of the slots in UP at every clk edge. The clear comes from a
 +// register on axi_clk that is high for one axi_clk period, so it clears at two clk edges.
@@ -208,8 +207,14 @@ diff -ruN a/rtl/vre_work_counters.sv b/rtl/vre_work_counters.sv
 +
 +    logic [1:0]  sample_increment;
 +    logic [1:0]  skip_increment;
-+    logic [32:0] sample_sum;
-+    logic [32:0] skip_sum;
++    logic [32:0] sample_plus_one;
++    logic [32:0] sample_plus_two;
++    logic [32:0] skip_plus_one;
++    logic [32:0] skip_plus_two;
++    logic [31:0] sample_one;
++    logic [31:0] sample_two;
++    logic [31:0] skip_one;
++    logic [31:0] skip_two;
 +    logic [31:0] sample_next;
 +    logic [31:0] skip_next;
 +    logic        sample_enable;
@@ -220,36 +225,60 @@ diff -ruN a/rtl/vre_work_counters.sv b/rtl/vre_work_counters.sv
 +    assign sample_increment = 2'(count_sample[0]) + 2'(count_sample[1]);
 +    assign skip_increment = 2'(count_skip[0]) + 2'(count_skip[1]);
 +
-+    // The flags come from both lanes' UP registers across the die. A plain + was mapped to a chain of OR
-+    // gates 600 ps over the period at SS, and so was the Kogge-Stone adder once its constant bits folded.
++    // The flags come from both lanes' UP registers across the die, so each count's next values are
++    // formed from the count alone and the flags only choose one. Adders that waited for the flags missed
++    // the period at SS by 300 to 600 ps.
 +    vre_increment #(
 +        .WIDTH (32)
 +    ) u_sample_adder (
-+        .value     (samples),
-+        .increment (sample_increment),
-+        .sum       (sample_sum)
++        .value    (samples),
++        .plus_one (sample_plus_one),
++        .plus_two (sample_plus_two)
 +    );
 +
 +    vre_increment #(
 +        .WIDTH (32)
 +    ) u_skip_adder (
-+        .value     (skips),
-+        .increment (skip_increment),
-+        .sum       (skip_sum)
++        .value    (skips),
++        .plus_one (skip_plus_one),
++        .plus_two (skip_plus_two)
 +    );
 +
 +    // Saturation at all ones
 +    always_comb begin
-+        if (sample_sum[32]) begin
-+            sample_next = '1;
++        if (sample_plus_one[32]) begin
++            sample_one = '1;
 +        end else begin
-+            sample_next = sample_sum[31:0];
++            sample_one = sample_plus_one[31:0];
 +        end
-+        if (skip_sum[32]) begin
-+            skip_next = '1;
++        if (sample_plus_two[32]) begin
++            sample_two = '1;
 +        end else begin
-+            skip_next = skip_sum[31:0];
++            sample_two = sample_plus_two[31:0];
 +        end
++        if (skip_plus_one[32]) begin
++            skip_one = '1;
++        end else begin
++            skip_one = skip_plus_one[31:0];
++        end
++        if (skip_plus_two[32]) begin
++            skip_two = '1;
++        end else begin
++            skip_two = skip_plus_two[31:0];
++        end
++    end
++
++    always_comb begin
++        case (sample_increment)
++            2'd1: sample_next = sample_one;
++            2'd2: sample_next = sample_two;
++            default: sample_next = samples;
++        endcase
++        case (skip_increment)
++            2'd1: skip_next = skip_one;
++            2'd2: skip_next = skip_two;
++            default: skip_next = skips;
++        endcase
 +    end
 +
 +    assign sample_enable = rst | clear | (|count_sample);

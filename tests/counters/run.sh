@@ -18,10 +18,10 @@ read -r -a rtl <<< "$(python3 -c 'import json; print(" ".join(json.load(open("ec
 
 # The wrapping copy adds the low 32 bits of the sum where the counters saturate.
 if [[ $mode == wrap ]]; then
-    sed -e "s/sample_next = '1;/sample_next = sample_sum[31:0];/" -e "s/skip_next = '1;/skip_next = skip_sum[31:0];/" \
+    sed -E "s/(sample|skip)_(one|two) = '1;/\1_\2 = \1_plus_\2[31:0];/" \
         "$src/rtl/vre_work_counters.sv" > "$out/vre_work_counters.sv"
-    [[ $(grep -c "_next = '1;" "$out/vre_work_counters.sv") -eq 0 && \
-       $(grep -c "_next = s[a-z]*_sum\[31:0\];" "$out/vre_work_counters.sv") -eq 4 ]] \
+    [[ $(grep -c "_\(one\|two\) = '1;" "$out/vre_work_counters.sv") -eq 0 && \
+       $(grep -c "_\(one\|two\) = s[a-z]*_plus_\(one\|two\)\[31:0\];" "$out/vre_work_counters.sv") -eq 8 ]] \
         || { echo "counters: FAIL (the wrapping copy was not made)"; exit 1; }
     rtl=("${rtl[@]/$src\/rtl\/vre_work_counters.sv/$out/vre_work_counters.sv}")
 fi
