@@ -125,11 +125,26 @@ foreach clock $clocks {
     }
 }
 set gate_master [[ord::get_db] findMaster $clock_gate_master]
-set taken {}
 dict for {gate_name flops} $gated {
     set gate [find_inst $gate_name]
     set enable [[$gate findITerm ENA] getNet]
     set test [[$gate findITerm SE] getNet]
+
+    # All gates of one counter hang on one free-running net, the nearest to the counter's flops within
+    # 15 ps of the level arrival, so that a counter's own loop sees no skew between gates. With a net a
+    # gate, the gates of one counter were 25 ps apart and the loop missed setup (R10, attempt G).
+    lassign [mean_point $flops] x y
+    set wanted [expr {$core_mean - $gate_delay - 10.0}]
+    set best ""
+    foreach entry $tree {
+        lassign $entry net arrival net_x net_y
+        set off [expr {abs($arrival - $wanted)}]
+        set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / 1000.0}]
+        set cost [expr {$off <= 15.0 ? $distance : 1000.0 + $off}]
+        if {$best eq "" || $cost < [lindex $best 1]} { set best [list $net $cost $arrival $distance] }
+    }
+    lassign $best net cost arrival distance
+
     set index 0
     foreach group [split_groups $flops $clock_cluster_size] {
         if {$index == 0} {
@@ -145,27 +160,12 @@ dict for {gate_name flops} $gated {
         $out setSigType CLOCK
         [$clone findITerm GCLK] connect $out
         foreach flop $group { [$flop findITerm CLK] connect $out }
-        lassign [mean_point $group] x y
-        $clone setLocation $x $y
+        lassign [mean_point $group] group_x group_y
+        $clone setLocation $group_x $group_y
         $clone setPlacementStatus PLACED
-
-        # The free-running net nearest to the group within 15 ps of the level arrival. A net that already
-        # took a new gate counts 20 um farther, so that the new load spreads over the tree.
-        set wanted [expr {$core_mean - $gate_delay - 10.0}]
-        set best ""
-        foreach entry $tree {
-            lassign $entry net arrival net_x net_y
-            set off [expr {abs($arrival - $wanted)}]
-            set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / 1000.0}]
-            if {[dict exists $taken $net]} { set distance [expr {$distance + 20.0 * [dict get $taken $net]}] }
-            set cost [expr {$off <= 15.0 ? $distance : 1000.0 + $off}]
-            if {$best eq "" || $cost < [lindex $best 1]} { set best [list $net $cost $arrival $distance] }
-        }
-        lassign $best net cost arrival distance
-        dict incr taken $net
         [$clone findITerm CLK] connect $net
-        puts $record [format "gate %s: %d flops, on %s (%.1f ps, wanted %.1f), %.1f um away" [$clone getName] \
-            [llength $group] [$net getName] $arrival $wanted $distance]
+        puts $record [format "gate %s: %d flops, on %s (%.1f ps, wanted %.1f), %.1f um from the counter's centre" \
+            [$clone getName] [llength $group] [$net getName] $arrival $wanted $distance]
     }
 }
 

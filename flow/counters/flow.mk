@@ -53,9 +53,14 @@ $(COUNTERS_BUILD)/cells.def: $(call sum,$(COUNTERS_SCRIPTS) $(ECO_SHARED) constr
     $(COUNTERS_BUILD)/synth.v $(COUNTERS_BUILD)/start.odb $(COUNTERS_BUILD)/start.spef
 	$(call counters_session,cells,$(COUNTERS_DIR)/cells.tcl,,4)
 
+# sizing and buffering of the ECO's own cells at SS, every start cell dont_touch
+$(COUNTERS_BUILD)/size.def: $(call sum,$(COUNTERS_DIR)/size.tcl $(COUNTERS_SHARED) constraints/func.sdc) \
+    $(COUNTERS_BUILD)/cells.def
+	$(call counters_session,size,$(COUNTERS_DIR)/size.tcl,,4)
+
 # delay cells at the ECO's own endpoints under the hold margin at FF
 $(COUNTERS_BUILD)/hold.def: $(call sum,$(COUNTERS_DIR)/hold.tcl $(COUNTERS_SHARED) $(ECO_DIR)/eco_settings.tcl \
-    constraints/func.sdc) $(COUNTERS_BUILD)/cells.def
+    constraints/func.sdc) $(COUNTERS_BUILD)/size.def
 	$(call counters_session,hold,$(COUNTERS_DIR)/hold.tcl,,4)
 
 # the changed nets alone, every other wire held

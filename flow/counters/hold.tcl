@@ -1,7 +1,7 @@
 # Hold of release 1.2's new paths at FF before the route: delay cells at the inputs of the endpoints under
 # the margin, as release 1.1's hold ECO placed them, without repair_timing
 #
-# A session from cells.def, at FF alone, on 1.1's extracted parasitics with estimates for the new nets.
+# A session from size.def, at FF alone, on 1.1's extracted parasitics with estimates for the new nets.
 # Each endpoint under the margin gets an RVT BUFx2 between its net and its pin, placed beside the pin, and
 # more go in series where one is not enough. Detailed placement then moves only the new cells.
 # Writes hold.def, the new cells (hold_cells.txt) and the nets they change (hold_nets.txt).
@@ -11,7 +11,7 @@ source [file join [file dirname [info script]] counters_settings.tcl]
 
 read_timing_views FF
 read_physical_views
-read_def $build_dir/cells.def
+read_def $build_dir/size.def
 restore_status $build_dir/locked.txt
 set block [ord::get_db_block]
 set record [open $report_dir/hold.txt w]
@@ -36,9 +36,11 @@ foreach net [$block getNets] { dict set before [$net getName] [net_signature $ne
 # net (a scan input after a new flop, for one). Other endpoints keep release 1.1's hold (9.6 ps at FF or
 # more after the route) and are left alone.
 set own {}
-set names [open $build_dir/new_cells.txt]
-foreach name [split [read $names] \n] { if {$name ne ""} { dict set own $name 1 } }
-close $names
+foreach list {new_cells.txt size_cells.txt} {
+    set names [open $build_dir/$list]
+    foreach name [split [read $names] \n] { if {$name ne ""} { dict set own $name 1 } }
+    close $names
+}
 set edits [open $build_dir/patch_edits.txt]
 foreach line [split [read $edits] \n] {
     if {[lindex [split $line " "] 0] eq "d"} { dict set own [string map {[ \\[ ] \\]} [lindex [split $line " "] 1]] 1 }

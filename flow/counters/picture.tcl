@@ -10,15 +10,17 @@ if {[catch {
     set names [open $build_dir/new_cells.txt]
     set list [split [read $names] \n]
     close $names
-    set names [open $build_dir/hold_cells.txt]
-    lappend list {*}[split [read $names] \n]
+    foreach file {hold_cells.txt size_cells.txt} {
+        set names [open $build_dir/$file]
+        lappend list {*}[split [read $names] \n]
+        close $names
+    }
     set count 0
     foreach name $list {
         if {$name eq "" || [$block findInst $name] eq "NULL"} continue
         gui::highlight_inst $name [expr {[string match ${spare_prefix}* $name] ? 2 : 0}]
         incr count
     }
-    close $names
     if {!$count} { error "no new cell in $build_dir/final.odb" }
     set options {}
     foreach {control visible} {"Nets/*" false "Instances/Physical/*" false "Misc/Scale bar" true} {

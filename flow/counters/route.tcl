@@ -35,9 +35,11 @@ set bins {}
 set names [open $build_dir/new_cells.txt]
 set new_names [split [read $names] \n]
 close $names
-set names [open $build_dir/hold_cells.txt]
-lappend new_names {*}[split [read $names] \n]
-close $names
+foreach list {hold_cells.txt size_cells.txt} {
+    set names [open $build_dir/$list]
+    lappend new_names {*}[split [read $names] \n]
+    close $names
+}
 foreach name $new_names {
     if {$name eq ""} continue
     set inst [$block findInst $name]

@@ -262,6 +262,7 @@ source tree from `eco/counters` (RTL, model and bench patches applied to a copy)
 | synthesis of the patched RTL with 1.0's settings | `flow/config.mk` (ORFS) | `synth.v` |
 | copy of 1.1's `final.odb` and its SPEF | `flow.mk` | `start.odb`, `start.spef` |
 | patch, spares, clock, placement, scan, one session | `flow/counters/cells.tcl` | `cells.def`, `changed_nets.txt`, `reports/` |
+| sizing and buffering of the ECO's own cells at SS | `flow/counters/size.tcl` | `size.def`, `reports/size.txt` |
 | delay cells at the ECO's endpoints under 11 ps at FF | `flow/counters/hold.tcl` | `hold.def`, `reports/hold.txt` |
 | route of the changed nets, every other wire held | `flow/counters/route.tcl` | `routed.def`, `reports/route.txt` |
 | database from the DEF | `flow/counters/finish.tcl` | `final.odb` |
@@ -284,9 +285,9 @@ came out with another master's pins (the DEF listed a scan flop's pins as A, B a
 not read such a database back. The session therefore ends in `cells.def`, and the route reads that.
 
 The clock follows the tree's leaf rule: at most 12 sinks within 25 um for each new gate or buffer. Each
-counter's gate is cloned into three groups of 10 or 11 flops, each hung on a free-running net of the `clk`
-tree whose arrival keeps the flops level with the mean register arrival (285.6 ps at SS), and no net takes
-more than one new gate where another is in reach. The 11 new read-data flops are port registers on
+counter's gate is cloned into three groups of 10 or 11 flops, and all three hang on one free-running net of
+the `clk` tree, the nearest to the counter whose arrival keeps the flops level with the mean register
+arrival (285.6 ps at SS), so that a counter's own loop sees no skew between its gates. The 11 new read-data flops are port registers on
 `axi_clk`, so they get a buffer of their own beside the read data's leaf buffer, on the same input net, and
 arrive with the other read-data flops. `clear_counts` joins an `axi_clk` leaf that keeps 5 sinks.
 
@@ -296,6 +297,11 @@ scan enable, so that the eight chains end at 1,124 or 1,123 flops. The spares ar
 NOR2, AOI21 and OAI21 for small logic changes, an XOR2 (the library has no MUX2) and a scan flop for a state
 bit. Their inputs are tied low by the group's own tie cell, their outputs stay open, they are `dont_touch`
 and named `spare_`, and they are on no chain and no clock. The scan checks count them apart by that prefix.
+
+`size.tcl` reads `cells.def` at SS, makes every cell of release 1.1 and every new register, gate and spare
+`dont_touch`, and lets `repair_timing` size the patch's gates and buffer their nets, without buffer removal
+(which would remove cells before others are created). The copied gates come from a synthesis whose wires
+were guesses, and the counters' own loop missed setup by 168.6 ps on the placed ECO without it.
 
 The 11 new read-data flops hang on a buffer one level above their leaf, level with the other read-data
 flops, while the read multiplexer's short paths from the AXI4-Lite registers reach them unbuffered: on the
