@@ -326,7 +326,9 @@ Specification of the counters
      - A Kogge-Stone adder folded to the same chain (-605 ps), and an
        adder on a kept prefix AND tree still waited for the flags
        (-320 ps, placed).  Each count's plus one and plus two now come
-       from the count alone (``vre_increment``, its tree kept), and the
-       flags only choose between them.
+       from the count alone (``vre_increment``, its tree kept), the
+       flags only choose between them, a counter's gates share one tree
+       net, and ``flow/counters/size.tcl`` resizes the patch's own gates
+       (placed estimate +6.7 ps).
      - setup at SS in the ECO's timing sessions and ``signoff`` on 1.2's
        layout (open until then)

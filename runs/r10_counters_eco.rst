@@ -7,8 +7,8 @@ the final layout of release 1.1 that R9 built (``runs/r9_release.rst``).
 Its stages were run one by one, with the commands of
 ``flow/counters/flow.mk``, in a build folder of their own, at commits
 2a4dbaf to the commit after addb9e1.  It is not a clean-checkout run, and ``make signoff``
-has not yet built release 1.2 end to end.  Seven attempts (A to G) decided
-the route method, the hold stage and the counters' adder.
+has not yet built release 1.2 end to end.  Eight attempts (A to H) decided
+the route method, the hold and sizing stages and the counters' adder.
 
 The patch
 =========
@@ -86,6 +86,14 @@ Route
        counter: clock to output 279.6 ps into the kept tree, five levels
        of x1 NAND and NOR, the choice and the clear, with the counter's
        own flops 76 ps apart (gates on tree nets from 243 to 269 ps)
+   * - H
+     - 2,737 (1,167 changed, 1,570 held nets released); all gates of a
+       counter on one tree net, 17 of the patch's gates resized at SS
+       with every start cell dont_touch (``size.tcl``), 6 hold cells
+     - started at 09:57 at 8 threads; 1,353 markers after the third
+       iteration, not finished when this record was written
+     - setup at SS on the placed ECO -147.8 ps before sizing and +6.7 ps
+       after it (estimates, 1.1's own worst path); not yet routed
 
 Each route spends about five minutes on pin access for the whole block
 and then two to fourteen minutes an iteration, because every worker loads
@@ -159,13 +167,16 @@ stage did not count as its own; it now counts every pin on a changed net.
 Open after R10
 ==============
 
-* Setup at SS on the counters, -168.6 ps on G's placed ECO.  The flags
-  no longer bind; a counter's own loop does: its flops drive the kept tree
-  with x1 cells that were never sized, and its six gates hang on tree nets
-  25 ps apart.  Next: hang a counter's gates on nets of one arrival, and
-  size and buffer the ECO's own cells at SS with every start cell
-  dont_touch (1.0's ``repair_timing`` crashed only inside the incremental
-  global router, which this session does not load).
+* Setup at SS on a routed 1.2 layout.  The best routed figure is E's
+  -604.6 ps, with an adder that has since been replaced twice.  H's placed
+  ECO meets it on estimates (+6.7 ps, which is 1.1's own worst path),
+  after all gates of a counter moved to one tree net (-147.8 ps) and
+  ``size.tcl`` resized 17 of the patch's gates.  ``repair_timing`` can
+  only resize there: buffering stops with RSZ-3006 on the first net with a
+  dont_touch load.  H's route was still running at this record.
+* The route of only the changed nets takes about 30 minutes, and H's
+  2,737 nets converge more slowly (1,353 markers after three iterations,
+  against 268 for B's 2,238).
 * The counters' gates were hung for the mean register arrival (285.6 ps),
   which puts them up to 50 ps before the lanes' UP registers that launch
   the flags.
