@@ -90,8 +90,9 @@ Route
      - 2,737 (1,167 changed, 1,570 held nets released); all gates of a
        counter on one tree net, 17 of the patch's gates resized at SS
        with every start cell dont_touch (``size.tcl``), 6 hold cells
-     - started at 09:57 at 8 threads; 1,353 markers after the third
-       iteration, not finished when this record was written
+     - started at 09:57 at 8 threads; 4,322, 1,604, 1,353, 253, 98, 35
+       and 12 markers after iterations 0 to 6, then 12 for three more
+       iterations; still running when this record was written
      - setup at SS on the placed ECO -147.8 ps before sizing and +6.7 ps
        after it (estimates, 1.1's own worst path); not yet routed
 
@@ -176,7 +177,7 @@ Open after R10
   dont_touch load.  H's route was still running at this record.
 * The route of only the changed nets takes about 30 minutes, and H's
   2,737 nets converge more slowly (1,353 markers after three iterations,
-  against 268 for B's 2,238).
+  against 268 for B's 2,238, and 12 left after nine).
 * The counters' gates were hung for the mean register arrival (285.6 ps),
   which puts them up to 50 ps before the lanes' UP registers that launch
   the flags.
