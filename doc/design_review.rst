@@ -253,15 +253,17 @@ Specification of the counters
      - Medium
      - Cleared at both core edges after the write edge; such a read
        returns 0, one at the write edge the old count.
-     - Open: the bench places clears to the edge but not reads
+     - ``+test=counters``: reads placed with ``s_axi_rvalid`` at the
+       write edge (the old count, exact) and at the clear edge (0, with
+       rays in flight), each placement checked on the bus
    * - S4
      - A clear in mid-traffic can only be checked loosely.
      - Low
      - The invariant T - 6 <= V1 + V2 <= T is specified, and exact clear
        timing is tested with lone rays.
      - ``+test=counters`` lone-ray clears one edge before, on and after a
-       counting edge (exact); mid-render clears checked against the
-       upper bound only, the lower bound is open
+       counting edge (exact); mid-render clears in chunk 0 checked
+       against both bounds, with V1 read at the write edge
    * - S5
      - New gates hung on a gated leaf would miss edges, and gates on
        ungated leaves arrive one gate later than the rest.
@@ -295,7 +297,10 @@ Specification of the counters
      - Low
      - The specification adds that no slot is counted while
        ``STATUS.PHASE`` reads 0 or 1.
-     - Open: no bench run reads the counters against ``STATUS.PHASE``
+     - ``+test=counters``: three chunks back to back while STATUS, both
+       counters twice and STATUS again are polled.  Where both reads
+       give 0 or 1 and no ray was taken, the counts hold still and
+       equal the model's totals of the finished chunks
    * - S10
      - The Reset column did not say which reset it means.
      - Low

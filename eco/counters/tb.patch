@@ -1,6 +1,6 @@
 diff -ruN a/tb/rigaudon_vre_tb.sv b/tb/rigaudon_vre_tb.sv
---- a/tb/rigaudon_vre_tb.sv	2026-12-26 05:09:02.808516671 +0000
-+++ b/tb/rigaudon_vre_tb.sv	2026-12-26 05:20:24.369745533 +0000
+--- a/tb/rigaudon_vre_tb.sv	2026-12-26 11:11:32.992258013 +0000
++++ b/tb/rigaudon_vre_tb.sv	2026-12-26 11:24:42.105004719 +0000
 @@ -12,6 +12,10 @@
      localparam logic [11:0] ADDR_RECIP_X = 12'h020;
      localparam logic [11:0] ADDR_RECIP_Y = 12'h024;
@@ -116,7 +116,7 @@ diff -ruN a/tb/rigaudon_vre_tb.sv b/tb/rigaudon_vre_tb.sv
              if (tag_index[slot][rays_file[i][13:0]] >= 0)
                  fail($sformatf("%s: tag 0x%04h appears twice", folder, rays_file[i][13:0]));
              if (results_file[i][13:0] != rays_file[i][13:0])
-@@ -397,6 +435,18 @@
+@@ -397,6 +435,23 @@
      int          phase_recent [8];
      logic [3:0]  phase_seen = '0;
  
@@ -126,16 +126,21 @@ diff -ruN a/tb/rigaudon_vre_tb.sv b/tb/rigaudon_vre_tb.sv
 +    int          core_resets = 0;
 +    int          bvalid_rise = 0;
 +    bit          prev_bvalid = 1'b0;
++    int          rvalid_rise = 0;
++    bit          prev_rvalid = 1'b0;
 +    int          finished_slot = 0;
 +    event        chunk_finished;
 +
 +    // counter values at the end of the last chunk, or 0 after a core reset
 +    logic [31:0] count_base [2] = '{0, 0};
 +
++    // sums of counts.hex over every finished chunk, in the file's column order
++    longint      finished_work [4] = '{0, 0, 0, 0};
++
      function automatic logic [3:0] recent_phases();
          logic [3:0] mask = '0;
          for (int i = 0; i < 8; i++)
-@@ -425,6 +475,11 @@
+@@ -425,6 +480,14 @@
  
          @(mon);
          cycle++;
@@ -144,10 +149,13 @@ diff -ruN a/tb/rigaudon_vre_tb.sv b/tb/rigaudon_vre_tb.sv
 +        if (mon.s_axi_bvalid && !prev_bvalid)
 +            bvalid_rise = cycle;
 +        prev_bvalid = mon.s_axi_bvalid;
++        if (mon.s_axi_rvalid && !prev_rvalid)
++            rvalid_rise = cycle;
++        prev_rvalid = mon.s_axi_rvalid;
          load_taken = mon.load_valid && mon.load_ready;
          setup_taken = mon.setup_valid && mon.setup_ready;
          result_taken = mon.result_valid && mon.result_ready;
-@@ -444,6 +499,7 @@
+@@ -444,6 +507,7 @@
              no_copy = 1'b1;
              commit_mark = axi.commit_starts;
              starts_since_reset = 0;
@@ -155,7 +163,7 @@ diff -ruN a/tb/rigaudon_vre_tb.sv b/tb/rigaudon_vre_tb.sv
              prev_load_ready = 1'b0;
              prev_result_stall = 1'b0;
              phase_now = 0;
-@@ -501,6 +557,7 @@
+@@ -501,6 +565,7 @@
                      fail($sformatf("ray tag 0x%04h taken twice", tag));
                  sent[tag] = 1'b1;
                  setup_cycle[tag] = cycle;
@@ -163,16 +171,18 @@ diff -ruN a/tb/rigaudon_vre_tb.sv b/tb/rigaudon_vre_tb.sv
                  rays_in++;
                  if (rays_in == 1)
                      first_setup = cycle;
-@@ -543,6 +600,8 @@
+@@ -543,6 +608,10 @@
                      samples_total += info[render_slot][1];
                      $display("chunk %0d done: %0d rays, %0d cycles from first ray to last result",
                               slot_chunk[render_slot], rays_in, last_window);
++                    for (int j = 0; j < 4; j++)
++                        finished_work[j] += chunk_counts[render_slot][j];
 +                    finished_slot = render_slot;
 +                    ->chunk_finished;
                  end
              end
  
-@@ -616,6 +675,99 @@
+@@ -616,6 +685,99 @@
          next_result_ready = ready;
      end
  
@@ -272,7 +282,7 @@ diff -ruN a/tb/rigaudon_vre_tb.sv b/tb/rigaudon_vre_tb.sv
      // load and setup drivers
  
      task automatic load_chunk(input int slot);
-@@ -806,7 +958,7 @@
+@@ -806,7 +968,7 @@
          int my_epoch;
  
          my_epoch = traffic_epoch;
@@ -281,7 +291,7 @@ diff -ruN a/tb/rigaudon_vre_tb.sv b/tb/rigaudon_vre_tb.sv
              @(cb);
      endtask
  
-@@ -1285,7 +1437,7 @@
+@@ -1285,7 +1447,7 @@
          logic [3:0]  strb;
          bit          ok;
          int          index;
@@ -290,7 +300,7 @@ diff -ruN a/tb/rigaudon_vre_tb.sv b/tb/rigaudon_vre_tb.sv
          int          delays [4] = '{1, 2, 7, 30};
  
          // reset values
-@@ -1294,6 +1446,8 @@
+@@ -1294,6 +1456,8 @@
          axi.expect_reg(ADDR_STATUS, 32'h0);
          for (int i = 0; i < 6; i++)
              axi.expect_reg(CONFIG_ADDR[i], 32'h0);
@@ -299,7 +309,7 @@ diff -ruN a/tb/rigaudon_vre_tb.sv b/tb/rigaudon_vre_tb.sv
  
          // addresses outside the map
          foreach (unmapped[i]) begin
-@@ -1520,6 +1674,435 @@
+@@ -1520,6 +1684,633 @@
              fail($sformatf("%0d of 3 chunks finished", chunks_done));
      endtask
  
@@ -341,6 +351,86 @@ diff -ruN a/tb/rigaudon_vre_tb.sv b/tb/rigaudon_vre_tb.sv
 +            fail($sformatf("CTRL write of 0x%08h answered %0d, expected OKAY", data, resp));
 +        clear_done = 1'b1;
 +    endtask
++
++    // clk edges from the first axi_clk edge of a read to the first clk edge
++    // at which rvalid is seen high, with the slave idle
++    int read_latency = -1;
++
++    // reads placed against a CTRL write, in clk edges from its write edge
++    localparam int WRITE_EDGE = 0;
++    localparam int CLEAR_EDGE = 2;
++
++    // Slots that a clear in the render may lose: two an edge, at the write
++    // edge and at the two edges after it.
++    localparam int CLEAR_LOSS = 6;
++
++    // first axi_clk edge at least two clk edges ahead
++    function automatic int next_launch();
++        int launch;
++
++        launch = clock_edge() + 2;
++        if (launch % 2 != axi_parity)
++            launch++;
++        return launch;
++    endfunction
++
++    // a read whose first axi_clk edge is launch
++    task automatic read_from(input int launch, input logic [11:0] addr, output logic [31:0] value, output bit ok);
++        logic [1:0] resp;
++
++        while (clock_edge() < launch - 1)
++            @(cb);
++        axi.read(addr, 0, value, resp, ok);
++        if (ok && resp != OKAY)
++            fail($sformatf("read of 0x%03h answered %0d, expected OKAY", addr, resp));
++    endtask
++
++    // A CTRL write and a read of one counter, started so that the read's
++    // rvalid rises read_at clk edges after the write edge.  placed is 0, and
++    // the run fails, where either misses its edge.
++    task automatic clear_with_read(input logic [31:0] data, input logic [3:0] strb, input int which,
++                                   input int read_at, output logic [31:0] value, output bit placed);
++        int write_launch;
++        int write_edge;
++        int read_launch;
++        bit ok;
++
++        write_launch = next_launch();
++        if (read_latency > clear_latency + read_at)
++            write_launch += read_latency - clear_latency - read_at;
++        write_edge = write_launch + clear_latency - 1;
++        read_launch = write_edge + read_at + 1 - read_latency;
++        fork
++            begin
++                while (clock_edge() < write_launch - 1)
++                    @(cb);
++                clear_write(data, strb);
++            end
++            read_from(read_launch, COUNTER_ADDR[which], value, ok);
++        join
++        placed = ok && clear_start == write_launch && bvalid_rise == write_edge + 1
++              && rvalid_rise == write_edge + read_at + 1;
++        if (!placed)
++            fail($sformatf("CTRL write and %s read started at edges %0d and %0d, bvalid and rvalid seen at %0d and %0d, placed for %0d, %0d, %0d and %0d",
++                           COUNTER_NAME[which], clear_start, read_launch, bvalid_rise, rvalid_rise, write_launch,
++                           read_launch, write_edge + 1, write_edge + read_at + 1));
++    endtask
++
++    // A read whose rvalid rises at the write edge returns the count from
++    // before the clear, and one whose rvalid rises at the clear edge returns
++    // 0, whatever the lanes count at the time.
++    function automatic void check_edge_read(string what, int which, int read_at, logic [31:0] value,
++                                            logic [31:0] old_count);
++        if (read_at == CLEAR_EDGE && value != 0)
++            fail($sformatf("%s: %s read with rvalid at the clear edge returned %0d, expected 0",
++                           what, COUNTER_NAME[which], value));
++        else if (read_at == WRITE_EDGE && value != old_count)
++            fail($sformatf("%s: %s read with rvalid at the write edge returned %0d, expected %0d from before the clear",
++                           what, COUNTER_NAME[which], value, old_count));
++        else
++            $display("%s: %s read %0d with rvalid at the %s edge", what, COUNTER_NAME[which], value,
++                     read_at == WRITE_EDGE ? "write" : "clear");
++    endfunction
 +
 +    // Reads during the chunk in progress: neither counter may fall, nor rise
 +    // above the chunk's greatest total from the given start.
@@ -391,22 +481,81 @@ diff -ruN a/tb/rigaudon_vre_tb.sv b/tb/rigaudon_vre_tb.sv
 +            fail($sformatf("only %0d counter reads while chunk %0d rendered", reads, chunk));
 +    endtask
 +
++    // STATUS, both counters twice and STATUS again, from done_start finished
++    // chunks until done_target.  Where both STATUS reads give load or tail
++    // and no ray was taken from before the first, the counters must hold
++    // still and hold the sums of counts.hex over the chunks finished since
++    // start was read, base being finished_work at that time.  The ray
++    // condition stands in for the phase staying at 0 or 1, which two reads
++    // alone cannot show.
++    task automatic watch_phase(input int done_start, input int done_target, input logic [31:0] start [2],
++                               input longint base [4], output int windows, output int after_drain);
++        logic [31:0] opening;
++        logic [31:0] closing;
++        logic [31:0] value [2];
++        logic [31:0] again [2];
++        longint      work [4];
++        int          setups_before;
++        int          done;
++        int          last_phase;
++        bit          ok;
++
++        windows = 0;
++        after_drain = 0;
++        last_phase = -1;
++        while (chunks_done < done_target) begin
++            setups_before = setups_taken;
++            axi.read_reg(ADDR_STATUS, opening);
++            done = chunks_done - done_start;
++            for (int j = 0; j < 4; j++)
++                work[j] = finished_work[j] - base[j];
++            if (opening[3:2] <= 2'd1) begin
++                read_counts(value, ok);
++                read_counts(again, ok);
++                axi.read_reg(ADDR_STATUS, closing);
++                if (closing[3:2] <= 2'd1 && setups_taken == setups_before) begin
++                    for (int j = 0; j < 2; j++) begin
++                        if (again[j] != value[j])
++                            fail($sformatf("%s read %0d and then %0d between STATUS.PHASE reads of %0d and %0d",
++                                           COUNTER_NAME[j], value[j], again[j], opening[3:2], closing[3:2]));
++                        check_rise($sformatf("STATUS.PHASE %0d and %0d with %0d chunks finished", opening[3:2],
++                                             closing[3:2], done), j, value[j] - start[j], work[2 * j], work[2 * j + 1]);
++                    end
++                    windows++;
++                    if (last_phase == 3)
++                        after_drain++;
++                end
++            end
++            last_phase = opening[3:2];
++
++            // A gap between polls lets the end-of-chunk reads in.
++            repeat ($urandom_range(4, 1)) @(cb);
++        end
++    endtask
++
 +    // A CLEAR_COUNTS write while the chunk renders, once rays_wanted rays are
 +    // in, or in the drain when rays_wanted is negative.  The reads just
 +    // before the write count slots that the clear then removes, so with the
-+    // final count they cannot exceed the chunk's total.
-+    task automatic clear_in_render(input int chunk, input int rays_wanted);
++    // final count they cannot exceed the chunk's total.  Counter which is
++    // also read with its rvalid at read_at.  At the clear edge the read
++    // returns 0.  At the write edge it gives V1, and with V2 the count after
++    // the render and T the chunk's total, T - CLEAR_LOSS <= V1 + V2 <= T.
++    task automatic clear_in_render(input int chunk, input int rays_wanted, input int which, input int read_at);
 +        logic [31:0] start [2];
 +        logic [31:0] prior [2];
 +        logic [31:0] after [2];
 +        logic [31:0] last [2];
 +        logic [31:0] final_count [2];
++        logic [31:0] edge_read;
++        longint      least;
 +        longint      most;
++        longint      kept;
 +        int          slot;
 +        int          reads;
 +        int          done_before;
 +        bit          ok;
 +        bit          late;
++        bit          placed;
 +        string       where;
 +
 +        slot = chunk % 2;
@@ -424,7 +573,7 @@ diff -ruN a/tb/rigaudon_vre_tb.sv b/tb/rigaudon_vre_tb.sv
 +                                          : phase_now == 3 && results_out + 8 < rays_in))
 +                    @(cb);
 +                read_counts(prior, ok);
-+                clear_write(CTRL_CLEAR, 4'hf);
++                clear_with_read(CTRL_CLEAR, 4'hf, which, read_at, edge_read, placed);
 +                late = chunks_done != done_before;
 +                read_counts(after, ok);
 +                last = after;
@@ -449,6 +598,28 @@ diff -ruN a/tb/rigaudon_vre_tb.sv b/tb/rigaudon_vre_tb.sv
 +        where = rays_wanted >= 0 ? "render" : "drain";
 +        $display("chunk %0d cleared in the %s: SAMPLES %0d + %0d, SKIPS %0d + %0d of %0d and %0d", chunk, where, prior[0] - start[0], final_count[0],
 +                 prior[1] - start[1], final_count[1], chunk_counts[slot][1], chunk_counts[slot][3]);
++
++        // the read placed against the clear
++        least = chunk_counts[slot][2 * which];
++        most = chunk_counts[slot][2 * which + 1];
++        kept = longint'(edge_read) - longint'(start[which]) + longint'(final_count[which]);
++        if (placed && read_at == CLEAR_EDGE)
++            check_edge_read($sformatf("chunk %0d", chunk), which, read_at, edge_read, 0);
++        else if (placed) begin
++            if (edge_read < prior[which])
++                fail($sformatf("chunk %0d: %s read %0d with rvalid at the write edge, below the %0d read before the write",
++                               chunk, COUNTER_NAME[which], edge_read, prior[which]));
++            if (kept > most)
++                fail($sformatf("chunk %0d: %s V1 %0d at the write edge and V2 %0d after the render keep %0d slots, above the chunk's T of %0d",
++                               chunk, COUNTER_NAME[which], longint'(edge_read) - longint'(start[which]),
++                               final_count[which], kept, most));
++            if (kept < least - CLEAR_LOSS)
++                fail($sformatf("chunk %0d: %s V1 %0d at the write edge and V2 %0d after the render keep %0d slots, below the chunk's T of %0d less %0d",
++                               chunk, COUNTER_NAME[which], longint'(edge_read) - longint'(start[which]),
++                               final_count[which], kept, least, CLEAR_LOSS));
++            $display("chunk %0d: %s V1 %0d with rvalid at the write edge and V2 %0d, %0d of %0d kept", chunk,
++                     COUNTER_NAME[which], longint'(edge_read) - longint'(start[which]), final_count[which], kept, most);
++        end
 +        count_base = final_count;
 +        watch_counts = 1'b1;
 +    endtask
@@ -561,12 +732,18 @@ diff -ruN a/tb/rigaudon_vre_tb.sv b/tb/rigaudon_vre_tb.sv
 +    task automatic test_counters();
 +        logic [31:0] value [2];
 +        logic [31:0] prior [2];
++        logic [31:0] phase_start [2];
++        logic [31:0] edge_read;
++        longint      phase_base [4];
 +        logic [1:0]  resp;
 +        bit          ok;
 +        bit          cut;
++        bit          placed;
 +        int          write_edge;
 +        int          start_edge;
 +        int          done_before;
++        int          windows;
++        int          after_drain;
 +        string       where;
 +
 +        read_case("counters");
@@ -588,6 +765,15 @@ diff -ruN a/tb/rigaudon_vre_tb.sv b/tb/rigaudon_vre_tb.sv
 +            fail($sformatf("CTRL write started at edge %0d and bvalid was first seen at %0d, axi_clk edges have parity %0d",
 +                           clear_start, bvalid_rise, axi_parity));
 +
++        // read latency, with the rvalid edge checked against axi_clk
++        start_edge = next_launch();
++        read_from(start_edge, ADDR_SAMPLES, value[0], ok);
++        read_latency = rvalid_rise - start_edge;
++        $display("SAMPLES read: rvalid seen %0d clk edges after the read's first axi_clk edge", read_latency);
++        if (rvalid_rise % 2 == axi_parity || read_latency < 1)
++            fail($sformatf("SAMPLES read started at edge %0d and rvalid was first seen at %0d, axi_clk edges have parity %0d",
++                           start_edge, rvalid_rise, axi_parity));
++
 +        // every chunk exactly, with reads in flight
 +        for (int c = 0; c < case_chunks; c++) begin
 +            if (c % 2 == 1)
@@ -597,6 +783,22 @@ diff -ruN a/tb/rigaudon_vre_tb.sv b/tb/rigaudon_vre_tb.sv
 +            render_with_reads(c, c % 2 == 1);
 +        end
 +        quiet_traffic();
++
++        // counts against STATUS.PHASE, with the chunks back to back
++        read_chunk(0, 0);
++        program_config(0, 1'b0);
++        commit();
++        phase_start = count_base;
++        phase_base = finished_work;
++        done_before = chunks_done;
++        fork
++            run_chunks(0, case_chunks, 1'b0);
++            watch_phase(done_before, done_before + case_chunks, phase_start, phase_base, windows, after_drain);
++        join
++        $display("%0d reads of both counters between STATUS.PHASE reads of load or tail, %0d of them right after a drain",
++                 windows, after_drain);
++        if (after_drain < case_chunks - 1)
++            fail($sformatf("%0d reads of both counters right after a drain, expected %0d", after_drain, case_chunks - 1));
 +
 +        // SAMPLES and SKIPS are read-only, CTRL reads 0, and a clear needs strobe 0
 +        for (int j = 0; j < 2; j++) begin
@@ -612,19 +814,24 @@ diff -ruN a/tb/rigaudon_vre_tb.sv b/tb/rigaudon_vre_tb.sv
 +        if (count_base[0] == 0 || count_base[1] == 0)
 +            fail("the counters case left a counter at 0");
 +
-+        // COMMIT and CLEAR_COUNTS together
++        // COMMIT and CLEAR_COUNTS together, SAMPLES read at the write edge
 +        read_chunk(0, 0);
 +        program_config(0, 1'b0);
 +        check_status(0);
-+        clear_write(CTRL_COMMIT | CTRL_CLEAR, 4'hf);
++        clear_with_read(CTRL_COMMIT | CTRL_CLEAR, 4'hf, 0, WRITE_EDGE, edge_read, placed);
++        if (placed)
++            check_edge_read("COMMIT and CLEAR_COUNTS", 0, WRITE_EDGE, edge_read, count_base[0]);
 +        check_status(1);
 +        axi.expect_reg(ADDR_CTRL, 32'h0);
 +        expect_counts("after COMMIT and CLEAR_COUNTS", 0, 0);
 +        count_base = '{0, 0};
 +        run_chunks(0, 1, 1'b0);
 +
-+        // CLEAR_COUNTS alone keeps the commit flag either way
-+        clear_write(CTRL_CLEAR, 4'h1);
++        // CLEAR_COUNTS alone keeps the commit flag either way, SKIPS read at
++        // the write edge
++        clear_with_read(CTRL_CLEAR, 4'h1, 1, WRITE_EDGE, edge_read, placed);
++        if (placed)
++            check_edge_read("CLEAR_COUNTS alone", 1, WRITE_EDGE, edge_read, count_base[1]);
 +        check_status(1);
 +        expect_counts("after CLEAR_COUNTS with the commit flag set", 0, 0);
 +        read_chunk(1, 1);
@@ -635,10 +842,11 @@ diff -ruN a/tb/rigaudon_vre_tb.sv b/tb/rigaudon_vre_tb.sv
 +        count_base = '{0, 0};
 +        run_chunks(1, 1, 1'b0);
 +
-+        // clears while rays are in flight
-+        clear_in_render(2, 2);
-+        clear_in_render(0, info[0][0] / 2);
-+        clear_in_render(1, -1);
++        // clears while rays are in flight, each counter read at both edges
++        clear_in_render(2, 2, 0, CLEAR_EDGE);
++        clear_in_render(0, info[0][0] / 2, 0, WRITE_EDGE);
++        clear_in_render(1, -1, 1, CLEAR_EDGE);
++        clear_in_render(0, info[0][0] / 2, 1, WRITE_EDGE);
 +
 +        // lone rays: one by one, then clears to the edge
 +        for (int c = 1; c < 3; c++) begin
@@ -735,7 +943,7 @@ diff -ruN a/tb/rigaudon_vre_tb.sv b/tb/rigaudon_vre_tb.sv
      // run
  
      string test_name = "workload";
-@@ -1555,12 +2138,18 @@
+@@ -1555,12 +2346,18 @@
              test_config();
          else if (test_name == "commit_reset")
              test_commit_reset();
