@@ -288,8 +288,9 @@ Specification of the counters
    * - S8
      - 76 new flops do not split evenly over eight chains.
      - Low
-     - Chains may differ by one flop; the new flops join the nearest
-       chains that allow it.
+     - Chains may differ by one flop.  The new flops are cut into one
+       stretch a chain, each inserted after its chain's nearest flop,
+       with a buffer at the start of any link over 20 um.
      - ``reports/scan.txt``, scan shift simulation on 1.2's layout
    * - S9
      - The rule for reading counts of the same work refers to the result

@@ -7,8 +7,9 @@ the final layout of release 1.1 that R9 built (``runs/r9_release.rst``).
 Its stages were run one by one, with the commands of
 ``flow/counters/flow.mk``, in a build folder of their own, at commits
 2a4dbaf to the commit after addb9e1.  It is not a clean-checkout run, and ``make signoff``
-has not yet built release 1.2 end to end.  Eight attempts (A to H) decided
-the route method, the hold and sizing stages and the counters' adder.
+has not yet built release 1.2 end to end.  Attempts A to J decided
+the route method, the hold and sizing stages, the counters' adder, the scan
+stitch and the routed-database Vt stage.
 
 The patch
 =========
@@ -94,13 +95,94 @@ Route
        and 12 markers after iterations 0 to 6, then 12 for three more
        iterations; still running when this record was written
      - setup at SS on the placed ECO -147.8 ps before sizing and +6.7 ps
-       after it (estimates, 1.1's own worst path); not yet routed
+       after it (estimates, 1.1's own worst path); not landed, stopped
+       with the session
+   * - H (again)
+     - 2,737
+     - 3,020 s at 8 threads, 0 markers
+     - setup at SS -89.8 ps, at 36 endpoints, all but two in the
+       counters: see below
+   * - I
+     - 2,776 (1,174 changed, 1,602 released)
+     - 2,553 s, 0 markers
+     - counter flops kept by their counter, counter flops at ``SDFHx3``,
+       the new flops stitched in one stretch a chain, sizing margin
+       80 ps: setup -38.3 ps routed; 42 own gates to SLVT on the routed
+       database (``vt.tcl``) then +4.9 ps.  ``signoff run``: routing,
+       grid, electrical and rtl fail (below)
+   * - J
+     - (I with the fill's supplies connected, the gates' test enable
+       from the nearest existing gate, input ports read after their
+       buffers)
+     - see the table below
+     - see the table below
 
 Each route spends about five minutes on pin access for the whole block
 and then two to fourteen minutes an iteration, because every worker loads
 the held metal as special wires (about 986,000 shapes).  Routing only the
 changed nets works and holds every other wire, but it takes about 30
 minutes, not the few minutes that the method gave on a 17,000-cell block.
+
+Setup on the routed layout
+==========================
+
+H's placed estimate (+6.7 ps) came out at -89.8 ps once routed.  Three
+causes showed in the worst paths at SS::
+
+    11   21.1  115.5   66.2  339.1 ^ u_work_counters.u_skip_gate.u_icg/GCLK (ICGx2_ASAP7_75t_SL)
+     7   31.1  481.9  310.3  652.7 ^ u_work_counters.skips[12]$_SDFFE_PP0P_/QN (SDFHx1_ASAP7_75t_R)
+    16   39.2  611.9  333.7  618.6 ^ u_lane0.u_trilinear.t3_x_result[30]$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
+
+The lowest skip bit had started beside the lanes' flags, 58.7 um from its
+counter, so its gate drove 21 fF of clock wire (116 ps of slew) and its 11
+flops arrived 72 ps after the other gates' flops.  The scan stitch had put
+new flops after chained flops up to 152 um away, so a counter flop's output
+and an existing flop's output each carried a long scan wire: the lane
+multiplier's endpoint behind t3_x_result went from +152.3 to -6.6 ps, while the
+timing of the placed ECO read that net's parasitics from 1.1's SPEF and
+missed the new load.  Attempt I keeps every counter flop within 10 um of
+its counter's median place, stitches the new flops as one stretch a chain
+with a ``BUFx4f`` at the start of any link over 20 um (13 buffers, links of
+up to 159 um), sizes the counter flops to ``SDFHx3`` and asks the sizing
+for 80 ps of margin (counters' own paths +71.9 ps, estimates).  Routed,
+the worst path was -38.3 ps, all 14 failing endpoints in the counters.
+``vt.tcl`` then swapped 42 of the patch's gates to their SLVT twins on the
+routed database, which keeps every wire, and setup at SS came to +4.9 ps,
+on a path of 1.1's ray setup.
+
+Sign-off of attempt I
+=====================
+
+``signoff run signoff/rigaudon_vre-counters.toml`` on attempt I passed
+lock, rebuilt, size, structure, crossings, equiv, design, frozen,
+coverage, placement, parasitics, corners, LVS, bench, constrained,
+exceptions, clocks, sdc, power, macros and gatesim, and slack (the
+pending row for setup then had nothing under it).  It failed:
+
+* routing: 441 markers, 438 of them corner spacing and end-of-line rules
+  between a rerouted net and a held one (382 of those at nets released
+  for being near a new cell, most of which are spares).  The detailed
+  router had reported 0 markers, since it keeps these rules only in part
+  against the held wires that it sees as special metal.
+* grid: the fill's supply pins were on no net, since the route's session
+  from DEF had no global connection rules.
+* electrical: the six counter gates' test enables hung on the
+  unbuffered ``scan_en`` port net (402 ps of slew against 320), and
+  ``s_axi_bready`` reached a new gate with no input buffer between, both
+  because the patch took the synthesis's port nets.
+* rtl: 112 registers of the lanes' step units (``n1_carry``, ``n1_sum``,
+  ``n2_fraction_carry``) are unmatched, downstream of ``u_lane0.recip[0]``
+  and ``[32]`` (and lane 1's), for which the check finds no partner on
+  1.2's layout.  On the same layout against release 1.0's RTL it finds
+  the partner of ``recip[0]`` but not of ``recip[32]``; on 1.1's layout
+  it found both.  The lanes' logic is the same in both layouts, and equiv
+  (the layout against the patched synthesis) passes.  The cause is not
+  found.
+
+J fixes the first three in the stages: the route defines the supply
+connections before ``global_connect``, ``clock.tcl`` gives each counter
+gate the test enable of the nearest existing gate on the ``scan_en`` tree,
+and ``patch.tcl`` reads an input port after its input buffer.
 
 Timing
 ======

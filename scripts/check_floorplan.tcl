@@ -63,9 +63,17 @@ foreach inst [$block getInsts] {
     }
 }
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
-verdict [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
-    [format "utilization %.1f %% (cells %.0f um2, macros %.0f um2), target %.0f +- %.1f %%" [expr {100 * $utilization}] \
-        $cell_area $macro_area [expr {100 * $target_utilization}] [expr {100 * $utilization_tolerance}]]
+set utilization_line [format "utilization %.1f %% (cells %.0f um2, macros %.0f um2), target %.0f +- %.1f %%" \
+    [expr {100 * $utilization}] $cell_area $macro_area [expr {100 * $target_utilization}] [expr {100 * $utilization_tolerance}]]
+
+# The target is the floorplan's. A routed layout (CHECK_LAYOUT=final) carries the tree, the repair and the
+# ECOs' cells on top, and its floorplan target is held on the placed database and by check_targets.tcl on
+# the synthesized netlist.
+if {[info exists ::env(CHECK_LAYOUT)] && $::env(CHECK_LAYOUT) eq "final"} {
+    puts "NOTE: $utilization_line, not judged on a final layout"
+} else {
+    verdict [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] $utilization_line
+}
 set aspect [expr {$core_width / $core_height}]
 verdict [expr {abs($aspect - $target_aspect) <= $aspect_tolerance}] \
     [format "core %.2f x %.2f um, aspect %.3f, target %.1f" $core_width $core_height $aspect $target_aspect]

@@ -43,7 +43,8 @@ switch -- $fault {
         set count 0
         foreach inst [$block getInsts] {
             set master [$inst getMaster]
-            if {[$master isBlock] || [incr count] % 3} continue
+            # spares are dont_touch, and odb refuses them a new master
+            if {[$master isBlock] || [incr count] % 3 || [$inst isDoNotTouch]} continue
             set other [[ord::get_db] findMaster [regsub {_ASAP7_75t_[RLS]+$} [$master getName] _ASAP7_75t_SL]]
             if {$other ne "NULL"} { $inst swapMaster $other }
         }

@@ -74,12 +74,12 @@ min = 0.006
 figure = "setup_slack_ns"
 min = 0.0
 
-# R10's route takes 2,737 nets: the 1,167 that the patch, scan, clock, spares and hold cells change and
-# 1,570 held nets with M1 or M2 metal within two tracks of a new cell. Every other net gets its own wire
+# R10's route takes 2,776 nets: the 1,174 that the patch, scan, clock, spares and hold cells change and
+# 1,602 held nets with M1 or M2 metal within two tracks of a new cell. Every other net gets its own wire
 # back. The allowance of about 1% covers a rerun in which detailed placement moves a new cell differently.
 [[goal]]
 figure = "nets_rerouted"
-max = 2765
+max = 2804
 
 # hand-off views of release 1.2, which make counters-views rebuilds from the ECO's layout
 [[rebuilt]]

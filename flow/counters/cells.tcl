@@ -43,7 +43,7 @@ close $changed
 puts "changed nets: $count"
 
 set created [open $build_dir/new_cells.txt w]
-foreach inst [concat $new_cells $spares $clock_cells] { puts $created [$inst getName] }
+foreach inst [concat $new_cells $spares $clock_cells $scan_cells] { puts $created [$inst getName] }
 close $created
 
 set locked [open $build_dir/locked.txt w]

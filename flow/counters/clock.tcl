@@ -117,7 +117,25 @@ puts $record [format "gate delay %.1f ps (u_lane0.u_up_gate)" $gate_delay]
 
 set clock_cells {}
 
-# counters' gates
+# counters' gates, and the existing gates whose SE hangs on the scan_en tree
+set enable_nets {}
+set queue [list [[$block findBTerm scan_en] getNet]]
+while {[llength $queue]} {
+    set queue [lassign $queue net]
+    dict set enable_nets $net 1
+    foreach term [$net getITerms] {
+        if {[$term isInputSignal] && [regexp {^(BUF|HB)} [[[$term getInst] getMaster] getName]]} {
+            lappend queue [[[$term getInst] findITerm Y] getNet]
+        }
+    }
+}
+set patch_cells {}
+foreach cell $new_cells { dict set patch_cells $cell 1 }
+set existing_gates {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [dict exists $patch_cells $inst]} continue
+    if {[dict exists $enable_nets [[$inst findITerm SE] getNet]]} { lappend existing_gates $inst }
+}
 set gated {}
 foreach clock $clocks {
     if {[lindex $clock 0] eq "clock" && [lindex $clock 2] eq "gate"} {
@@ -128,7 +146,37 @@ set gate_master [[ord::get_db] findMaster $clock_gate_master]
 dict for {gate_name flops} $gated {
     set gate [find_inst $gate_name]
     set enable [[$gate findITerm ENA] getNet]
-    set test [[$gate findITerm SE] getNet]
+
+    # The test enable of the nearest existing gate. The synthesis ties SE to the scan_en port, and on that
+    # unbuffered net the six gates' SE pins saw 402 ps of slew at SS (R10 attempt I).
+    lassign [mean_point $flops] x y
+    set test ""
+    set nearest ""
+    foreach other $existing_gates {
+        lassign [centre $other] other_x other_y
+        set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+        if {$nearest eq "" || $distance < $nearest} {
+            set nearest $distance
+            set test [[$other findITerm SE] getNet]
+        }
+    }
+    if {$test eq ""} { error "clock: no existing clock gate for [$gate getName]" }
+    [$gate findITerm SE] disconnect
+    [$gate findITerm SE] connect $test
+    puts $record [format "gate %s takes SE from %s, %.1f um away" [$gate getName] [$test getName] [expr {$nearest / 1000.0}]]
+
+    # A counter's flops stay within counter_reach of their median place, so that no gate of the counter
+    # drives a long clock wire. In R10 attempt H one flop, started beside the lanes' flags, sat 50 um from
+    # the rest, and its gate's 11 sinks saw 116 ps of clock slew and arrived 72 ps after the other gates'.
+    set middle_x [lindex [lsort -integer [lmap flop $flops {lindex [$flop getLocation] 0}]] [expr {[llength $flops] / 2}]]
+    set middle_y [lindex [lsort -integer [lmap flop $flops {lindex [$flop getLocation] 1}]] [expr {[llength $flops] / 2}]]
+    foreach flop $flops {
+        lassign [$flop getLocation] flop_x flop_y
+        set distance [expr {(abs($flop_x - $middle_x) + abs($flop_y - $middle_y)) / 1000.0}]
+        if {$distance <= $counter_reach} continue
+        $flop setLocation $middle_x $middle_y
+        puts $record [format "moved %s %.1f um to its counter's median place" [$flop getName] $distance]
+    }
 
     # All gates of one counter hang on one free-running net, the nearest to the counter's flops within
     # 15 ps of the level arrival, so that a counter's own loop sees no skew between gates. With a net a

@@ -4,6 +4,25 @@ set cell_prefix eco12_
 set scan_flop SDFHx1_ASAP7_75t_R
 set port_buffer BUFx2_ASAP7_75t_R
 
+# Counter flops lie within this many um of their counter's median place, and are sized up before the
+# route: each drives its prefix tree, the read multiplexer and its own next state, and at x1 its output
+# slew reached 482 ps at SS on R10 attempt H's routed layout.
+set counter_reach 10.0
+set counter_flop SDFHx3_ASAP7_75t_R
+set counter_setup_margin 80
+
+# SLVT twins of the ECO's own gates on the routed layout: at most this many, until setup at SS has this
+# margin (ps).
+set counter_vt_limit 200
+set counter_vt_margin 5.0
+
+# A scan link longer than this many um gets a buffer beside its driver.
+set scan_link_reach 20.0
+set scan_link_buffer BUFx4f_ASAP7_75t_R
+
+# new loads that one scan enable net of the tree may take
+set scan_enable_share 10
+
 # Spares: 48 groups of ten on an 8 x 6 grid, about 1% of the block's cells. Each group has what a
 # metal-only fix most often needs: inverters and buffers to repair polarity and drive, NAND2, NOR2, AOI21
 # and OAI21 for small logic changes, XOR2 for a parity or compare bit (the library has no MUX2), and a

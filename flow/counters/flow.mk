@@ -67,10 +67,20 @@ $(COUNTERS_BUILD)/hold.def: $(call sum,$(COUNTERS_DIR)/hold.tcl $(COUNTERS_SHARE
 $(COUNTERS_BUILD)/routed.def: $(call sum,$(COUNTERS_DIR)/route.tcl $(COUNTERS_SHARED)) $(COUNTERS_BUILD)/hold.def
 	$(call counters_session,route,$(COUNTERS_DIR)/route.tcl,,$(FLOW_THREADS))
 
-$(COUNTERS_BUILD)/final.odb: $(call sum,$(COUNTERS_DIR)/finish.tcl $(COUNTERS_SHARED)) $(COUNTERS_BUILD)/routed.def
+$(COUNTERS_BUILD)/routed.odb: $(call sum,$(COUNTERS_DIR)/finish.tcl $(COUNTERS_SHARED)) $(COUNTERS_BUILD)/routed.def
 	$(call counters_session,finish,$(COUNTERS_DIR)/finish.tcl,,1)
 	CHECK_DB=$@ openroad -no_init -no_splash -exit $(COUNTERS_DIR)/check_read.tcl > $(COUNTERS_BUILD)/logs/check_read.log 2>&1 \
-	    || { tail -5 $(COUNTERS_BUILD)/logs/check_read.log; echo "counters: final.odb does not read back"; exit 1; }
+	    || { tail -5 $(COUNTERS_BUILD)/logs/check_read.log; echo "counters: routed.odb does not read back"; exit 1; }
+
+$(COUNTERS_BUILD)/routed.spef: $(call sum,$(FLOW_SCRIPTS)/eco_extract.tcl $(ECO_SHARED)) $(COUNTERS_BUILD)/routed.odb
+	$(call counters_session,routed_spef,$(FLOW_SCRIPTS)/eco_extract.tcl,ECO_STAGE=routed,1)
+
+# SLVT twins of the ECO's own gates on the routed paths that miss setup at SS
+$(COUNTERS_BUILD)/final.odb: $(call sum,$(COUNTERS_DIR)/vt.tcl $(COUNTERS_SHARED) constraints/func.sdc) \
+    $(COUNTERS_BUILD)/routed.odb $(COUNTERS_BUILD)/routed.spef
+	$(call counters_session,vt,$(COUNTERS_DIR)/vt.tcl,,1)
+	CHECK_DB=$@ openroad -no_init -no_splash -exit $(COUNTERS_DIR)/check_read.tcl > $(COUNTERS_BUILD)/logs/check_final.log 2>&1 \
+	    || { tail -5 $(COUNTERS_BUILD)/logs/check_final.log; echo "counters: final.odb does not read back"; exit 1; }
 
 $(COUNTERS_BUILD)/final.spef: $(call sum,$(FLOW_SCRIPTS)/eco_extract.tcl $(ECO_SHARED)) $(COUNTERS_BUILD)/final.odb
 	$(call counters_session,final_spef,$(FLOW_SCRIPTS)/eco_extract.tcl,ECO_STAGE=final,1)
@@ -132,7 +142,8 @@ counters-checks: counters-built-views
 	$(MAKE) -k counters-check-targets counters-check-targets-fault || status=1; \
 	$(COUNTERS_HANDOFF_MAKE) -k bank-table bank-table-fault views-fault view-hold-check view-hold-check-fault || status=1; \
 	SCAN_DB=$(COUNTERS_BUILD)/final.odb CHECKS_BUILD=$(CHECKS_BUILD)/counters $(MAKE) -k scan-shift scan-shift-fault || status=1; \
-	CHECK_DB=$(COUNTERS_BUILD)/final.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl || status=1; \
+	CHECK_DB=$(COUNTERS_BUILD)/final.odb CHECK_LAYOUT=final openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
+	    || status=1; \
 	exit $$status
 
 counters-signoff: counters-built-views

@@ -50,7 +50,16 @@ proc resolve {reference} {
         port {
             set term [$block findBTerm [lindex $reference 1]]
             if {$term eq "NULL"} { error "patch: no port [lindex $reference 1]" }
-            return [$term getNet]
+
+            # An input is read after its input buffer, as the rest of the block reads it.
+            set net [$term getNet]
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+                    return [[$inst findITerm Y] getNet]
+                }
+            }
+            return $net
         }
         tie0 - tie1 {
             incr tie_count

@@ -5,6 +5,17 @@ set record [open $report_dir/place.txt w]
 set placed_cells {}
 foreach cell [concat $new_cells $spares $clock_cells] { dict set placed_cells $cell 1 }
 
+# Buffers for scan.tcl's long links, two a chain, made before any cell is removed
+set scan_buffers {}
+for {set index 0} {$index < 2 * $scan_chains} {incr index} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_link_buffer] ${cell_prefix}scan_$index]
+    [$buffer findITerm Y] connect [odb::dbNet_create $block ${cell_prefix}scan_${index}_net]
+    $buffer setLocation {*}[[lindex $new_cells 0] getLocation]
+    $buffer setPlacementStatus PLACED
+    lappend scan_buffers $buffer
+    dict set placed_cells $buffer 1
+}
+
 # Dead gates: logic whose outputs reach nothing, swept until none is left. Registers, clock cells, macros
 # and the physical cells stay.
 set removed {}
@@ -14,7 +25,7 @@ while 1 {
         set master [$inst getMaster]
         if {[$master isFiller] || [$master getType] ne "CORE" || [$inst isDoNotTouch]} continue
         set name [$master getName]
-        if {[string match ${spare_prefix}* [$inst getName]]} continue
+        if {[string match ${spare_prefix}* [$inst getName]] || [lsearch -exact $scan_buffers $inst] >= 0} continue
         if {[string match *DFF* $name] || [string match SDF* $name] || [string match ICG* $name]
             || [string match TAPCELL* $name] || [string match clk* [$inst getName]]} continue
         set used 0

@@ -181,6 +181,9 @@ check_placement
 close $record
 puts [read [open $report_dir/route.txt]]
 
+# A session from DEF has no global connection rules, and without them the fill kept its supply pins open.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 write_def $build_dir/routed.def
 if {$markers || [llength $open]} { error "route: $markers markers, [llength $open] nets without wires" }

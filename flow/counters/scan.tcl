@@ -1,6 +1,6 @@
-# Scan of release 1.2's new registers (sourced by cells.tcl): each goes into the chain of its nearest chained flop, right after
-# that flop, with that flop's scan enable. The chains that take them are chosen so that the eight lengths
-# stay within one flop of each other.
+# Scan of release 1.2's new registers (sourced by cells.tcl): the new flops are cut into one stretch a chain,
+# sized so that the eight lengths stay within one flop of each other, and each stretch goes in after the
+# chain's nearest flop. Every new flop takes the scan enable of its nearest chained flop.
 source [file join [file dirname [info script]] .. scripts eco_procs.tcl]
 source [file join [file dirname [info script]] counters_settings.tcl]
 
@@ -64,30 +64,114 @@ set most [expr {($total + $scan_chains - 1) / $scan_chains}]
 set longer [expr {$total % $scan_chains == 0 ? $scan_chains : $total % $scan_chains}]
 puts $record "chains before: [join $lengths {, }]; [llength $new_flops] new flops, at most $most a chain"
 
-# Chains may grow to the longest length allowed; only as many may reach it as the total leaves room for.
+# Final lengths: the chains that are already longest reach the most, the rest one less.
+set order [lsort -integer -decreasing -indices $lengths]
+set takes [lrepeat $scan_chains 0]
+for {set rank 0} {$rank < $scan_chains} {incr rank} {
+    set chain [lindex $order $rank]
+    set take [expr {($rank < $longer ? $most : $most - 1) - [lindex $lengths $chain]}]
+    if {$take < 0} { error "scan: chain $chain is already longer than [expr {$rank < $longer ? $most : $most - 1}]" }
+    lset takes $chain $take
+}
+
+# The new flops in one path, each next the nearest of those left, from the westmost. Each chain takes
+# its share as one stretch of that path. Inserted one by one after the nearest chained flop, new flops went
+# up to 152 um from their neighbours in R10 attempt H, and each such link loaded a flop's functional
+# output with a long wire.
+set left [lsort -command {apply {{a b} {expr {[lindex [centre $a] 0] - [lindex [centre $b] 0]}}}} $new_flops]
+set path [list [lindex $left 0]]
+set left [lrange $left 1 end]
+while {[llength $left]} {
+    lassign [centre [lindex $path end]] x y
+    set best -1
+    set best_distance 0
+    for {set index 0} {$index < [llength $left]} {incr index} {
+        lassign [centre [lindex $left $index]] fx fy
+        set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+        if {$best < 0 || $distance < $best_distance} { set best $index; set best_distance $distance }
+    }
+    lappend path [lindex $left $best]
+    set left [lreplace $left $best $best]
+}
+
+# A link longer than scan_link_reach starts with a buffer beside its driver, so that a functional output
+# sees only the buffer's input. The buffers were made in place.tcl, before any cell was removed.
+proc link {driver_net load_term driver_inst} {
+    global scan_buffers scan_cells scan_link_reach record
+    lassign [centre $driver_inst] x y
+    lassign [centre [$load_term getInst]] load_x load_y
+    set distance [expr {(abs($load_x - $x) + abs($load_y - $y)) / 1000.0}]
+    if {$distance <= $scan_link_reach} {
+        $load_term connect $driver_net
+        return
+    }
+    set scan_buffers [lassign $scan_buffers buffer]
+    if {$buffer eq ""} { error "scan: no link buffer left" }
+    lappend scan_cells $buffer
+    [$buffer findITerm A] connect $driver_net
+    set net [[$buffer findITerm Y] getNet]
+    $load_term connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts $record [format "  buffer %s beside %s for %.1f um" [$buffer getName] [$driver_inst getName] $distance]
+}
+
+# The scan enable of the nearest chained flop whose enable net has taken fewer than scan_enable_share new
+# loads, whichever chain it is on.
+set enable_loads {}
+proc nearest_enable {inst} {
+    global chain_of enable_loads scan_enable_share
+    lassign [centre $inst] x y
+    set candidates {}
+    dict for {flop chain} $chain_of {
+        lassign [centre $flop] fx fy
+        lappend candidates [list [expr {abs($fx - $x) + abs($fy - $y)}] $flop]
+    }
+    foreach candidate [lsort -integer -index 0 $candidates] {
+        set net [[[lindex $candidate 1] findITerm SE] getNet]
+        set count [expr {[dict exists $enable_loads $net] ? [dict get $enable_loads $net] : 0}]
+        if {$count < $scan_enable_share} {
+            dict set enable_loads $net [incr count]
+            return $net
+        }
+    }
+    error "scan: no scan enable net for [$inst getName]"
+}
+
 set chain_of {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     foreach inst [lindex $chains $chain] { dict set chain_of $inst $chain }
 }
+set enables {}
+foreach inst $new_flops { dict set enables $inst [nearest_enable $inst] }
+
+set scan_cells {}
+set first 0
 set inserted 0
-foreach inst $new_flops {
-    lassign [centre $inst] x y
-    set at_most [expr {[llength [lsearch -all -exact [lmap n $lengths {expr {$n >= $most}}] 1]] >= $longer ? $most - 1 : $most}]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set take [lindex $takes $chain]
+    if {!$take} continue
+    set stretch [lrange $path $first [expr {$first + $take - 1}]]
+    incr first $take
+
+    # after the chain's flop nearest the stretch's first flop
+    lassign [centre [lindex $stretch 0]] x y
     set best ""
-    dict for {flop chain} $chain_of {
-        if {[lindex $lengths $chain] >= $at_most} continue
+    foreach flop [lindex $chains $chain] {
         lassign [centre $flop] fx fy
         set distance [expr {abs($fx - $x) + abs($fy - $y)}]
-        if {$best eq "" || $distance < [lindex $best 1]} { set best [list $flop $distance $chain] }
+        if {$best eq "" || $distance < [lindex $best 1]} { set best [list $flop $distance] }
     }
-    if {$best eq ""} { error "scan: no chain can take [$inst getName]" }
-    lassign $best flop distance chain
+    lassign $best flop distance
+    puts $record [format "chain %d: %d new flops after %s, %.1f um away" $chain $take [$flop getName] [expr {$distance / 1000.0}]]
 
-    # flop -> inst -> the link that followed flop
-    # the first pin of the link on the flop's output: a scan input, a buffer of the link or scan_out
+    # the first pin of the link after flop: a scan input, a buffer of the link or scan_out
     set out [[$flop findITerm QN] getNet]
     set moved ""
-    foreach term [$out getBTerms] { if {[string match scan_out* [$term getName]]} { set moved $term } }
+    set to_port 0
+    foreach term [$out getBTerms] {
+        if {[string match scan_out* [$term getName]]} { set moved $term; set to_port 1 }
+    }
     foreach term [$out getITerms] {
         if {![$term isInputSignal]} continue
         set master [[[$term getInst] getMaster] getName]
@@ -97,16 +181,40 @@ foreach inst $new_flops {
         }
     }
     if {$moved eq ""} { error "scan: no link after [$flop getName]" }
-    set new_out [[$inst findITerm QN] getNet]
     $moved disconnect
-    $moved connect $new_out
-    [$inst findITerm SI] connect $out
-    [$inst findITerm SE] connect [[$flop findITerm SE] getNet]
-    dict set chain_of $inst $chain
-    lset lengths $chain [expr {[lindex $lengths $chain] + 1}]
-    incr inserted
-    puts $record [format "%s into chain %d after %s, %.1f um" [$inst getName] $chain [$flop getName] [expr {$distance / 1000.0}]]
+
+    set driver $flop
+    foreach inst $stretch {
+        link [[$driver findITerm QN] getNet] [$inst findITerm SI] $driver
+        [$inst findITerm SE] connect [dict get $enables $inst]
+        puts $record "  [$inst getName]"
+        set driver $inst
+        incr inserted
+    }
+    if {$to_port} {
+        $moved connect [[$driver findITerm QN] getNet]
+    } else {
+        link [[$driver findITerm QN] getNet] $moved $driver
+    }
+    lset lengths $chain [expr {[lindex $lengths $chain] + $take}]
 }
+if {$inserted != [llength $new_flops]} { error "scan: $inserted of [llength $new_flops] new flops inserted" }
+
+# unused link buffers go; the used ones into free sites with every other cell held
+foreach buffer $scan_buffers {
+    set net [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+}
+set held {}
+foreach inst [$block getInsts] {
+    if {[lsearch -exact $scan_cells $inst] >= 0 || ![$inst isPlaced]} continue
+    dict set held $inst [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+}
+detailed_placement -max_displacement {40 20}
+dict for {inst placement} $held { $inst setPlacementStatus $placement }
+check_placement
 puts $record "chains after: [join $lengths {, }]"
 close $record
 puts [read [open $report_dir/scan.txt]]

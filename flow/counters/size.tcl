@@ -21,6 +21,20 @@ foreach clock [all_clocks] { if {![$clock is_virtual]} { set_propagated_clock $c
 sta::set_analysis_type_cmd on_chip_variation
 estimate_changed_nets $build_dir/start.spef
 
+# counter flops up a size, which repair_timing may not do since scan flops are dont_use
+set flop_master [[ord::get_db] findMaster $counter_flop]
+set flops_sized 0
+foreach inst [$block getInsts] {
+    if {[string match u_work_counters.* [$inst getName]] && [[$inst getMaster] getName] eq $scan_flop} {
+        $inst swapMaster $flop_master
+        incr flops_sized
+    }
+}
+if {$flops_sized != 64} { error "size: $flops_sized counter flops of $scan_flop, expected 64" }
+estimate_changed_nets $build_dir/start.spef
+puts $record [format "setup with %d counter flops at %s %.1f ps at SS (estimates)" $flops_sized $counter_flop \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+
 # new cells may change; registers, clock gates and spares may not
 set own {}
 set names [open $build_dir/new_cells.txt]
@@ -40,9 +54,20 @@ set_dont_touch $frozen
 puts $record [format "setup before %.1f ps at SS (estimates), %d cells dont_touch" \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [llength $frozen]]
 
+# worst setup slack at the counters' own flops
+proc counter_setup {} {
+    set path_end [lindex [find_timing_paths -path_delay max -to [get_pins -hierarchical u_work_counters.*/D] \
+        -group_path_count 1 -sort_by_slack] 0]
+    return [sta::time_sta_ui [$path_end slack]]
+}
+puts $record [format "counters' own setup %.1f ps at SS (estimates)" [counter_setup]]
+
+# The margin covers what the estimates miss: on R10 attempt H's routed layout the counters' paths came
+# out 70 to 100 ps worse than their placed estimates.
 set_dont_use $eco_dont_use
-repair_timing -setup -setup_margin 10 -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_vt_swap -skip_crit_vt_swap
-puts $record [format "setup after %.1f ps at SS (estimates)" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+repair_timing -setup -setup_margin $counter_setup_margin -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_vt_swap -skip_crit_vt_swap
+puts $record [format "setup after %.1f ps at SS (estimates), counters' own %.1f ps" \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [counter_setup]]
 
 # new cells into free sites, every other cell locked
 set added {}

@@ -265,7 +265,9 @@ source tree from `eco/counters` (RTL, model and bench patches applied to a copy)
 | sizing and buffering of the ECO's own cells at SS | `flow/counters/size.tcl` | `size.def`, `reports/size.txt` |
 | delay cells at the ECO's endpoints under 11 ps at FF | `flow/counters/hold.tcl` | `hold.def`, `reports/hold.txt` |
 | route of the changed nets, every other wire held | `flow/counters/route.tcl` | `routed.def`, `reports/route.txt` |
-| database from the DEF | `flow/counters/finish.tcl` | `final.odb` |
+| database from the DEF | `flow/counters/finish.tcl` | `routed.odb` |
+| extraction | `flow/scripts/eco_extract.tcl` | `routed.spef` |
+| SLVT twins of the ECO's own gates on paths that miss setup at SS | `flow/counters/vt.tcl` | `final.odb`, `reports/vt.txt` |
 | DEF, netlist, abstract, GDS; SS and FF timing and SPEF | `final.tcl`, `final_timing.tcl` | `final.gds`, `final_SS.spef`, `final_FF.spef` |
 | timing of 1.1 and 1.2, both modes, FF, TT and SS | `flow/counters/timing.tcl`, `timing_table.py` | `reports/timing_*` |
 
@@ -287,21 +289,34 @@ not read such a database back. The session therefore ends in `cells.def`, and th
 The clock follows the tree's leaf rule: at most 12 sinks within 25 um for each new gate or buffer. Each
 counter's gate is cloned into three groups of 10 or 11 flops, and all three hang on one free-running net of
 the `clk` tree, the nearest to the counter whose arrival keeps the flops level with the mean register
-arrival (285.6 ps at SS), so that a counter's own loop sees no skew between its gates. The 11 new read-data flops are port registers on
+arrival (285.6 ps at SS), so that a counter's own loop sees no skew between its gates. Before the flops are
+grouped, any counter flop more than 10 um from its counter's median place is moved there: in R10 attempt H
+the lowest skip bit started beside the lanes' flags, 50 um from the rest, and its gate's 11 sinks saw 116 ps
+of clock slew and arrived 72 ps after the other gates' flops. The 11 new read-data flops are port registers on
 `axi_clk`, so they get a buffer of their own beside the read data's leaf buffer, on the same input net, and
 arrive with the other read-data flops. `clear_counts` joins an `axi_clk` leaf that keeps 5 sinks.
 
-The 76 new flops join the chain of the nearest chained flop that may still grow, right after it and with its
-scan enable, so that the eight chains end at 1,124 or 1,123 flops. The spares are 48 groups on an 8 x 6 grid,
+The 76 new flops are put in one path, each next to the nearest of those left, and cut into one stretch a
+chain, sized so that the eight chains end at 1,124 or 1,123 flops. Each stretch goes in after its chain's
+flop nearest to the stretch, and a link longer than 20 um starts with a `BUFx4f` beside its driver. Each new
+flop takes the scan enable net of its nearest chained flop, at most ten new loads a net. Inserted one by one
+after the nearest flop of a chain that could still grow (attempts A to H), new flops went up to 152 um from
+their neighbours. Each such link hung a long wire on a functional output, both the old flop's and the
+counter flop's, and it took setup from a lane's multiplier path (-6.6 ps, from +152 ps) and from the
+counters themselves. The spares are 48 groups on an 8 x 6 grid,
 528 cells with their ties (about 1% of the block): two INVx2 and two BUFx2 for polarity and drive, NAND2,
 NOR2, AOI21 and OAI21 for small logic changes, an XOR2 (the library has no MUX2) and a scan flop for a state
 bit. Their inputs are tied low by the group's own tie cell, their outputs stay open, they are `dont_touch`
 and named `spare_`, and they are on no chain and no clock. The scan checks count them apart by that prefix.
 
-`size.tcl` reads `cells.def` at SS, makes every cell of release 1.1 and every new register, gate and spare
-`dont_touch`, and lets `repair_timing` size the patch's gates and buffer their nets, without buffer removal
-(which would remove cells before others are created). The copied gates come from a synthesis whose wires
-were guesses, and the counters' own loop missed setup by 168.6 ps on the placed ECO without it.
+`size.tcl` reads `cells.def` at SS. It first swaps the 64 counter flops to `SDFHx3`, since each drives its
+prefix tree, the read multiplexer and its own next state, and at x1 the output slew reached 482 ps on
+attempt H's routed layout. It then makes every cell of release 1.1 and every new register, gate and spare
+`dont_touch`, and lets `repair_timing` size the patch's gates with a setup margin of 80 ps, without
+buffering (which stops on the first net with a `dont_touch` load) or buffer removal (which would remove cells
+before others are created). The margin covers what the placed estimates miss: on attempt H the counters'
+paths routed 70 to 100 ps worse than estimated, partly because the parasitics of 1.1's nets come from 1.1's
+SPEF even where the ECO added a load.
 
 The 11 new read-data flops hang on a buffer one level above their leaf, level with the other read-data
 flops, while the read multiplexer's short paths from the AXI4-Lite registers reach them unbuffered: on the
