@@ -403,6 +403,26 @@ pins on the south edge.
 ``test_mode`` opens the divider's gate, so the AXI4-Lite registers shift on
 ``clk`` like the rest.  Both controls must be 0 in functional mode.
 
+In release 1.2 the 76 new flops join the chains as one stretch a chain,
+so the chains hold 1,124 (chains 0 to 4) and 1,123 flops (chains 5 to 7),
+8,989 in all, and a flush takes 2,312 cycles at 10 ns (R10, attempt J).
+The 48 spare flops are on no chain.
+
+
+Spare cells (release 1.2)
+=========================
+
+Release 1.2 leaves 528 spare cells in the layout for a later metal-only
+fix, about 1% of the block's cells.  They stand in 48 groups on an 8 x 6
+grid over the core, among the logic, about 35 um apart, so that any gate
+of the block has a group within about 35 um.  Each group has two ``INVx2`` and two ``BUFx2``
+for polarity and drive, a ``NAND2x1``, a ``NOR2x1``, an ``AOI21x1`` and an
+``OAI21x1`` for small logic changes, an ``XOR2x2`` for a parity or compare
+bit (the library has no two-input multiplexer), a ``SDFHx1`` for a state
+bit and a ``TIELOx1`` that ties every input low.  Their outputs are open,
+they are ``dont_touch``, and every name starts with ``spare_``.  A spare
+flop needs a clock from the nearest leaf of the tree when it is used.
+
 
 Work counters for the driver (release 1.2)
 ==========================================

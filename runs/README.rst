@@ -166,15 +166,17 @@ use propagated clocks.
      - 8,430
      - ``r9_release.rst``
    * - R10
-     - 2a4dbaf to addb9e1, on R9's release 1.1 layout
-     - release 1.2 ECO: patch, spares, clock, scan, hold cells, route of
-       the changed nets (attempts A to F)
-     - -604.6 (E, counters' increment)
-     - not read
-     - +31.4 at SS, -1.2 at FF (E)
+     - 2a4dbaf to 94d3e88 and the commit after it, on R9's release 1.1
+       layout
+     - release 1.2 ECO: patch, spares, clock, scan, sizing, hold cells,
+       route of the changed nets, SLVT twins on the routed database
+       (attempts A to K); ``signoff run`` on J
+     - +6.2 (J, signoff; E: -604.6, I before ``vt.tcl``: -38.3)
      - 0
-     - 0 markers (C, E)
-     - not read
+     - +8.5 at FF, +17.9 at TT, +34.2 at SS (J, signoff)
+     - 0
+     - 0 router markers; signoff: 439 routing and 173 DRC markers (J)
+     - 8,577.6
      - ``r10_counters_eco.rst``
 
 The whole sign-off run of R5 is recorded in ``signoff.csv`` (``signoff run

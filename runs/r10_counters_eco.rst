@@ -201,7 +201,8 @@ at the 261 gate outputs instead made a session run past 20 minutes, and
 with ``test_mode`` held at 1 the timer traced no source latency to
 ``axi_clk`` (the AXI4-Lite side came out 130 ps early).
 
-Release 1.1 (start) against attempt E (final), ps:
+Release 1.1 (start) against attempt J (final), from ``flow/counters/timing.tcl``
+on extracted parasitics, ps:
 
 .. list-table::
    :header-rows: 1
@@ -211,57 +212,161 @@ Release 1.1 (start) against attempt E (final), ps:
      - Setup WNS
      - Hold WNS
      - Hold under 6 ps
+     - Hold from registers
      - Latest ``clk`` sink
      - Latest ``axi_clk`` sink
    * - func
      - SS
-     - +6.7 / -604.6
-     - +34.4 / +31.4
+     - +6.7 / +6.2
+     - +34.4 / +34.2
      - 0 / 0
-     - 348.7 / 349.2
-     - 357.3 / 369.5
+     - +34.4 / +34.2
+     - 348.7 / 349.0
+     - 357.3 / 365.9
    * - func
      - TT
-     - +145.5 / -112.0
-     - +20.5 / +17.1
+     - +145.5 / +145.5
+     - +20.5 / +17.9
      - 0 / 0
-     - 279.8 / 280.3
-     - 285.3 / 296.2
+     - +20.5 / +20.3
+     - 279.8 / 280.1
+     - 285.3 / 291.9
    * - func
      - FF
-     - +202.5 / +168.5
-     - +9.6 / -1.2
-     - 0 / 1
-     - 245.0 / 245.5
-     - 250.2 / 259.8
+     - +202.5 / +204.1
+     - +9.6 / +8.5
+     - 0 / 0
+     - +9.6 / +9.4
+     - 245.0 / 245.3
+     - 250.2 / 254.3
+   * - shift
+     - SS
+     - +786.1 / +781.7
+     - +34.4 / +34.2
+     - 0 / 0
+     - +34.4 / +34.2
+     - 348.7 / 349.0
+     - 357.3 / 365.9
+   * - shift
+     - TT
+     - +833.1 / +829.0
+     - +12.1 / +12.2
+     - 0 / 0
+     - +20.5 / +20.3
+     - 279.8 / 280.1
+     - 285.3 / 291.9
    * - shift
      - FF
-     - +858.6 / +856.5
-     - -4.0 / -2.7 (registers +9.6 / -1.2)
-     - 84 / 75
-     - 245.0 / 245.5
-     - 250.2 / 259.8
+     - +858.6 / +855.2
+     - -4.0 / -3.5 (registers +9.6 / +9.4)
+     - 84 / 81
+     - +9.6 / +9.4
+     - 245.0 / 245.3
+     - 250.2 / 254.3
 
-The ``clk`` sinks stay under 350 ps (349.2 ps), and the ``axi_clk`` sinks
-under their 420 ps.  E's hold miss at FF (-1.2 ps) is the scan input of
-an existing flop that follows a new flop in its chain, which the hold
-stage did not count as its own; it now counts every pin on a changed net.
+``signoff`` on attempt J gives the same setup and hold in both modes
+(setup +6.2 ps at SS, hold +8.5 ps at FF, +17.9 at TT, +34.2 at SS).  The
+ECO spends 0.5 ps of 1.1's +6.7 ps of setup (the worst path is now one of
+1.1's own, in the ray setup) and 1.1 ps of its +9.6 ps of hold at FF.  The
+shift session's all-endpoint hold at FF stays at the 81 to 84 paths from
+``scan_in`` that the SDC budgets from the mean arrival; from registers it
+agrees with ``signoff``.
+
+Before and after, from ``signoff`` (R9's record for 1.1, attempt J for
+1.2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1
+     - 1.2 (J)
+   * - setup WNS at SS, func / shift (ps)
+     - +6.7 / +786.1
+     - +6.2 / +781.7
+   * - hold WNS at FF, TT, SS (ps), both modes
+     - +9.6, +20.5, +34.4
+     - +8.5, +17.9, +34.2
+   * - endpoints under 6 ps of hold at FF
+     - 0
+     - 0
+   * - placed cells
+     - 57,793
+     - 59,061 (1,417 added, 155 removed)
+   * - cell area (um2)
+     - 8,429.9
+     - 8,577.6
+   * - nets rerouted (frozen check)
+     - 22,767 (1.1 against 1.0)
+     - 2,759 (of 2,783 routed)
+   * - router markers, detailed route time
+     - 0, 4,478 s
+     - 0, 2,725 s (signoff: 439 markers, see above)
+   * - latest ``clk`` sink at SS (ps)
+     - 348.7
+     - 349.0
+   * - port-register skew (ps)
+     - 25.6
+     - 25.8
+   * - clock-pin slew (ps)
+     - 44.0
+     - 52.2
+   * - power at TT (mW)
+     - 84.71
+     - 84.81
+   * - IR drop (%)
+     - 1.50
+     - 1.50
+
+Sign-off of attempt J
+=====================
+
+``signoff run`` on J passed 25 groups: the frozen table (1,417 cells
+added, 155 removed, none moved or resized, 2,759 nets rerouted against a
+goal of 2,804), grid, electrical, slack, clocks, IR drop, power, LVS,
+gate simulation, bench, coverage (100%), mutants (28 of 30 as in ``make
+test``), equiv and the rest.  It failed routing (439 markers, every one
+between a rerouted and a held net, 374 of them at nets released for lying
+near a new cell) and DRC (173 corner-to-corner and M4 spacing markers in
+the deck's sampled windows, the same cause), and rtl as on I.  With the
+four merged reciprocal bits listed under ``[[retimed]]``, as the check's
+help gives for registers that synthesis moved, rtl passes, with 119
+compare points resting on 20,000 random cycles, 13 of which never changed
+in those cycles.
+
+Attempt K, a second round of the route on J's layout
+(``flow/counters/route_clean.tcl``), found 1,169 markers with the router's
+own DRC check in 273 s, 523 of them at a rerouted net, and took both nets
+of each, 636 nets, off again with every other wire held.  The detailed
+route stopped nine minutes in::
+
+    [ERROR DRT-1231] Pin u_lane1.u_context_file.g_context\[1\].tag_value\[11\]$_DFF_P_/SE does not have access point
+
+the same stop that ended release 1.1's incremental routes, here on a
+scan-enable net that the round had released.  It is not in the make chain.
+
+The project's own checks on J's layout pass: targets with their four
+faults (SLVT 3.42%, latest ``clk`` sink 349.0 ps, bank access +86.8 ps),
+the bank table with its faults, the views' faults and the FF view's hold
+check with its fault, the scan shift through all eight chains (1,124 and
+1,123 flops, 48 spare flops apart) with its fault, and the floorplan check
+(19 passed; utilization is not judged on a final layout).
 
 Open after R10
 ==============
 
-* Setup at SS on a routed 1.2 layout.  The best routed figure is E's
-  -604.6 ps, with an adder that has since been replaced twice.  H's placed
-  ECO meets it on estimates (+6.7 ps, which is 1.1's own worst path),
-  after all gates of a counter moved to one tree net (-147.8 ps) and
-  ``size.tcl`` resized 17 of the patch's gates.  ``repair_timing`` can
-  only resize there: buffering stops with RSZ-3006 on the first net with a
-  dont_touch load.  H's route was still running at this record.
-* The route of only the changed nets takes about 30 minutes, and H's
-  2,737 nets converge more slowly (1,353 markers after three iterations,
-  against 268 for B's 2,238, and 12 left after nine).
-* The counters' gates were hung for the mean register arrival (285.6 ps),
-  which puts them up to 50 ps before the lanes' UP registers that launch
-  the flags.
-* Release 1.2 has not had a whole ``signoff run`` or its own checks on a
-  layout, and ``make signoff`` has not yet built it.
+* Routing and DRC on 1.2's layout: 439 router markers and 173 deck
+  markers, all where a rerouted wire meets a held one.  Next to try: route
+  a second round without releasing the scan-enable tree's nets, or place
+  the spares only on sites that no held M1 or M2 wire crosses, so that
+  fewer held nets are released (374 of the 439 markers are at released
+  nets).  Listed in ``signoff/pending``.
+* The route of only the changed nets takes 42 to 51 minutes at 8 threads,
+  not minutes.  Listed in ``signoff/pending`` as an own row.
+* rtl passes only with the four merged reciprocal bits under
+  ``[[retimed]]``; why the check pairs them on 1.1's layout and not on
+  1.2's is not known, and 13 of the 119 points behind them never changed
+  in the random cycles.
+* R10 is a development build: its stages were run by hand with the
+  committed scripts, in one build folder.  No clean-checkout ``make
+  signoff`` has built the three releases in one chain yet.

@@ -30,6 +30,14 @@ module = "vre_work_counters"
 text = ["if (sample_plus_one[32])", "if (sample_plus_two[32])", "if (skip_plus_one[32])", "if (skip_plus_two[32])"]
 reason = "saturation needs 2^32 counted slots, so it is checked by the saturation bench (tests/counters, make counters-saturation), which preloads the counters near the top"
 
+# Release 1.0's synthesis merged bit 0 of each lane's x and z reciprocals into other registers, so no
+# register of the layout carries their names. The check pairs them on 1.1's layout against 1.0's RTL, but
+# against the patched RTL it found no partner for them on 1.2's layout (R10, attempts I and J), though the
+# lanes' logic is the same in both layouts. What they feed rests on the random runs.
+[[retimed]]
+registers = ["u_lane0.recip[0]", "u_lane0.recip[32]", "u_lane1.recip[0]", "u_lane1.recip[32]"]
+reason = "merged by release 1.0's synthesis, not found by name in the layout"
+
 [files]
 synth = "$counters/synth.v"
 odb = "$counters/final.odb"

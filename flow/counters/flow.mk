@@ -110,6 +110,7 @@ $(COUNTERS_BUILD)/reports/final_%_summary.txt: $(call sum,$(FLOW_SCRIPTS)/final_
 # the ECO's cells and spares
 $(COUNTERS_BUILD)/reports/counters_final.png: $(call sum,$(COUNTERS_DIR)/picture.tcl $(COUNTERS_SHARED)) $(COUNTERS_BUILD)/final.odb
 	$(call counters_session,picture,-gui $(COUNTERS_DIR)/picture.tcl,QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$$USER,1)
+	@test -s $@ || { tail -5 $(COUNTERS_BUILD)/logs/picture.log; echo "counters: no picture written"; exit 1; }
 
 counters-eco: $(COUNTERS_BUILD)/final.gds $(COUNTERS_BUILD)/reports/final_ss_summary.txt \
     $(COUNTERS_BUILD)/reports/final_ff_summary.txt $(COUNTERS_BUILD)/reports/counters_final.png

@@ -1,4 +1,4 @@
-# Picture of release 1.2's new cells (red) and spares (yellow) in the placement of its final layout
+# Picture of release 1.2's new cells (green) and spares (cyan) in the placement of its final layout
 # (reports/counters_final.png). Highlights are drawn only with the GUI up, so this runs as 'openroad -gui'
 # and must end in exit, also on an error, or the session would wait for input.
 if {[catch {
@@ -26,8 +26,12 @@ if {[catch {
     foreach {control visible} {"Nets/*" false "Instances/Physical/*" false "Misc/Scale bar" true} {
         lappend options -display_option [list $control $visible]
     }
+    # Without an area the image came out empty and was not written (GUI-0078).
+    set core [$block getCoreArea]
+    set units [$block getDbUnitsPerMicron]
+    set area [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] { expr {double($value) / $units} }]
     file mkdir [file dirname $picture]
-    save_image -width 640 {*}$options $picture.tmp.png
+    save_image -area $area -width 640 {*}$options $picture.tmp.png
     file rename -force $picture.tmp.png $picture
     puts "counters picture: $count cells highlighted in $picture"
 } message]} {

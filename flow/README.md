@@ -336,7 +336,17 @@ new cell, 1,386 of them, so it routes 2,238 nets in all. Fill is taken out befor
 antenna repair runs while the held wires are still special. In R10 it reached 0 markers in 1,694 to 1,826 s
 at 8 threads and about 21 GB: pin access for the whole block takes about five minutes, and each iteration
 two to fourteen, since every worker loads the held metal (about 986,000 special shapes). That is half of
-1.1's full reroute, but not the few minutes asked (`runs/r10_counters_eco.rst`).
+1.1's full reroute, but not the few minutes asked (`runs/r10_counters_eco.rst`). Attempt J routed 2,783
+nets (1,174 changed, 1,609 released) to 0 markers in 2,725 s. The router keeps corner spacing and
+end-of-line rules against the held metal only in part: `signoff` found 441 such markers on attempt I's
+layout, 438 of them between a rerouted and a held wire, where the router had reported none.
+`route_clean.tcl` runs the router's own DRC check on the whole die and routes both nets of every such
+marker again, with the rest held.
+
+`vt.tcl` closes what the route leaves of setup on the routed database: it swaps the patch's own gates on
+the worst path at SS to their SLVT twins, which keep footprint and pins, until setup has 5 ps or no own
+gate is left on the path. Attempt I went from -38.3 to +4.9 ps with 42 gates, J from -34.1 to +6.2 ps
+with 33.
 
 ## Final views
 
