@@ -321,7 +321,12 @@ Before and after, from ``signoff`` (R9's record for 1.1, attempt J for
 Sign-off of attempt J
 =====================
 
-``signoff run`` on J passed 25 groups: the frozen table (1,417 cells
+The last ``signoff run --record`` on J, at 89ebf05 with the
+``[[retimed]]`` entry and the pending rows below, ended in::
+
+    SIGNOFF OPEN rigaudon_vre-counters (not signed off): 28 passed; open: routing, drc; not applicable: antenna, levels, faults, record
+
+and wrote 1.2's rows into ``runs/signoff.csv``.  The first run on J passed 25 groups: the frozen table (1,417 cells
 added, 155 removed, none moved or resized, 2,759 nets rerouted against a
 goal of 2,804), grid, electrical, slack, clocks, IR drop, power, LVS,
 gate simulation, bench, coverage (100%), mutants (28 of 30 as in ``make
@@ -356,11 +361,13 @@ Open after R10
 ==============
 
 * Routing and DRC on 1.2's layout: 439 router markers and 173 deck
-  markers, all where a rerouted wire meets a held one.  Next to try: route
-  a second round without releasing the scan-enable tree's nets, or place
-  the spares only on sites that no held M1 or M2 wire crosses, so that
-  fewer held nets are released (374 of the 439 markers are at released
-  nets).  Listed in ``signoff/pending``.
+  markers, all where a rerouted wire meets a held one.  Next to try: a
+  second round that reroutes only the rerouted side of each marker, with
+  a routing obstruction over the marker on its layer so that the router
+  keeps away from the held wire, or spares placed only on sites that no
+  held M1 or M2 wire crosses, so that fewer held nets are released (374
+  of the 439 markers are at released nets).  Listed in
+  ``signoff/pending``.
 * The route of only the changed nets takes 42 to 51 minutes at 8 threads,
   not minutes.  Listed in ``signoff/pending`` as an own row.
 * rtl passes only with the four merged reciprocal bits under

@@ -14,6 +14,21 @@ rigaudon_vre,setup_slack_ns,0.008391
 rigaudon_vre,synth_cells,50863
 rigaudon_vre,timed_endpoints,41387
 rigaudon_vre,wire_length_um,437910
+rigaudon_vre-counters,bench_cycles,17749
+rigaudon_vre-counters,bench_samples_per_cycle,1.99
+rigaudon_vre-counters,cell_area_um2,8577.59
+rigaudon_vre-counters,core_area_um2,57485.1
+rigaudon_vre-counters,die_area_um2,59604
+rigaudon_vre-counters,excepted_endpoints,20
+rigaudon_vre-counters,exceptions,8
+rigaudon_vre-counters,hold_slack_ns,0.008474
+rigaudon_vre-counters,max_delays_ns,0.938
+rigaudon_vre-counters,period_ns,0.938
+rigaudon_vre-counters,power_mw,84.8085
+rigaudon_vre-counters,setup_slack_ns,0.006184
+rigaudon_vre-counters,synth_cells,51613
+rigaudon_vre-counters,timed_endpoints,41715
+rigaudon_vre-counters,wire_length_um,452310
 rigaudon_vre-eco,bench_cycles,17749
 rigaudon_vre-eco,bench_samples_per_cycle,1.99
 rigaudon_vre-eco,cell_area_um2,8429.91
