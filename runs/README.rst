@@ -170,7 +170,7 @@ use propagated clocks.
        layout
      - release 1.2 ECO: patch, spares, clock, scan, sizing, hold cells,
        route of the changed nets, SLVT twins on the routed database
-       (attempts A to K); ``signoff run`` on J
+       (attempts A to L); ``signoff run`` on J
      - +6.2 (J, signoff; E: -604.6, I before ``vt.tcl``: -38.3)
      - 0
      - +8.5 at FF, +17.9 at TT, +34.2 at SS (J, signoff)

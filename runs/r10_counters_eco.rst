@@ -7,7 +7,7 @@ the final layout of release 1.1 that R9 built (``runs/r9_release.rst``).
 Its stages were run one by one, with the commands of
 ``flow/counters/flow.mk``, in a build folder of their own, at commits
 2a4dbaf to the commit after addb9e1.  It is not a clean-checkout run, and ``make signoff``
-has not yet built release 1.2 end to end.  Attempts A to J decided
+has not yet built release 1.2 end to end.  Attempts A to L decided
 the route method, the hold and sizing stages, the counters' adder, the scan
 stitch and the routed-database Vt stage.
 
@@ -111,11 +111,20 @@ Route
        database (``vt.tcl``) then +4.9 ps.  ``signoff run``: routing,
        grid, electrical and rtl fail (below)
    * - J
-     - (I with the fill's supplies connected, the gates' test enable
+     - 2,783 (I with the fill's supplies connected, the gates' test enable
        from the nearest existing gate, input ports read after their
        buffers)
-     - see the table below
-     - see the table below
+     - 2,725 s, 0 markers
+     - setup -34.1 ps routed, +6.2 ps after 33 SLVT swaps; ``signoff``
+       opens only routing and DRC (439 and 173 markers)
+   * - K
+     - 636 (both nets of the 523 router DRC markers at a rerouted net)
+     - stopped on DRT-1231 after 9 minutes
+     - second round on J's layout, not used
+   * - L
+     - 268 (the rerouted net of each of those markers), 523 obstructions
+     - stopped on DRT-1231 at the same pin after 19.5 minutes
+     - not used
 
 Each route spends about five minutes on pin access for the whole block
 and then two to fourteen minutes an iteration, because every worker loads
@@ -348,7 +357,16 @@ route stopped nine minutes in::
     [ERROR DRT-1231] Pin u_lane1.u_context_file.g_context\[1\].tag_value\[11\]$_DFF_P_/SE does not have access point
 
 the same stop that ended release 1.1's incremental routes, here on a
-scan-enable net that the round had released.  It is not in the make chain.
+scan-enable net that the round had released.  Attempt L kept the held
+side of each marker held, routed only the 268 rerouted nets of the 523
+markers again and put a routing obstruction 0.05 um around each marker on
+its layer.  It stopped at the same pin after 19.5 minutes (check 255 s):
+that scan-enable net is one of the ECO's own (the new flops take their
+enable from it), and in a second round the held nets that the first round
+had released around its pins block them again.  The next round should
+release, as the first does, the held nets with M1 or M2 metal beside the
+pins of every net that it routes.  ``route_clean.tcl`` (L's version) is
+not in the make chain.
 
 The project's own checks on J's layout pass: targets with their four
 faults (SLVT 3.42%, latest ``clk`` sink 349.0 ps, bank access +86.8 ps),

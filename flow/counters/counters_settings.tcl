@@ -20,6 +20,9 @@ set counter_vt_margin 5.0
 set scan_link_reach 20.0
 set scan_link_buffer BUFx4f_ASAP7_75t_R
 
+# Keep-out (um) around each marker of route_clean.tcl, on the marker's layer
+set clean_keep_out 0.05
+
 # new loads that one scan enable net of the tree may take
 set scan_enable_share 10
 

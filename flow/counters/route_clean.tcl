@@ -1,10 +1,12 @@
-# Second round of release 1.2's route: every net that the router's DRC check finds in a marker with a
-# rerouted net is routed again, both sides, with every other wire held as in route.tcl
+# Second round of release 1.2's route: the rerouted net of every marker that the router's DRC check finds
+# against a held wire is routed again, with an obstruction over the marker on its layer
 #
 # The router keeps its spacing rules against the held wires only in part: on R10 attempt I's layout,
 # signoff found 441 corner-spacing and end-of-line markers, 438 of them between a rerouted net and a held
-# one, where the router had reported none. Routed again as ordinary nets, both sides see each other.
-# Reads routed.def, writes clean.def.
+# one, where the router had reported none. Routing both nets of each marker again (attempt K) stopped on
+# DRT-1231 at a held net's pin, so the held side stays, and the obstruction keeps the rerouted wire away
+# from the spot. Reads routed.def, writes clean.def. Not in the make chain: on attempt J's layout this
+# round too stopped on DRT-1231 (R10 attempt L).
 source [file join [file dirname [info script]] .. scripts eco_procs.tcl]
 source [file join [file dirname [info script]] counters_settings.tcl]
 
@@ -31,7 +33,10 @@ proc drc_markers {report} {
         set type [string trim [lindex [split $chunk \n] 0]]
         set nets {}
         foreach {match name} [regexp -all -inline {net:(\S+)} $chunk] { lappend nets $name }
-        lappend markers [list $type $nets]
+        set box {}
+        regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $chunk match x1 y1 x2 y2 layer
+        if {[info exists layer]} { set box [list $x1 $y1 $x2 $y2 $layer]; unset layer }
+        lappend markers [list $type $nets $box]
     }
     return [list $markers [expr {[clock seconds] - $start}]]
 }
@@ -39,19 +44,30 @@ proc drc_markers {report} {
 lassign [drc_markers $report_dir/route_clean_before.rpt] markers seconds
 set changed {}
 set counted 0
+set obstructions {}
+set units [$block getDbUnitsPerMicron]
+set keep_out [expr {round($clean_keep_out * $units)}]
 foreach marker $markers {
-    lassign $marker type nets
+    lassign $marker type nets box
     set touched 0
     foreach name $nets { if {[dict exists $rerouted $name]} { set touched 1 } }
     if {!$touched} continue
     incr counted
     foreach name $nets {
+        if {![dict exists $rerouted $name]} continue
         set net [$block findNet $name]
         if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
         dict set changed $name $net
     }
+    if {![llength $box]} continue
+    lassign $box x1 y1 x2 y2 layer_name
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    if {$layer eq "NULL" || $layer_name eq "M1"} continue
+    lappend obstructions [odb::dbObstruction_create $block $layer \
+        [expr {round($x1 * $units) - $keep_out}] [expr {round($y1 * $units) - $keep_out}] \
+        [expr {round($x2 * $units) + $keep_out}] [expr {round($y2 * $units) + $keep_out}]]
 }
-puts $record "check before: [llength $markers] markers in $seconds s, $counted with a rerouted net, [dict size $changed] nets to route again"
+puts $record "check before: [llength $markers] markers in $seconds s, $counted with a rerouted net, [dict size $changed] rerouted nets to route again, [llength $obstructions] obstructions"
 flush $record
 
 # nets to route lose their wires; every other wired net is held as special metal
@@ -102,6 +118,7 @@ dict for {name entry} $held {
     $net clearSpecial
     $wire attach $net
 }
+foreach obstruction $obstructions { odb::dbObstruction_destroy $obstruction }
 
 lassign [drc_markers $report_dir/route_clean_after.rpt] markers seconds
 set counted 0

@@ -340,8 +340,10 @@ two to fourteen, since every worker loads the held metal (about 986,000 special 
 nets (1,174 changed, 1,609 released) to 0 markers in 2,725 s. The router keeps corner spacing and
 end-of-line rules against the held metal only in part: `signoff` found 441 such markers on attempt I's
 layout, 438 of them between a rerouted and a held wire, where the router had reported none.
-`route_clean.tcl` runs the router's own DRC check on the whole die and routes both nets of every such
-marker again, with the rest held.
+`route_clean.tcl` runs the router's own DRC check on the whole die (about 4.5 minutes) and routes the
+rerouted net of every such marker again, with an obstruction over the marker and the rest held. It is not in
+the make chain: both of its versions stopped on DRT-1231 at a pin of the ECO's own scan-enable net, whose
+neighbours the first round had released (R10 attempts K and L).
 
 `vt.tcl` closes what the route leaves of setup on the routed database: it swaps the patch's own gates on
 the worst path at SS to their SLVT twins, which keep footprint and pins, until setup has 5 ps or no own
