@@ -27,7 +27,9 @@
     "rtl/vre_step_unit.sv",
     "rtl/vre_sync.sv",
     "rtl/vre_trilinear.sv",
-    "rtl/vre_voxel_bank.sv"
+    "rtl/vre_voxel_bank.sv",
+    "rtl/vre_increment.sv",
+    "rtl/vre_work_counters.sv"
   ],
   "inc": [],
   "clocks": [
@@ -67,11 +69,12 @@
       "+test=skips",
       "+test=review",
       "+test=resets +seed=3",
-      "+test=axi",
-      "+test=config",
+      "+test=axi,axi_reset_core",
+      "+test=config,copy_commit",
       "+test=commit_reset +verilator+rand+reset+2 +verilator+seed+3",
       "+test=commit_reset +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=config +seed=7 +verilator+rand+reset+2 +verilator+seed+7"
+      "+test=config +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=counters"
     ],
     "timescale": "1ns/1ps"
   },

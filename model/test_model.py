@@ -62,6 +62,57 @@ def apron_errors(chunk):
     return errors
 
 
+def box_volume(rng):
+    """Flat boxes in empty space, where a sample can equal a node's maximum."""
+    voxels = model.empty_volume()
+    for _ in range(10):
+        low = [rng.randint(0, 27) for _ in range(3)]
+        size = [rng.randint(2, 8) for _ in range(3)]
+        value = rng.choice((90, 180))
+        for x in range(low[0], min(low[0] + size[0], 32)):
+            for y in range(low[1], min(low[1] + size[1], 32)):
+                for z in range(low[2], min(low[2] + size[2], 32)):
+                    voxels[x][y][z] = value
+    return voxels
+
+
+def timings(chunk, config, setup, limit):
+    """(samples, skips, result) of every lag sequence, or None past `limit` slots.
+
+    At each slot the node test reads the incoming max and every sample but
+    those of the last 0, 1 or 2 slots, each choice followed on its own.
+    """
+    port_position, incoming, tag = model.unpack_ray(setup)
+    start = [value << model.PORT_SHIFT for value in port_position]
+    count = model.exit_count(start, config)
+    outcomes = set()
+
+    def follow(position, remaining, values, samples, skips):
+        if remaining == 0:
+            end = [value >> model.PORT_SHIFT for value in position]
+            outcomes.add((samples, skips, model.pack_ray(end, max([incoming] + values), tag)))
+            return True
+        if len(values) >= limit:
+            return False
+        for lag in range(3):
+            seen = max([incoming] + values[:max(0, len(values) - lag)])
+            base = [value >> model.FRACTION_BITS for value in position]
+            level, skipped = chunk.node_test(base, seen)
+            if skipped:
+                steps = max(1, min(model.node_steps(position, config, model.NODE_SIZE[level]),
+                                   remaining))
+                value = 0
+            else:
+                steps, value = 1, chunk.sample(position)
+            moved = [p + steps * s for p, s in zip(position, config.steps)]
+            if not follow(moved, remaining - steps, values + [value],
+                          samples + (not skipped), skips + skipped):
+                return False
+        return True
+
+    return outcomes if follow(start, count, [], 0, 0) else None
+
+
 def mismatches(chunk, config, setups):
     return [setup for setup in setups
             if model.render_ray(chunk, config, setup).result
@@ -232,6 +283,77 @@ class Skipping(unittest.TestCase):
         position, _, _ = model.unpack_ray(trace.result)
         self.assertEqual(trace.count, 1)
         self.assertEqual(position[0], (80 - 2047) >> 3)
+
+
+class WorkCounts(unittest.TestCase):
+    def test_stale_max_widens_range(self):
+        # The sample at x = 1 reaches the volume's maximum, so that the next
+        # slot skips the root only if its node test has seen that sample.
+        voxels = model.empty_volume()
+        voxels[1][5][5] = 200
+        chunk = Chunk(voxels)
+        config = Config.from_real((0.5, 0, 0))
+        setup = model.pack_ray((0, 5 << 8, 5 << 8), 0, 9)
+        trace = model.render_ray(chunk, config, setup)
+        counts = model.count_range(chunk, config, trace)
+
+        self.assertEqual((trace.samples, trace.skips), (3, 1))
+        self.assertGreater(model.render_ray(chunk, config, setup, 1).samples, trace.samples)
+        self.assertLess(counts.samples_min, counts.samples_max)
+        self.assertFalse(counts.exact)
+        self.assertEqual(counts.samples_min, 3)
+
+    def test_steady_max_is_exact(self):
+        rng = random.Random(21)
+        steady = 0
+        for voxels in (blob_volume(rng), box_volume(rng), random_volume(rng, 0.2)):
+            chunk = Chunk(voxels)
+            for _ in range(6):
+                config = random_config(rng)
+                for _ in range(25):
+                    setup = random_setup(rng)
+                    position, _, tag = model.unpack_ray(setup)
+                    plain = model.march_exact(chunk, config, model.pack_ray(position, 0, tag))
+                    setup = model.pack_ray(position, model.unpack_ray(plain)[1], tag)
+                    trace = model.render_ray(chunk, config, setup)
+                    counts = model.count_range(chunk, config, trace)
+                    self.assertEqual(model.unpack_ray(trace.result)[1], model.unpack_ray(setup)[1])
+                    self.assertEqual(counts.words(), [trace.samples, trace.samples,
+                                                      trace.skips, trace.skips])
+                    steady += trace.skips > 0 and trace.samples > 0
+        self.assertGreater(steady, 20)
+
+    def test_range_matches_every_timing(self):
+        rng = random.Random(22)
+        checked = widened = 0
+        for voxels in (box_volume(rng), box_volume(rng), blob_volume(rng)):
+            chunk = Chunk(voxels)
+            for _ in range(20):
+                config = random_config(rng)
+                for _ in range(25):
+                    position = tuple(rng.randint(-300, 8100) for _ in range(3))
+                    setup = model.pack_ray(position, rng.choice((0, 0, 90)), rng.randrange(1 << 14))
+                    outcomes = timings(chunk, config, setup, 8)
+                    if outcomes is None:
+                        continue
+                    counts, results = model.count_walk(chunk, config, setup)
+                    samples = [outcome[0] for outcome in outcomes]
+                    skips = [outcome[1] for outcome in outcomes]
+                    self.assertEqual(counts.words(),
+                                     [min(samples), max(samples), min(skips), max(skips)])
+                    self.assertEqual(results, {outcome[2] for outcome in outcomes})
+                    self.assertEqual(len(results), 1)
+                    checked += 1
+                    widened += not counts.exact
+        self.assertGreater(checked, 800)
+        self.assertGreater(widened, 20)
+
+    def test_killed_ray_counts_nothing(self):
+        chunk = Chunk(model.empty_volume(9))
+        config = Config.from_real((0.3, 0.2, -0.1))
+        trace = model.render_ray(chunk, config, model.pack_ray((-4, 100, 100), 12, 3))
+        counts = model.count_range(chunk, config, trace)
+        self.assertEqual(counts.words(), [0, 0, 0, 0])
 
 
 if __name__ == "__main__":

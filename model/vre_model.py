@@ -282,6 +282,16 @@ def node_steps(position, config, size):
 
 # Ray march
 
+def decide(chunk, config, position, remaining, running_max):
+    """Level, skip flag, steps and node reach of one slot at a running max."""
+    base = [value >> FRACTION_BITS for value in position]
+    level, skipped = chunk.node_test(base, running_max)
+    if not skipped:
+        return level, False, 1, 1
+    reach = node_steps(position, config, NODE_SIZE[level])
+    return level, True, max(1, min(reach, remaining)), reach
+
+
 @dataclass
 class Slot:
     kind: str                   # sample, skip or killed
@@ -329,6 +339,7 @@ def render_ray(chunk, config, setup, lag=0):
     can skip less and take more slots than counted here.  Its results are
     the same.  With `lag` > 0 the samples of the previous `lag` slots are
     left out of the max used by the node test, as a stand-in for that.
+    count_walk follows every such timing for the work counts.
     """
     port_position, incoming, tag = unpack_ray(setup)
     position = [value << PORT_SHIFT for value in port_position]
@@ -346,23 +357,19 @@ def render_ray(chunk, config, setup, lag=0):
         while len(pending) > lag:
             merged = max(merged, pending.popleft())
 
-        # Node test
-        base = [value >> FRACTION_BITS for value in position]
-        level, skipped = chunk.node_test(base, merged)
-        node = tuple(value // NODE_SIZE[level] for value in base)
+        # Node test and skip decision
+        level, skipped, steps, reach = decide(chunk, config, position, remaining, merged)
+        node = tuple((value >> FRACTION_BITS) // NODE_SIZE[level] for value in position)
 
-        # Skip decision and position update
         if skipped:
-            reach = node_steps(position, config, NODE_SIZE[level])
-            steps = max(1, min(reach, remaining))
             trace.slots.append(Slot("skip", level, node, steps, reach))
             pending.append(0)
         else:
-            steps = 1
             value = chunk.sample(position)
             trace.slots.append(Slot("sample", level, node, value=value))
             pending.append(value)
 
+        # Position update
         position = [p + steps * s for p, s in zip(position, config.steps)]
         remaining -= steps
         limit = 1 << (POSITION_BITS - 1)
@@ -387,6 +394,88 @@ def march_exact(chunk, config, setup):
         running_max = max(running_max, chunk.sample(point))
     exit_position = [(p + count * s) >> PORT_SHIFT for p, s in zip(position, config.steps)]
     return pack_ray(exit_position, running_max, tag)
+
+
+# Work counts over issue timing
+
+MAX_LAG = 2
+
+
+@dataclass(frozen=True)
+class Counts:
+    samples_min: int
+    samples_max: int
+    skips_min: int
+    skips_max: int
+
+    @property
+    def exact(self):
+        return self.samples_min == self.samples_max and self.skips_min == self.skips_max
+
+    def words(self):
+        """The four lines of counts.hex for one ray."""
+        return [self.samples_min, self.samples_max, self.skips_min, self.skips_max]
+
+
+def count_walk(chunk, config, setup):
+    """Least and greatest SAMPLES and SKIPS of one ray, and the results of every timing.
+
+    At each slot the node test may miss the samples of the ray's last one
+    or two slots, independently of the other slots.  The walk keeps the max
+    that each lag would read (all slots but the last two, all but the last
+    one, all) and branches wherever the lags give different decisions.  A
+    skip adds nothing to the max, since the skipped node's maximum is at
+    most the max that the test used.
+    """
+    port_position, incoming, tag = unpack_ray(setup)
+    start = [value << PORT_SHIFT for value in port_position]
+    count = exit_count(start, config)
+    memo = {}
+
+    def walk(taken, older, old, current):
+        key = (taken, older, old, current)
+        if key in memo:
+            return memo[key]
+        if taken == count:
+            exit_position = [(p + count * s) >> PORT_SHIFT for p, s in zip(start, config.steps)]
+            memo[key] = (0, 0, 0, 0, frozenset([pack_ray(exit_position, current, tag)]))
+            return memo[key]
+
+        # Distinct decisions over the lags
+        position = [p + taken * s for p, s in zip(start, config.steps)]
+        remaining = count - taken
+        decisions = {decide(chunk, config, position, remaining, running_max)[1:3]
+                     for running_max in (older, old, current)}
+
+        branches = []
+        for skipped, steps in decisions:
+            value = 0 if skipped else chunk.sample(position)
+            rest = walk(taken + steps, old, current, max(current, value))
+            sample, skip = (0, 1) if skipped else (1, 0)
+            branches.append((rest[0] + sample, rest[1] + sample, rest[2] + skip,
+                             rest[3] + skip, rest[4]))
+        memo[key] = (min(branch[0] for branch in branches), max(branch[1] for branch in branches),
+                     min(branch[2] for branch in branches), max(branch[3] for branch in branches),
+                     frozenset().union(*(branch[4] for branch in branches)))
+        return memo[key]
+
+    *bounds, results = walk(0, incoming, incoming, incoming)
+    return Counts(*bounds), results
+
+
+def count_range(chunk, config, trace):
+    """Counts of a traced ray, after checking them against the trace and the fixed lags."""
+    counts, results = count_walk(chunk, config, trace.setup)
+    assert results == {trace.result}, "a timing changed the result"
+    for lag in range(MAX_LAG + 1):
+        timed = trace if lag == 0 else render_ray(chunk, config, trace.setup, lag)
+        assert counts.samples_min <= timed.samples <= counts.samples_max, f"samples at lag {lag}"
+        assert counts.skips_min <= timed.skips <= counts.skips_max, f"skips at lag {lag}"
+    return counts
+
+
+def chunk_counts(chunk, config, traces):
+    return [count_range(chunk, config, trace) for trace in traces]
 
 
 # Chunk summary

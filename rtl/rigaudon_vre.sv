@@ -54,17 +54,21 @@ module rigaudon_vre #(
     logic core_reset;
     logic divider_active;
     logic axi_active;
+    logic registers_active;
+    logic core_axi_active;
     logic rst;
 
     vre_reset_sync u_reset_sync (
-        .clk            (clk),
-        .axi_clk        (axi_clk),
-        .rst_n          (rst_n),
-        .axi_rst_n      (axi_rst_n),
-        .core_active    (core_active),
-        .core_reset     (core_reset),
-        .divider_active (divider_active),
-        .axi_active     (axi_active)
+        .clk              (clk),
+        .axi_clk          (axi_clk),
+        .rst_n            (rst_n),
+        .axi_rst_n        (axi_rst_n),
+        .core_active      (core_active),
+        .core_reset       (core_reset),
+        .divider_active   (divider_active),
+        .axi_active       (axi_active),
+        .registers_active (registers_active),
+        .core_axi_active  (core_axi_active)
     );
 
     vre_clock_divider u_clock_divider (
@@ -93,6 +97,11 @@ module rigaudon_vre #(
     logic [1:0]  phase;
     logic [2:0][11:0] register_step;
     logic [2:0][19:0] register_recip;
+    logic        clear_counts;
+    logic [31:0] samples;
+    logic [31:0] skips;
+    logic [1:0]  count_sample;
+    logic [1:0]  count_skip;
 
     vre_axi_slave u_axi_slave (
         .axi_clk       (axi_clk),
@@ -126,22 +135,25 @@ module rigaudon_vre #(
     );
 
     vre_registers u_registers (
-        .axi_clk      (axi_clk),
-        .axi_active   (axi_active),
-        .scan_en      (scan_en),
-        .write_enable (write_enable),
-        .write_index  (write_index),
-        .write_data   (write_data),
-        .write_strobe (write_strobe),
-        .write_mapped (write_mapped),
-        .read_index   (read_index),
-        .read_data    (read_data),
-        .read_mapped  (read_mapped),
-        .copy_valid   (copy_valid),
-        .phase        (phase),
-        .committed    (committed),
-        .step         (register_step),
-        .recip        (register_recip)
+        .axi_clk          (axi_clk),
+        .registers_active (registers_active),
+        .scan_en          (scan_en),
+        .write_enable     (write_enable),
+        .write_index      (write_index),
+        .write_data       (write_data),
+        .write_strobe     (write_strobe),
+        .write_mapped     (write_mapped),
+        .read_index       (read_index),
+        .read_data        (read_data),
+        .read_mapped      (read_mapped),
+        .copy_valid       (copy_valid),
+        .phase            (phase),
+        .committed        (committed),
+        .step             (register_step),
+        .recip            (register_recip),
+        .clear_counts     (clear_counts),
+        .samples          (samples),
+        .skips            (skips)
     );
 
     // Chunk phases and configuration copy
@@ -155,8 +167,9 @@ module rigaudon_vre #(
 
     // The commit flag lives on axi_clk, which stops while rst_n is low, so it
     // keeps its old value until the first axi_clk edge after a reset. The
-    // core takes it only once the AXI4-Lite side is out of reset.
-    assign core_committed = committed & axi_active;
+    // core takes it only once the AXI4-Lite side is out of reset, as seen
+    // through the core's own synchronizer.
+    assign core_committed = committed & core_axi_active;
 
     vre_chunk_control u_chunk_control (
         .clk                (clk),
@@ -290,7 +303,9 @@ module rigaudon_vre #(
         .done_position           (done_position0),
         .done_max                (done_max0),
         .done_tag                (done_tag0),
-        .done_take               (done_take0)
+        .done_take               (done_take0),
+        .count_sample            (count_sample[0]),
+        .count_skip              (count_skip[0])
     );
 
     vre_lane #(
@@ -326,7 +341,21 @@ module rigaudon_vre #(
         .done_position           (done_position1),
         .done_max                (done_max1),
         .done_tag                (done_tag1),
-        .done_take               (done_take1)
+        .done_take               (done_take1),
+        .count_sample            (count_sample[1]),
+        .count_skip              (count_skip[1])
+    );
+
+    // Work counters on clk, cleared from the register file on axi_clk
+    vre_work_counters u_work_counters (
+        .clk          (clk),
+        .rst          (rst),
+        .scan_en      (scan_en),
+        .clear        (clear_counts),
+        .count_sample (count_sample),
+        .count_skip   (count_skip),
+        .samples      (samples),
+        .skips        (skips)
     );
 
     // Result port

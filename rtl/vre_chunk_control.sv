@@ -98,8 +98,10 @@ module vre_chunk_control (
     assign phase_if_idle = next_phase(phase, tail_done, setup_last_accept, result_last_accept, 1'b0);
     assign phase_if_valid = next_phase(phase, tail_done, setup_last_accept, result_last_accept, load_ready & at_last_beat);
     assign phase_next = load_valid ? phase_if_valid : phase_if_idle;
+    // A first beat accepted with the flag already clear still gives the
+    // block its copy, so the port stays open for the rest of the chunk.
     assign ready_if_idle = phase_if_idle == LOAD & (copy_valid | committed);
-    assign ready_if_valid = phase_if_valid == LOAD & (copy_valid | committed);
+    assign ready_if_valid = phase_if_valid == LOAD & (copy_valid | committed | load_ready & beat_number == 11'd0);
 
     // A beat never moves the phase into or out of RENDER
     assign render_next = phase_if_idle == RENDER;
@@ -145,15 +147,16 @@ module vre_chunk_control (
         tail_count <= last_beat_accept ? 5'd1 : tail_count + 5'd1;
     end
 
-    // Configuration copy.  Without a copy the registers are taken even when
-    // uncommitted, which can only happen if a step write lands between the
-    // commit and the first beat.  The copy follows the registers while it is
-    // armed and stops at the first beat, so that load_valid reaches only
-    // copy_valid and no clock gate: a gate's enable is checked well ahead
-    // of the clock that the port budget counts from.  Nothing reads the copy
-    // in the load phase.
-    assign copy_armed = load_ready & beat_number == 11'd0 & (committed | ~copy_valid);
-    assign copy_load = load_valid & copy_armed;
+    // Configuration copy.  The copy follows the registers in every cycle of
+    // the load phase before the first beat in which they are committed.
+    // Without a copy, load_ready rises only after such a cycle, so a chunk
+    // always renders along the last committed set even when a write or an
+    // AXI4-Lite reset clears the flag while load_ready is still high.
+    // load_valid reaches only copy_valid and no clock gate: a gate's enable
+    // is checked well ahead of the clock that the port budget counts from.
+    // Nothing reads the copy in the load phase.
+    assign copy_armed = phase == LOAD & beat_number == 11'd0 & committed;
+    assign copy_load = load_accept & beat_number == 11'd0;
 
     always_ff @(posedge clk) begin
         if (rst) begin

@@ -36,7 +36,9 @@ module vre_lane #(
     output logic [50:0]  done_position,
     output logic [7:0]   done_max,
     output logic [13:0]  done_tag,
-    input  logic         done_take
+    input  logic         done_take,
+    output logic         count_sample,
+    output logic         count_skip
 );
 
     localparam int INDEX_WIDTH = $clog2(CONTEXTS);
@@ -420,6 +422,11 @@ module vre_lane #(
         up_last <= sd_last;
         up_kept <= sd_kept;
     end
+
+    // Work counter flags of the slot in UP: a sample, or a node skip of a ray
+    // whose exit count was not 0 (a killed slot counts as neither)
+    assign count_sample = up_valid & up_kept;
+    assign count_skip = up_valid & up_skip & (up_exit != 8'd0);
 
     // UP
     vre_skip_decision u_skip_decision (

@@ -1,7 +1,7 @@
 // Register file on axi_clk with the commit flag
 module vre_registers (
     input  logic               axi_clk,
-    input  logic               axi_active,
+    input  logic               registers_active,
     input  logic               scan_en,
 
     input  logic               write_enable,
@@ -17,7 +17,11 @@ module vre_registers (
     input  logic [1:0]         phase,
     output logic               committed,
     output logic [2:0][11:0]   step,
-    output logic [2:0][19:0]   recip
+    output logic [2:0][19:0]   recip,
+
+    output logic               clear_counts,
+    input  logic [31:0]        samples,
+    input  logic [31:0]        skips
 );
 
     localparam logic [31:0] IDENTIFIER = 32'h5652_4531;
@@ -28,6 +32,8 @@ module vre_registers (
     localparam logic [9:0] STATUS_INDEX = 10'd2;
     localparam logic [9:0] STEP_INDEX = 10'd4;
     localparam logic [9:0] RECIP_INDEX = 10'd8;
+    localparam logic [9:0] SAMPLES_INDEX = 10'd12;
+    localparam logic [9:0] SKIPS_INDEX = 10'd13;
 
     logic rst;
     logic commit_write;
@@ -35,7 +41,7 @@ module vre_registers (
     logic [2:0] step_select;
     logic [2:0] recip_select;
 
-    assign rst = ~axi_active;
+    assign rst = ~registers_active;
 
     // Write decode
     always_comb begin
@@ -48,6 +54,8 @@ module vre_registers (
     assign write_mapped = write_index == ID_INDEX
                         | write_index == CTRL_INDEX
                         | write_index == STATUS_INDEX
+                        | write_index == SAMPLES_INDEX
+                        | write_index == SKIPS_INDEX
                         | (|step_select)
                         | (|recip_select);
 
@@ -63,6 +71,12 @@ module vre_registers (
         end else if (commit_write) begin
             committed <= 1'b1;
         end
+    end
+
+    // CTRL.CLEAR_COUNTS: high for the one axi_clk period after the write edge,
+    // which the counters on clk see at two edges
+    always_ff @(posedge axi_clk) begin
+        clear_counts <= ~rst & write_enable & write_index == CTRL_INDEX & write_strobe[0] & write_data[1];
     end
 
     // Step and reciprocal registers, one clock gate per byte lane
@@ -129,6 +143,8 @@ module vre_registers (
             RECIP_INDEX: read_data = {12'd0, recip[0]};
             RECIP_INDEX + 10'd1: read_data = {12'd0, recip[1]};
             RECIP_INDEX + 10'd2: read_data = {12'd0, recip[2]};
+            SAMPLES_INDEX: read_data = samples;
+            SKIPS_INDEX: read_data = skips;
             default: read_mapped = 1'b0;
         endcase
     end

@@ -7,7 +7,9 @@ module vre_reset_sync (
     output logic core_active,
     output logic core_reset,
     output logic divider_active,
-    output logic axi_active
+    output logic axi_active,
+    output logic registers_active,
+    output logic core_axi_active
 );
 
     logic axi_clear_n;
@@ -43,6 +45,25 @@ module vre_reset_sync (
         .clear_n (axi_clear_n),
         .d       (1'b1),
         .q       (axi_active)
+    );
+
+    // The registers that the core reads take their reset one axi_clk edge
+    // later, from a register, so that it never changes near their clock
+    // edge.  The core has stopped reading them through u_core_axi_sync by
+    // the time they clear.
+    always_ff @(posedge axi_clk) begin
+        registers_active <= axi_active;
+    end
+
+    // The core sees the AXI4-Lite side's reset through a synchronizer of
+    // its own, because axi_active falls at once when axi_rst_n is asserted.
+    // rst_n clears it with the core, so a commit flag left over from before
+    // a reset waits for axi_active to rise again.
+    vre_sync u_core_axi_sync (
+        .clk     (clk),
+        .clear_n (rst_n),
+        .d       (axi_active),
+        .q       (core_axi_active)
     );
 
 endmodule

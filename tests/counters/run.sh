@@ -1,36 +1,34 @@
 #!/usr/bin/env bash
-# Saturation bench of the work counters on release 1.2's patched RTL (run.sh [--wrap])
+# Saturation bench of the work counters (run.sh [--wrap])
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
-src=build/counters/src
 mode=saturate
 if [[ ${1:-} == --wrap ]]; then
     mode=wrap
 fi
-out=build/counters/saturation/$mode
+out=build/saturation/$mode
 rm -rf "$out"
 mkdir -p "$out"
 
-[[ -f $src/.patched ]] || { echo "counters: FAIL (no patched tree in $src, make counters-src)"; exit 1; }
-read -r -a rtl <<< "$(python3 -c 'import json; print(" ".join(json.load(open("eco/counters/design.json"))["files"]))')"
+read -r -a rtl <<< "$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')"
 
 # The wrapping copy adds the low 32 bits of the sum where the counters saturate.
 if [[ $mode == wrap ]]; then
     sed -E "s/(sample|skip)_(one|two) = '1;/\1_\2 = \1_plus_\2[31:0];/" \
-        "$src/rtl/vre_work_counters.sv" > "$out/vre_work_counters.sv"
+        rtl/vre_work_counters.sv > "$out/vre_work_counters.sv"
     [[ $(grep -c "_\(one\|two\) = '1;" "$out/vre_work_counters.sv") -eq 0 && \
        $(grep -c "_\(one\|two\) = s[a-z]*_plus_\(one\|two\)\[31:0\];" "$out/vre_work_counters.sv") -eq 8 ]] \
         || { echo "counters: FAIL (the wrapping copy was not made)"; exit 1; }
-    rtl=("${rtl[@]/$src\/rtl\/vre_work_counters.sv/$out/vre_work_counters.sv}")
+    rtl=("${rtl[@]/rtl\/vre_work_counters.sv/$out/vre_work_counters.sv}")
 fi
 
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
     -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j 4 \
     --Mdir "$out/obj" --top-module counters_tb -o bench \
     models/fakeram_256x128.sv models/fakeregfile_64x64.sv tb/vre_icg_model.sv \
-    "${rtl[@]}" "$src/tb/vre_axi_master.sv" tests/counters/counters_tb.sv > "$out/build.log" 2>&1 \
+    "${rtl[@]}" tb/vre_axi_master.sv tests/counters/counters_tb.sv > "$out/build.log" 2>&1 \
     || { tail -20 "$out/build.log"; echo "counters: FAIL (build)"; exit 1; }
 
 set +e
