@@ -40,22 +40,7 @@ utl::teeStringBegin
 set clean [check_setup -verbose]
 set log [utl::teeStringEnd]
 set findings [regexp -all -inline -line {^Warning: .*$} $log]
-if {$mode eq "func"} {
-    verdict [expr {$clean && ![llength $findings]}] "func check_setup: no unconstrained endpoint, unclocked register, loop or missing port delay[expr {[llength $findings] ? ": $findings" : ""}]"
-} else {
-    # OpenSTA passes no edge through a clock gate whose test enable is held high, so in shift mode the
-    # registers behind the gates show as unclocked here. Only the other findings are judged.
-    set other [lsearch -all -inline -not -regexp $findings {unclocked register|unconstrained endpoint}]
-    # The resets carry only their set_max_delay bound in shift, because the mode's 3 ns input budget is
-    # longer than that bound. Exactly those two may lack an input delay.
-    if {[regexp {missing set_input_delay\.\n((?:  \S+\n)+)} $log -> listed]} {
-        if {[lsort [string trim $listed]] eq [lsort {rst_n axi_rst_n}]} {
-            set other [lsearch -all -inline -not -regexp $other {missing set_input_delay}]
-        }
-    }
-    verdict [expr {![llength $other]}] "shift check_setup apart from gated registers[expr {[llength $other] ? ": $other" : ""}]"
-    puts "note: shift-mode endpoints behind clock gates are not judged here ([llength $findings] findings)"
-}
+verdict [expr {$clean && ![llength $findings]}] "$mode check_setup: no unconstrained endpoint, unclocked register, loop or missing port delay[expr {[llength $findings] ? ": $findings" : ""}]"
 
 # macros
 set core [$block getCoreArea]

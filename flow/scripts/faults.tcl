@@ -129,10 +129,17 @@ fault flow unmatched_constraint {
     close $extra
 } {}
 
-# Only the two resets may lack an input delay in shift mode, so a third port without one must fail.
+# A port without an input delay must fail in shift mode too.
 fault flow_shift port_without_delay {
     set extra [open $fault_dir/port_without_delay.sdc w]
     puts $extra {unset_input_delay -clock [get_clocks clk] [get_ports {scan_in[0]}]}
+    close $extra
+} {}
+
+# scan_en held at the port leaves every register behind a clock gate without a clock in shift mode.
+fault flow_shift gated_registers_unclocked {
+    set extra [open $fault_dir/gated_registers_unclocked.sdc w]
+    puts $extra {set_case_analysis 1 [get_ports scan_en]}
     close $extra
 } {}
 
