@@ -4,7 +4,8 @@ SHELL := /bin/bash
 SIGNOFF_CONFIG := signoff/rigaudon_vre.toml
 SIGNOFF_OUT    ?= build/signoff
 
-.PHONY: all test model-test cases bench mutants early ci-flow signoff signoff-1.0 signoff-run-1.0 checks-1.0 check-targets check-targets-fault clean
+.PHONY: all test model-test cases check-cases bench early ci-flow signoff signoff-flow signoff-run-flow checks-flow \
+    check-targets check-targets-fault counters-saturation counters-saturation-fault clean
 
 all: place
 
@@ -12,8 +13,6 @@ include flow/flow.mk
 include flow/eco/eco.mk
 include scripts/checks.mk
 include scripts/handoff.mk
-include eco/counters/counters.mk
-include flow/counters/flow.mk
 
 # reference model and vectors
 model-test:
@@ -22,21 +21,29 @@ model-test:
 cases:
 	python3 model/gen_cases.py
 
-# Release 1.0's generator writes only its own files, so it checks a copy of the cases without release
-# 1.2's (counts.hex and the counters case), which the patched generator checks in counters-check-cases.
 check-cases:
-	rm -rf build/cases-1.0
-	mkdir -p build/cases-1.0/tests
-	cp -r model build/cases-1.0/
-	cp -r tests/cases build/cases-1.0/tests/
-	find build/cases-1.0/tests/cases -name counts.hex -delete
-	rm -rf build/cases-1.0/tests/cases/counters
-	python3 build/cases-1.0/model/gen_cases.py --check
+	python3 model/gen_cases.py --check
+
+# Counters preloaded near the top: saturation, clear and core reset, and the AXI4-Lite reads
+counters-saturation:
+	tests/counters/run.sh
+
+# Counters that wrap instead of saturating must fail, and only where the top is passed.
+counters-saturation-fault:
+	@mkdir -p build/saturation
+	@if tests/counters/run.sh --wrap > build/saturation/wrap.log 2>&1; then \
+	    echo "counters-saturation-fault: FAIL (wrapping counters passed)"; exit 1; fi
+	@log=build/saturation/wrap.log; \
+	grep -q '^counters: samples +2 from 0xfffffffe gave 0x00000000, expected 0xffffffff' $$log \
+	    && grep -q '^counters: skips +1 from 0xffffffff gave 0x00000000, expected 0xffffffff' $$log \
+	    && [ "$$(grep '^counters: .* expected ' $$log | grep -vc ' expected 0xffffffff ')" -eq 0 ] \
+	    || { tail -20 $$log; echo "counters-saturation-fault: FAIL (the wrapping run did not fail on saturation alone)"; exit 1; }
+	@echo "counters-saturation-fault: PASS (wrapping counters fail on saturation)"
 
 # the README's test command
-test: model-test check-cases fourstate fourstate-fault memory-watch memory-watch-fault
+test: model-test check-cases fourstate fourstate-fault memory-watch memory-watch-fault counters-saturation \
+    counters-saturation-fault
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/test
-	$(MAKE) counters-model-test counters-check-cases counters-test counters-saturation counters-saturation-fault
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
@@ -77,30 +84,26 @@ check-targets: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/reports/final_ss_summary.tx
 check-targets-fault: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/reports/final_ss_summary.txt
 	$(call target_fault_recipe,$(FLOW_BUILD),$(CHECKS_BUILD))
 
-# Whole sign-off from the committed files: release 1.0's layout, the hold ECO on it (release 1.1), the
-# counters ECO on that (release 1.2), signoff of all three and the project's own checks on each. Outside CI.
-# Each detailed route (22 to 28 GB) runs beside own checks only, and the three signoff runs follow one
-# another at the end (27 GB alone). Three at once (R11, five cores each) reached 43 of 47 GB within four
-# minutes and the kernel killed 1.2's.
+# Whole sign-off from the committed files: the flow's layout, the hold ECO on it (the hand-off), signoff of
+# both and the project's own checks on each. Outside CI. Each detailed route (22 to 28 GB) runs beside own
+# checks only, and the two signoff runs (27 GB each) follow one another.
 SIGNOFF_CORES ?=
 SIGNOFF_JOBS = $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES))
 
 signoff: final built-views
 	status=0; \
-	$(MAKE) -k -j2 eco-built-views checks-1.0 || status=1; \
-	$(MAKE) -k -j2 counters-built-views eco-checks || status=1; \
-	$(MAKE) -k -j2 signoff-run-1.0 counters-checks || status=1; \
+	$(MAKE) -k -j2 eco-built-views checks-flow || status=1; \
+	$(MAKE) -k -j2 signoff-run-flow eco-checks || status=1; \
 	$(MAKE) -k eco-signoff || status=1; \
-	$(MAKE) -k counters-signoff || status=1; \
 	exit $$status
 
-# release 1.0: signoff and the own checks
-signoff-1.0: signoff-run-1.0 checks-1.0
+# the flow's layout: signoff and the own checks
+signoff-flow: signoff-run-flow checks-flow
 
-signoff-run-1.0: final built-views
+signoff-run-flow: final built-views
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_BUILD) $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full
 
-checks-1.0: final built-views
+checks-flow: final built-views
 	status=0; \
 	$(MAKE) -k check-targets check-targets-fault fourstate fourstate-fault || status=1; \
 	$(MAKE) -k bank-table bank-table-fault views-fault view-hold-check view-hold-check-fault || status=1; \
@@ -108,4 +111,4 @@ checks-1.0: final built-views
 	exit $$status
 
 clean:
-	rm -rf build/flow build/eco build/counters build/signoff
+	rm -rf build/flow build/eco build/signoff build/checks build/saturation

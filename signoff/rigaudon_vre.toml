@@ -1,4 +1,4 @@
-# Sign-off configuration of the flat block
+# Sign-off configuration of the flow's layout, before the hold ECO
 include = ["signoff/rigaudon_vre.limits.toml", "signoff/rigaudon_vre.common.toml", "signoff/rigaudon_vre.allow.toml"]
 design = "design.json"
 patience = 4
@@ -11,16 +11,3 @@ flow = "build/flow"
 synth = "$flow/synth.v"
 odb = "$flow/final.odb"
 gds = "$flow/final.gds"
-
-# hand-off views, which make views rebuilds from the final layout
-[[rebuilt]]
-committed = "views/rigaudon_vre.lef"
-built = "build/handoff/views/rigaudon_vre.lef"
-
-[[rebuilt]]
-committed = "views/rigaudon_vre_ss.lib"
-built = "build/handoff/views/rigaudon_vre_ss.lib"
-
-[[rebuilt]]
-committed = "views/rigaudon_vre_ff.lib"
-built = "build/handoff/views/rigaudon_vre_ff.lib"

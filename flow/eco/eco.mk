@@ -1,16 +1,14 @@
-# Hold ECO on release 1.0's final database (release 1.1), in a build folder of its own
+# Hold ECO on the flow's final database, in a build folder of its own; its layout is the hand-off
 # (included by the top Makefile after flow/flow.mk)
 #
-# start.odb is a copy of 1.0's final.odb. The ECO's scripts run with FLOW_BUILD set to ECO_BUILD, so that
-# 1.0's final-view and timing scripts serve its final.odb unchanged.
+# start.odb is a copy of the flow's final.odb. The ECO's scripts run with FLOW_BUILD set to ECO_BUILD, so
+# that the flow's final-view and timing scripts serve its final.odb unchanged.
 
 ECO_BUILD ?= build/eco
 ECO_DIR   := flow/eco
 ECO_SHARED := $(ECO_DIR)/eco_settings.tcl $(FLOW_SCRIPTS)/eco_procs.tcl $(FLOW_SCRIPTS)/settings.tcl
 ECO_CORNERS := ff tt ss
-# Shift is left to signoff: with test_mode at 1 the installed OpenSTA passes no edge through the clock
-# gates (their SE pins held at 1), so a session here leaves the gated registers untimed in shift mode.
-ECO_MODES   := func
+ECO_MODES   := func shift
 
 .PHONY: hold-eco eco-timing
 
@@ -60,7 +58,7 @@ ECO_TIMING := $(foreach stage,start final,$(foreach mode,$(ECO_MODES),$(foreach 
 eco-timing: $(ECO_TIMING)
 	@python3 $(ECO_DIR)/eco_table.py $(ECO_BUILD)/reports
 
-# final views and the SS and FF summaries by 1.0's scripts
+# final views and the SS and FF summaries by the flow's scripts
 $(ECO_BUILD)/final.gds: $(call sum,$(FLOW_SCRIPTS)/final.tcl $(FLOW_SCRIPTS)/settings.tcl) $(ECO_BUILD)/final.odb
 	$(call eco_session,final_views,$(FLOW_SCRIPTS)/final.tcl,QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$$USER,$(FLOW_THREADS))
 
@@ -79,19 +77,19 @@ hold-eco: $(ECO_BUILD)/final.gds $(ECO_BUILD)/reports/final_ss_summary.txt $(ECO
 endif
 
 # Hand-off views, own checks and sign-off of the ECO's layout. The hand-off rules read FLOW_BUILD and
-# HANDOFF_BUILD only, so a sub-make with the ECO's folders builds its views without touching 1.0's.
+# HANDOFF_BUILD only, so a sub-make with the ECO's folders builds its views without touching the flow's.
 ECO_HANDOFF := $(ECO_BUILD)/handoff
 ECO_SIGNOFF_CONFIG := signoff/rigaudon_vre-eco.toml
-ECO_VIEWS_DIR := views/1.1
+ECO_VIEWS_DIR := views
 ECO_HANDOFF_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(ECO_BUILD) HANDOFF_BUILD=$(ECO_HANDOFF) \
-    HANDOFF_RUN="R8 (ECO)" BANK_DOC=doc/bank_table_1.1.rst
+    HANDOFF_RUN="R12 (hold ECO)" BANK_DOC=doc/bank_table.rst
 
 .PHONY: eco-built-views eco-views eco-check-targets eco-check-targets-fault eco-checks eco-signoff
 
 eco-built-views: hold-eco
 	$(ECO_HANDOFF_MAKE) built-views
 
-# committed copies of release 1.1's views
+# committed copies of the hand-off views
 eco-views: eco-built-views
 	@mkdir -p $(ECO_VIEWS_DIR)
 	cp $(addprefix $(ECO_HANDOFF)/views/rigaudon_vre,.lef _ss.lib _ff.lib) $(ECO_VIEWS_DIR)/
@@ -110,6 +108,6 @@ eco-checks: eco-built-views
 	SCAN_DB=$(ECO_BUILD)/final.odb CHECKS_BUILD=$(CHECKS_BUILD)/eco $(MAKE) -k scan-shift scan-shift-fault || status=1; \
 	exit $$status
 
-# sign-off of release 1.1 alone, on layouts already built
+# sign-off of the hand-off alone, on layouts already built
 eco-signoff: eco-built-views
 	signoff run $(ECO_SIGNOFF_CONFIG) -D flow=$(FLOW_BUILD) -D eco=$(ECO_BUILD) $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/eco

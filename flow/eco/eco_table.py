@@ -9,8 +9,8 @@ import os
 import sys
 
 STAGES = ("start", "final")
-# func only: see ECO_MODES in flow/eco/eco.mk
-MODES = ("func",)
+# as ECO_MODES in flow/eco/eco.mk
+MODES = ("func", "shift")
 CORNERS = ("ff", "tt", "ss")
 FIELDS = ("setup WNS (ps)", "hold WNS (ps)", "hold TNS (ps)", "hold under 0", "hold under 6 ps", "ECO cells")
 

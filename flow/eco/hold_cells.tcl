@@ -10,6 +10,11 @@ source [file join [file dirname [info script]] eco_settings.tcl]
 
 load_eco_timing start FF $build_dir/start.spef
 estimate_changed_nets $build_dir/start.spef
+
+# The test controls are freed, as in the flow's hold repair, so that the paths that shift mode times (scan_in
+# to the chains' first flops, and flop to flop along the chains) get cells as well.
+unset_case_analysis [get_ports $scan_enable_port]
+unset_case_analysis [get_ports test_mode]
 report_eco_timing cells_before FF
 
 set block [ord::get_db_block]

@@ -9,6 +9,10 @@ source [file join [file dirname [info script]] eco_settings.tcl]
 
 load_eco_timing cells SS $build_dir/start.spef
 estimate_changed_nets $build_dir/start.spef
+
+# Freed as in hold_cells.tcl, so that a cell on a scan path has a setup path through it.
+unset_case_analysis [get_ports $scan_enable_port]
+unset_case_analysis [get_ports test_mode]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_thread_count $thread_count
 report_eco_timing route_before SS
