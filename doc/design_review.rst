@@ -4,8 +4,9 @@ Design review
 
 The table holds every fault found while reviewing the plan and the design,
 with the change made for it and the bench run or flow step that covers it.
-Every row is covered in R5, the signed-off layout of RTL cf3c9b9, and none
-is open.
+None is open.  Rows 1 to 15 are covered in R5, the signed-off layout of
+RTL cf3c9b9.  The fixes of rows 16 and 17 are in the RTL and the bench,
+and in none of the released layouts.
 
 .. list-table::
    :header-rows: 1
@@ -150,6 +151,36 @@ is open.
        ports are unchanged.
      - whole bench (11 runs) and mutants at cf3c9b9 and later; ``signoff``
        slack in R5
+   * - 16
+     - A block without a copy took the registers whether or not they were
+       committed.  A chunk whose first beat was accepted in the cycle after
+       a step or reciprocal write had cleared ``STATUS.COMMITTED``, while
+       ``load_ready`` was still high, started with a half-written
+       direction.
+     - High
+     - The copy follows the registers in every load-phase cycle before the
+       first beat in which the core sees the flag set (``copy_armed``), and
+       the first beat sets ``copy_valid``.  Without a copy ``load_ready``
+       rises only after such a cycle, so the copy is taken at least once
+       before the first beat, and a chunk renders along the last committed
+       set.
+     - ``+test=copy_commit``
+   * - 17
+     - The core took the commit flag as ``committed & axi_active``, and
+       ``axi_active`` falls at once when ``axi_rst_n`` is asserted.  An
+       AXI4-Lite reset therefore reached ``load_ready``, ``copy_valid`` and
+       the copy's clock gate at any time in a ``clk`` cycle, and an
+       assertion near an edge could leave them metastable or clip the
+       copy's clock.
+     - High
+     - The core takes ``committed & core_axi_active``, from a two-flop
+       synchronizer of ``axi_active`` on ``clk`` that ``rst_n`` clears.
+       The registers take their reset from ``registers_active``, one
+       ``axi_clk`` edge after ``axi_active``, so the flag never changes
+       near an edge and clears only after the core has stopped taking it.
+       After a core reset the synchronizer stays low until the AXI4-Lite
+       side has cleared the flag, as row 14 requires.
+     - ``+test=axi_reset_core``
 
 
 Release 1.2: work counters

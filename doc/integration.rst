@@ -180,11 +180,13 @@ then open at the same edges, and the master and the slave see the same
 Example: when ``axi_clock_enable`` is high in cycle 10, ``axi_clk`` and the
 master's gated clock both rise at the ``clk`` edge that ends cycle 10.
 
-The phase is set when the divider leaves reset, two ``clk`` edges after
-``rst_n`` rises at its synchronizer.  With four engines, give each master
-gate the ``axi_clock_enable`` of its own engine.  Engines whose ``rst_n``
-is released asynchronously can come out of reset one ``clk`` cycle apart,
-so their ``axi_clk`` phases need not agree.
+The phase is set when the divider leaves reset.  If ``rst_n`` rises in
+cycle c, ``axi_clock_enable`` is first high in cycle c + 3 (c + 4 when the
+rise is too close to the edge that ends cycle c), and ``axi_clk`` first
+rises at the edge that ends that cycle.  With four engines, give each
+master gate the ``axi_clock_enable`` of its own engine.  Engines whose
+``rst_n`` is released asynchronously can come out of reset one ``clk``
+cycle apart, so their ``axi_clk`` phases need not agree.
 
 ``axi_clock_enable`` leaves its register 30.5 um from the pin and reaches
 the pin 430.6 ps after the ``clk`` edge at the pin at SS (265.8 ps at FF,
@@ -226,18 +228,25 @@ leaves reset two cycles of that domain after the pin rises.
 
 A core reset alone aborts any chunk, ray and AXI4-Lite transaction.  After
 it the block is in the load phase with no configuration copy, and
-``load_ready`` stays low until software has written a direction and
+``load_ready`` is high only while ``STATUS.COMMITTED`` is set, so the
+first chunk waits until software has written a direction and
 ``CTRL.COMMIT``.  The SoC must reset its AXI4-Lite master together with the
 block, because a transaction in flight is lost.
 
-An AXI4-Lite reset alone clears the registers and ``STATUS.COMMITTED``.
-Rendering goes on with the copy the core already holds, and later chunks
-keep that copy until software commits a new set.
+An AXI4-Lite reset alone clears the registers and ``STATUS.COMMITTED``.  A
+block with a copy goes on loading and rendering, and the next chunks keep
+the copy that the core holds, including a set already taken for the next
+chunk, until software commits a new set.  A block without a copy lowers
+``load_ready`` within the cycles that :doc:`interface` (Load) gives and
+waits for a new commit, unless the first beat of a chunk comes before
+``load_ready`` falls, which gives it a copy of the committed set.
 
-No port takes a transfer while the logic behind it is in reset.  The ready
-and valid outputs are gated by the synchronized reset of their own logic,
+No port takes a transfer while the logic behind it is in reset.  The load,
+setup and result ports are gated by the core's synchronized reset, which
+``rst_n`` pulls low at once, and the AXI4-Lite outputs by that side's own,
 which either reset pulls low at once.  This also holds at power-up, before
-``axi_clk`` has started.
+``axi_clk`` has started.  The logic behind the load port is the core, so
+in a block with a copy the port goes on during ``axi_rst_n`` alone.
 
 After power-up the SoC holds both resets low for at least four ``clk``
 cycles, releases them, writes ``STEP_X`` to ``RECIP_Z`` and then

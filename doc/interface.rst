@@ -180,11 +180,23 @@ Port behaviour
 Load
 ----
 
-``load_ready`` is high only in the load phase, and there it stays high
-until exactly 2,048 beats have been accepted.  It is low in every other
-phase, during either reset, and after a core reset until the first commit.
-A load offered while rays drain waits until the last result of the chunk
-has been accepted.
+``load_ready`` is high only in the load phase, and in a block that holds a
+configuration copy it stays high there until exactly 2,048 beats have been
+accepted.  It is low in every other phase and during a core reset.  An
+AXI4-Lite reset alone stops a load only in a block without a copy.  A load
+offered while rays drain waits until the last result of the chunk has been
+accepted.
+
+While the block has no copy (``STATUS.COPY_VALID`` = 0, from a core reset
+to the first beat of the first chunk after it), ``load_ready`` is high in
+the load phase only while ``STATUS.COMMITTED`` is set.  If the write edge
+(see AXI4-Lite) of a commit ends cycle c, ``load_ready`` is first high in
+cycle c + 2.  If the write edge of a step or reciprocal write ends cycle
+c, it is first low in cycle c + 2.  If ``axi_rst_n`` is asserted in cycle
+c, it is first low in cycle c + 3, or c + 4 when the assertion is too
+close to the edge that ends cycle c.  A beat accepted before
+``load_ready`` falls starts the chunk along the committed set, and the
+load goes on.  Otherwise the block waits for a new commit.
 
 Ray setup
 ---------
@@ -204,7 +216,9 @@ which they arrived.  Each accepted ray produces exactly one result.  When
 both lanes have finished rays, the port alternates between the lanes, and
 only one result leaves in a cycle.  ``result_last`` is set on
 exactly one result per chunk, the last one to leave.  A stalled result
-port holds finished rays in their contexts, which then stay busy.
+port holds finished rays in their contexts, which then stay busy.  Besides
+the contexts, the result unit holds two finished rays, so a stalled port
+lets the block take 2 x ``CONTEXTS`` + 2 rays (26 with the default of 12).
 
 AXI4-Lite
 ---------
@@ -212,11 +226,18 @@ AXI4-Lite
 The slave handles one write and one read at a time, each channel with its
 own handshake.  A write needs both its address and its data, which may
 come in either order or together.  Responses are OKAY for a register in
-the map and SLVERR for any other address.  Writes to read-only registers
-are ignored (OKAY).  ``s_axi_wstrb`` selects the bytes written.
+the map and SLVERR for any other address, and a read answered SLVERR
+returns 0.  Writes to read-only registers are ignored (OKAY).
+``s_axi_wstrb`` selects the bytes written.
 
-When a read and a write of the same register take effect in the same
-``axi_clk`` cycle, the read returns the value from before the write.
+A write takes effect at the ``axi_clk`` edge at which ``s_axi_bvalid``
+rises for it (its write edge).  A read returns the registers as they stood
+before the edge at which ``s_axi_rvalid`` rises for it (its read edge), and
+the core's state (``STATUS.PHASE``, ``STATUS.COPY_VALID``, ``SAMPLES`` and
+``SKIPS``) as it stood after the ``clk`` edge one core cycle before it.  A
+read whose read edge is the write edge of the same register therefore
+returns the value from before the write.
+
 Register writes during rendering change the registers only.  The chunk
 being rendered keeps its copy, and the commit flag is cleared by any step
 or reciprocal write.
@@ -224,15 +245,23 @@ or reciprocal write.
 The handshake outputs ``s_axi_awready``, ``s_axi_wready``,
 ``s_axi_bvalid``, ``s_axi_arready`` and ``s_axi_rvalid`` are low while
 either reset is asserted, including the cycles before ``axi_clk`` runs
-after power-up.  A core reset aborts a transaction in progress, and the
-master must be reset with the block.
+after power-up.  A reset aborts the transaction in progress, and the
+master must be reset with the block after a core reset.  The registers
+take either reset one ``axi_clk`` edge later than the handshake logic, so
+a write whose write edge is the first ``axi_clk`` edge after the assertion
+still takes effect there, although ``s_axi_bvalid`` stays low for it.  A
+write whose write edge would come later is aborted and changes nothing.
+When the assertion is close to an ``axi_clk`` edge, either of the two
+edges around it can count as the first.  The registers hold their reset
+values from the second ``axi_clk`` edge after the assertion.
 
 
 Registers
 =========
 
 Addresses are byte addresses on the 12-bit AXI4-Lite bus, one 32-bit
-register each.  Bits not listed read 0 and are ignored on write.
+register each.  Address bits [1:0] are ignored.  Bits not listed read 0
+and are ignored on write.
 
 .. list-table::
    :header-rows: 1
@@ -252,7 +281,7 @@ register each.  Bits not listed read 0 and are ignored on write.
      - RW
      - 0
      - [0] ``COMMIT``: writing 1 sets ``STATUS.COMMITTED``; reads 0.
-       [1] ``CLEAR_COUNTS`` (release 1.2): writing 1 clears ``SAMPLES``
+       [1] ``CLEAR_COUNTS``: writing 1 clears ``SAMPLES``
        and ``SKIPS``; reads 0
    * - 0x008
      - ``STATUS``
@@ -295,13 +324,11 @@ register each.  Bits not listed read 0 and are ignored on write.
      - RO
      - 0
      - [31:0] trilinear samples taken by both lanes since the last clear
-       (release 1.2)
    * - 0x034
      - ``SKIPS``
      - RO
      - 0
      - [31:0] node skips made by both lanes since the last clear
-       (release 1.2)
 
 A write to any of ``STEP_X`` to ``RECIP_Z`` clears ``STATUS.COMMITTED``,
 whatever its strobes.  A write of 1 to ``CTRL.COMMIT`` sets it.  The
@@ -310,16 +337,17 @@ configuration copy is described in :doc:`plan`.
 Registers by release
 --------------------
 
-Releases 1.0 and 1.1 have the same RTL and the same registers, ``ID`` to
-``RECIP_Z``, with ``CTRL[0]`` only.  Release 1.2 adds ``CTRL[1]``
-``CLEAR_COUNTS``, ``SAMPLES`` and ``SKIPS``.  In 1.0 and 1.1, addresses
-0x030 and 0x034 are outside the map (SLVERR), and ``CTRL[1]`` is ignored.
+Releases 1.0 and 1.1 have the registers ``ID`` to ``RECIP_Z``, with
+``CTRL[0]`` only.  Releases 1.2 and 2.0 add ``CTRL[1]`` ``CLEAR_COUNTS``,
+``SAMPLES`` and ``SKIPS``.  In 1.0 and 1.1, addresses 0x030 and 0x034 are
+outside the map (SLVERR), and ``CTRL[1]`` is ignored.  All releases have
+the same ``ID``.
 
 
 Work counters
 =============
 
-``SAMPLES`` and ``SKIPS`` (release 1.2) count the work of both lanes, so
+``SAMPLES`` and ``SKIPS`` count the work of both lanes, so
 that a driver can balance screen tiles between engines.  Each issue slot
 of a lane (plan: Lanes) is one of three kinds, decided at SD:
 
@@ -347,9 +375,8 @@ the cycle in which its result is first valid.
 
 Read edge
 ---------
-A read of ``SAMPLES`` or ``SKIPS`` returns the counter's value after the
-``clk`` edge one core cycle before the ``axi_clk`` edge at which
-``s_axi_rvalid`` rises for that read.  After the last result of a chunk
+A read of ``SAMPLES`` or ``SKIPS`` returns the count at its read edge, as
+Port behaviour (AXI4-Lite) defines it.  After the last result of a chunk
 (the one with ``result_last``) has been accepted, every slot of the chunk
 has been counted, and no slot is counted until a ray of a later chunk is
 issued.  A driver that reads both registers after it has taken the
@@ -366,20 +393,18 @@ so a driver should read and clear the counters more often than that.
 Clearing
 --------
 A write with ``s_axi_wstrb[0]`` set and ``s_axi_wdata[1]`` = 1 to
-``CTRL`` clears both counters.  It takes effect at the ``axi_clk`` edge at
-which ``s_axi_bvalid`` rises for it (the write edge).  The counters are
-cleared at both ``clk`` edges after the write edge, the second of which
-coincides with the next ``axi_clk`` edge (the clear edge).  They count
-only slots counted after the clear edge, so a clear in the same cycle as
-an increment wins.  A read whose ``s_axi_rvalid`` rises at the write edge
-returns the count before the clear, and one whose ``s_axi_rvalid`` rises
-at the clear edge returns 0.  ``COMMIT`` and ``CLEAR_COUNTS`` may be
-written together, and each has its own effect.
+``CTRL`` clears both counters.  They are cleared at both ``clk`` edges
+after its write edge, the second of which coincides with the next
+``axi_clk`` edge (the clear edge).  They count only slots counted after
+the clear edge, so a clear in the same cycle as an increment wins.  A read
+whose read edge is the write edge returns the count before the clear, and
+one whose read edge is the clear edge returns 0.  ``COMMIT`` and
+``CLEAR_COUNTS`` may be written together, and each has its own effect.
 
 A clear during rendering loses the slots counted at the write edge and at
 the two edges after it, at most two an edge.  With V1 the value of a read
-whose ``s_axi_rvalid`` rises at the write edge, V2 the count after the
-render and T the chunk's total, T - 6 <= V1 + V2 <= T.  Which slots fall
+whose read edge is the write edge, V2 the count after the render and T
+the chunk's total, T - 6 <= V1 + V2 <= T.  Which slots fall
 before the clear depends on issue timing, so exact clear timing is tested
 with lone rays.
 
@@ -389,9 +414,10 @@ Resets
 the reset is counted.  The Reset column of the register table gives the
 value after ``rst_n``.  ``axi_rst_n`` alone does not change them: they go on
 counting, and reads after the reset return the counts since the last clear
-or core reset.  A ``CLEAR_COUNTS`` write whose write edge has passed
-completes its clear whatever either reset does afterwards; one that a
-reset aborts before its write edge clears nothing.
+or core reset.  A ``CLEAR_COUNTS`` write that takes effect (AXI4-Lite,
+above, for a write in flight when a reset is asserted) completes its
+clear whatever either reset does afterwards, and one that a reset aborts
+clears nothing.
 
 Exact values
 ------------

@@ -29,8 +29,10 @@ A chunk is handled in four phases.
      - Ends when
    * - Load
      - 0
-     - ``load_ready`` is high and exactly 2,048 beats are accepted, one
-       per cycle while the DMA offers them.  Rendering is stalled.
+     - Exactly 2,048 beats are accepted, one per cycle while the DMA
+       offers them.  ``load_ready`` is high throughout in a block that
+       holds a copy, and in a block without one only while
+       ``STATUS.COMMITTED`` is set.  Rendering is stalled.
      - the 2,048th beat is accepted
    * - Tail
      - 1
@@ -38,7 +40,8 @@ A chunk is handled in four phases.
      - exactly 24 cycles after the last beat
    * - Render
      - 2
-     - ``setup_ready`` is high whenever a ray context is free.  Rays are
+     - ``setup_ready`` is high while a ray context is free, and the ray
+       setup unit takes at most one ray in three cycles.  Rays are
        marched and results leave as rays finish.
      - a setup beat with ``setup_last`` is accepted
    * - Drain
@@ -46,10 +49,12 @@ A chunk is handled in four phases.
      - Rays in flight finish and leave on the result port.
      - the chunk's last result is accepted (it carries ``result_last``)
 
-``load_ready`` for the next chunk rises two cycles after the cycle in
-which the last result is accepted.  Software writes the configuration at
-any time, and the block copies it at the start of each chunk (see
-`Configuration copy`_).
+``STATUS.PHASE`` becomes 1 at the edge that accepts the 2,048th beat, 2
+in the first cycle in which ``setup_ready`` may be high, 3 at the edge
+that accepts the beat with ``setup_last``, and 0 in the cycle in which
+``load_ready`` rises for the next chunk, one edge after the last result's
+handshake.  Software writes the configuration at any time, and the block
+copies it at the start of each chunk (see `Configuration copy`_).
 
 Example: with ``load_valid`` held high, the first beat of a chunk is
 accepted in cycle 0 and the last in cycle 2,047.  ``setup_ready`` is first
@@ -381,10 +386,13 @@ lanes go on with the rays that remain.
 Ray setup
 ---------
 
-The ray setup unit accepts at most one ray per cycle, computes its exit
-count in its own pipeline and gives it to a lane with a free context.
-Which lane a ray goes to is not specified.  A ray setup costs no issue
-slot.  ``setup_ready`` is low whenever the unit could not take another ray.
+The ray setup unit computes each ray's exit count in its own pipeline and
+gives the ray to a lane with a free context.  Which lane a ray goes to is
+not specified.  A ray setup costs no issue slot.  ``setup_ready`` is low
+whenever the unit could not take another ray.  It takes at most one ray
+every three cycles (``setup_ready`` is low in the two cycles after each
+accepted ray), so both lanes stay full only while rays average at least
+six slots.
 
 
 Memory access
@@ -445,23 +453,32 @@ registers hold, so an idle bank draws leakage alone.
 Configuration copy
 ==================
 
-The core reads the configuration registers only at the start of a chunk,
-which is the cycle in which the chunk's first load beat is accepted.  It
-copies them into its own copy if ``STATUS.COMMITTED`` is set, and otherwise
-keeps its previous copy.  Software sets the flag by writing 1 to
-``CTRL.COMMIT``.  A core or AXI4-Lite reset clears it, and so does a write
-to any step or reciprocal register.  A write that takes effect at the
-edge that starts a chunk does not reach that chunk's copy.
+The core renders each chunk along its own copy of the configuration
+registers.  From the start of the load phase to the cycle in which the
+chunk's first beat is accepted, the core copies the configuration
+registers in each cycle in which ``STATUS.COMMITTED`` is set and no
+AXI4-Lite reset has reached the core.  In a block with a copy that span
+begins in the cycle in which ``load_ready`` rises.  A chunk therefore
+renders along the last set that stood committed in that span, or else
+along the previous copy.  Software sets the flag by
+writing 1 to ``CTRL.COMMIT``.  A core or AXI4-Lite reset clears it, and so
+does a write to any step or reciprocal register.  A write that takes
+effect at the edge that starts a chunk does not reach that chunk's copy.
 
-After a core reset the copy is empty, and ``load_ready`` stays low until
-the flag is first set.  If a step or reciprocal write clears the flag after
-``load_ready`` has risen but before the first beat, a block without a
-copy takes the registers as they stand, because it has no older set to
-keep.  This keeps a chunk from starting with a half-written
-or reset direction.  Example: software changes the z step from 1.0 to 0.5
-and its reciprocal from 1.0 to 2.0.  If a chunk starts between the two
-writes, the flag is clear, and the chunk is rendered with the old step and
-reciprocal, which agree.
+After a core reset the block has no copy, and ``load_ready`` is high in the
+load phase only while the flag is set (:doc:`interface`, Load).  It rises
+only after a cycle in which the core saw the flag set, so the copy is taken
+at least once before the first beat, even when a write or an AXI4-Lite
+reset clears the flag while ``load_ready`` is still high.  A chunk never
+starts along a set that was not committed.  ``STATUS.COPY_VALID`` is set
+at the edge that accepts a chunk's first beat, and only a core reset
+clears it.
+
+The commit keeps a chunk from starting with a half-written or reset
+direction.  Example: software changes the z step from 0.5 to 0.25 and its
+reciprocal from 2.0 to 4.0.  If a chunk starts between the two writes, the
+flag is clear, and the chunk is rendered with the old step and reciprocal,
+which agree.
 
 
 Clocks, resets and modes
@@ -510,15 +527,28 @@ core uses the synchronized reset as a synchronous reset.  The divider's
 enable registers are cleared by a second copy of ``rst_n`` whose
 assertion is also synchronized to ``clk``, so that the enable never
 changes near the clock gate's latch edge and ``axi_clk`` has no runt
-pulse.  The ready and valid outputs of every port are gated by the
-synchronized reset of the logic behind them, which either reset asserts at
-once, so no port takes a transfer while its logic is in reset.
+pulse.  The core takes the commit flag only while a synchronizer of its
+own on ``clk``, cleared by ``rst_n``, sees the AXI4-Lite side out of reset
+(``core_axi_active``).  The registers that the core reads take their reset
+from a register on ``axi_clk`` one edge after the AXI4-Lite side's
+synchronizer, so they never change near their clock edge, and the core has
+stopped taking the flag by the time they clear.  An AXI4-Lite reset
+therefore reaches the core through synchronizers only, and after a core
+reset a flag left set on the stopped ``axi_clk`` never reaches the core.
+
+The load, setup and result ports are gated by the core's synchronized
+reset, which ``rst_n`` pulls low at once, and the AXI4-Lite outputs by
+that side's own, which either reset pulls low at once.  No port therefore
+takes a transfer while the logic behind it is in reset.
 
 ``rst_n`` alone aborts any chunk, ray and AXI4-Lite transaction.  After
 it, the block is in the load phase with no copy, and ``load_ready`` waits
 for the first commit.  ``axi_rst_n`` alone resets the registers and clears
-``STATUS.COMMITTED``.  Rendering goes on with the current copy, and the
-next chunks keep that copy until software commits a new set.
+``STATUS.COMMITTED``.  A block with a copy goes on loading and rendering,
+and the next chunks keep the copy that the core holds, including a set
+already taken for the next chunk, until software commits a new set.  A
+block without a copy waits for a new commit, unless a first beat comes
+before ``load_ready`` falls (:doc:`interface`, Load).
 
 .. list-table::
    :header-rows: 1
@@ -540,8 +570,8 @@ becomes a scan flop after synthesis, in eight chains whose lengths differ by at 
 is clock gated by a gate whose test enable is ``scan_en``.
 
 
-Work counters (release 1.2)
----------------------------
+Work counters
+-------------
 
 ``SAMPLES`` and ``SKIPS`` (:doc:`interface`, Work counters) are two 32-bit
 saturating counters on ``clk``, beside the lanes' issue logic.  Each lane
@@ -565,19 +595,6 @@ Each crossing has one ``clk`` period (938 ps less 28 ps of uncertainty
 and the derates): the lane flags to the counters' adders and gate enables,
 the clear register to the 64 counter flops and their gates, and the
 counters to the read multiplexer.
-
-The change is made as a functional ECO on release 1.1's layout.  The
-changed registers' fan-in cones are copied from a synthesis of the patched
-RTL into the routed database and placed by their connections, which puts
-the counters beside the register file, so four flag nets cross the die
-instead of 64 count nets.  The counter flops are clocked by new gates of
-at most 12 sinks, each hung on a free-running net of the ``clk`` tree
-whose arrival keeps the flops level with the mean register arrival, under
-the 350 ps insertion target.  The new flops join the nearest scan chains,
-which stay within one flop of each other, and only the nets that change
-are routed.  The flow notes (Release 1.2 ECO) give the steps, and
-``signoff/rigaudon_vre-counters.toml`` holds the ECO's targets.
-
 
 Clock tree
 ----------
@@ -613,9 +630,12 @@ Each lane issues one slot a cycle when at least six of its contexts hold
 rays that are still being marched, so the block takes two samples a cycle
 (2.13 Gsamples/s) with both lanes full.  A skipped node costs one slot.
 
-The bench measures throughput on a chunk where no node can be skipped and
-the result port never stalls.  Samples are the sum of the rays' exit
-counts.  Cycles count from the cycle in which the first setup beat is
+The bench measures throughput on the workload case
+(``tests/cases/workload``), a chunk where no node can be skipped.  Its 144
+rays of 242 to 248 samples each (35,327 in all) share the step (0.125,
+0.0117, 0.0059) and start within 0.8 of a voxel of the low x face, and the
+result port never stalls.  Samples are the sum of the rays' exit counts.
+Cycles count from the cycle in which the first setup beat is
 accepted to the cycle in which the last result is accepted.  The bench
 prints ``FIGURE samples_per_cycle`` with their ratio, and it must be at
 least 1.95.
@@ -623,9 +643,9 @@ least 1.95.
 Latency
 -------
 
-A lone ray is one sent into an idle block, with no other ray in flight and
-``result_ready`` held high.  If it takes s issue slots, its result is first
-valid exactly
+A lone ray is one sent into an idle block with no other ray in flight from
+its setup beat until its result is accepted, and with ``result_ready``
+held high.  If it takes s issue slots, its result is first valid exactly
 
     L = 29 + 6 x (s - 1)
 
