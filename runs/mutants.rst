@@ -246,3 +246,15 @@ describes it.
 ``counters-saturation-fault``).  The fault passes only when the wrapping
 run fails on the samples +2 step from 0xFFFF_FFFE and the skips +1 step
 from 0xFFFF_FFFF, with no failure that expects another value.
+
+The counters in ``rtl/``
+========================
+
+With the counters patch applied to ``rtl/`` and the configuration-copy
+and AXI4-Lite reset changes (19d7985), ``signoff run
+signoff/rigaudon_vre.toml --only lock,design,bench,coverage,mutants``
+passed at 28 of 30 over all modules (93.3%) and 17 of 20 in control logic
+(85%), with the same survivors as the patched release: 5 and 34 in
+``vre_increment``, caught by the saturation bench's carry test, 98 and 99,
+caught by the memory watch, and the equivalent 106.  ``make test`` runs
+both checks.

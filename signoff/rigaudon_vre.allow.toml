@@ -1,11 +1,10 @@
-# Unused AXI4-Lite bits of releases 1.0 and 1.1, whose register map ends at RECIP_Z
-
 # AXI4-Lite bits that the register map leaves unused
+
+# The counters drive read-data bits 20 to 31, so only the error bit of each response stays constant.
 [[allow]]
 what = "constant_output"
-names = ["s_axi_bresp[0]", "s_axi_rresp[0]", "s_axi_rdata[21]", "s_axi_rdata[23]", "s_axi_rdata[24]",
-         "s_axi_rdata[27]", "s_axi_rdata[29]", "s_axi_rdata[31]"]
-reason = "responses are OKAY or SLVERR only; bits 31 to 20 come only from ID (0x5652_4531), whose zero bits there are constant"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "responses are OKAY or SLVERR only"
 
 [[allow]]
 what = "unread_input"

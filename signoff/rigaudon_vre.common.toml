@@ -1,5 +1,5 @@
-# Modes, macros, inserted scan, crossings and power of rigaudon_vre, shared by the configurations of
-# release 1.0 (rigaudon_vre.toml), its hold ECO (rigaudon_vre-eco.toml) and the counters (rigaudon_vre-counters.toml)
+# Modes, macros, inserted scan, crossings and power of rigaudon_vre, shared by the configurations of the
+# flow's layout (rigaudon_vre.toml) and of its hold ECO (rigaudon_vre-eco.toml)
 
 [[mode]]
 name = "func"
