@@ -5,8 +5,7 @@ Design review
 The table holds every fault found while reviewing the plan and the design,
 with the change made for it and the bench run or flow step that covers it.
 None is open.  Rows 1 to 15 are covered in R5, the signed-off layout of
-RTL cf3c9b9.  The fixes of rows 16 and 17 are in the RTL and the bench,
-and in none of the released layouts.
+RTL cf3c9b9, and rows 16 and 17 in R12, the layout of release 2.0.
 
 .. list-table::
    :header-rows: 1
@@ -189,8 +188,11 @@ Release 1.2: work counters
 The plan of the counters was reviewed once before the specification, and
 the specification once more, by a reviewer who had only the requirements
 and the counters' specification.  The first table keeps the plan review's
-numbers, the second the specification review's.  Rows whose cover is a
-run of release 1.2's layout stay open until that run.
+numbers, the second the specification review's.  The counters were first
+laid out as a functional ECO on release 1.1's layout (release 1.2, runs
+R10 and R11), and rows about the ECO's own steps apply to that release.
+Release 2.0 lays them out with the rest of the block in one run of the
+flow (R12).
 
 Plan of the change
 ------------------

@@ -26,7 +26,7 @@ primary first, default `RVT`).
 | `route` | `5_1_global_route.odb`, `5_2_global_route_hold.odb` and `routed.odb` |
 | `eco` | `eco_ss.odb` and `eco_final.odb`, the routed database after the timing ECO, and its timing at SS and FF |
 | `final` | `final.gds`, `final.def`, `final.v`, `final.lef`, `final_SS.spef`, `final_FF.spef`, `rigaudon_vre_ss.lib`, `rigaudon_vre_ff.lib`, `final.sdc` and the final timing reports |
-| `hold-eco` | the hold ECO of release 1.1 on `final.odb`, in `ECO_BUILD` (default `build/eco`): its `final.odb`, `final.gds`, the other final views and SPEFs, and its timing before and after (see "Hold ECO") |
+| `hold-eco` | the hold ECO on `final.odb`, in `ECO_BUILD` (default `build/eco`): its `final.odb`, `final.gds`, the other final views and SPEFs, and its timing before and after (see "Hold ECO"); this layout is the hand-off |
 
 The stages are, in order:
 
@@ -214,24 +214,26 @@ Both probes stay as listed misses of this path: no make target runs them. New ce
 through the hold ECO's stages below, which place them without `repair_timing`, keep the other nets' guides
 and reroute the scan-enable nets.
 
-## Hold ECO (release 1.1)
+## Hold ECO
 
-`flow/eco/eco.mk` (`make hold-eco`) runs a hold ECO on release 1.0's `final.odb` in a build folder of its own (`ECO_BUILD`,
-default `build/eco`), after 1.0's chain and without changing it. Its scripts run with `FLOW_BUILD` set to
-that folder, so that 1.0's `final.tcl`, `final_timing.tcl` and `eco_extract.tcl` serve its `final.odb` as
-they are.
+`flow/eco/eco.mk` (`make hold-eco`) runs a hold ECO on the flow's `final.odb` in a build folder of its own
+(`ECO_BUILD`, default `build/eco`), after the flow's chain and without changing it. It gives the SoC's flat
+timing 6 ps of hold at FF, which the flow's own repair before routing does not keep through the detailed
+route. Its scripts run with `FLOW_BUILD` set to that folder, so that the flow's `final.tcl`,
+`final_timing.tcl` and `eco_extract.tcl` serve its `final.odb` as they are. Its layout is the hand-off.
 
 | Stage | Script | Result |
 | --- | --- | --- |
-| copy of 1.0's `final.odb` | `eco.mk` | `start.odb` |
+| copy of the flow's `final.odb` | `eco.mk` | `start.odb` |
 | its extracted SPEF | `flow/scripts/eco_extract.tcl` | `start.spef` |
 | delay cells at FF | `flow/eco/hold_cells.tcl` | `cells.odb`, `reports/eco_cells.txt` |
 | setup check at SS, route | `flow/eco/route.tcl` | `final.odb`, `reports/eco_route.txt` |
 | picture of the ECO's cells at lane 1's bank 2 | `flow/eco/picture.tcl` | `reports/eco_final.png` |
 | DEF, netlist, abstract, GDS, picture; SS and FF timing and SPEF | `final.tcl`, `final_timing.tcl` | `final.gds`, `final_SS.spef`, `final_FF.spef` |
-| timing before and after, func mode, FF, TT and SS | `flow/eco/timing.tcl`, `flow/eco/eco_table.py` | `reports/timing_*` |
+| timing before and after, both modes, FF, TT and SS | `flow/eco/timing.tcl`, `flow/eco/eco_table.py` | `reports/timing_*` |
 
-`hold_cells.tcl` loads FF alone with the extracted parasitics and finds every endpoint whose hold slack is
+`hold_cells.tcl` loads FF alone with the extracted parasitics, frees `scan_en` and `test_mode` so that the
+shift paths from `scan_in` and along the chains are timed as well, and finds every endpoint whose hold slack is
 under 11 ps: the 6 ps goal, 3.4 ps that the full route below cost some endpoints in R8, and 2 ps for the
 estimated parasitics of the new nets. Each gets an RVT `BUFx2` between its net and its input pin, in the
 free sites nearest the pin: runs of RVT fill cells within 6 um, of which those under the new cell are
@@ -248,14 +250,19 @@ flop's SE pin, then, with the scan-enable nets rerouted, on a D pin (`runs/c5_ro
 74 minutes and 30 GB at 8 threads, as long as 1.0's route, and 75 minutes in R9, the release run of 1.1
 (`runs/r9_release.rst`).
 
-The ECO's shift-mode timing is left to `signoff`: with `test_mode` at 1 the installed OpenSTA passes no edge
-through a clock gate whose test enable is held, so a session here leaves the gated registers untimed.
+The ECO's timing sessions read both modes' constraints. Shift mode holds SE at 1 on the scan flops and
+leaves `test_mode` free, because the installed OpenSTA passes no edge through a clock gate whose enable or
+test enable is held at 1 (`constraints/shift.sdc`).
 
-## Functional ECO (release 1.2)
+## Functional ECO (release 1.2, outside the build)
 
-`flow/counters/flow.mk` (`make counters-eco`) adds the work counters to release 1.1's `final.odb` in
-`build/counters`, after 1.1's chain and without changing it. `make counters-src` first builds the patched
-source tree from `eco/counters` (RTL, model and bench patches applied to a copy).
+The work counters were first added as a functional ECO on release 1.1's layout. The RTL now holds them, and
+the flow lays them out with the rest, so `flow/counters`, `eco/counters` and
+`signoff/rigaudon_vre-counters.toml` are no longer included by the Makefile or run by CI. They run at commit
+6a10893, where `flow/counters/flow.mk` (`make counters-eco`) adds the counters to release 1.1's `final.odb` in
+`build/counters`, after 1.1's chain and without changing it, and `make counters-src` first builds the patched
+source tree from `eco/counters` (RTL, model and bench patches applied to a copy). The rest of this section
+describes that commit.
 
 | Stage | Script | Result |
 | --- | --- | --- |
@@ -482,6 +489,6 @@ wrong place fails the stage. The overflow stop was seen to fail a global route w
 
 
 The hold ECO's hand-off targets: `make eco-built-views` builds its views in `build/eco/handoff`, `make
-eco-views` copies the abstract and the Liberty views into `views/1.1`, `make eco-checks` runs the project's
+eco-views` copies the abstract and the Liberty views into `views/`, `make eco-checks` runs the project's
 own checks on its layout and `make eco-signoff` runs `signoff/rigaudon_vre-eco.toml`. `flow/eco/signoff_table.py`
 writes the before-and-after table from two `signoff run` folders.
