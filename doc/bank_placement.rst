@@ -11,7 +11,7 @@ and where they stand decides how long the bank access paths are.
 
 .. image:: bank_placement.png
 
-The picture shows the core of run R5 (``scripts/bank_picture.tcl``).  The
+The picture shows the core of run R12, the hand-off layout (``scripts/bank_picture.tcl``).  The
 lane address registers are red, the bank channel registers purple, lane 0's
 crossbar cyan and lane 1's magenta.
 
@@ -32,7 +32,7 @@ A bank has all its pins on one edge, so the banks stand in facing pairs
 channel holds the address, select and voxel registers of both banks, right
 at their pins.  Between the channels and the lane's own logic there is then
 one edge of plain wire in each direction (edges 1 and 4 below), and both
-keep at least 286 ps of the period in R5.
+keep at least 192 ps of the period in R12.
 
 The brick tables are read in N1 by the node test and written by the
 loader, for both lanes alike.  They stand in the middle band between the
@@ -91,8 +91,8 @@ The table script times each edge from its start registers to its end
 registers, so the loader's write paths into the same bank address
 registers and the scan paths through the same flops are left out.  The
 target check in ``scripts/check_targets.tcl`` takes the worst slack at the
-end pins instead, which includes those paths (90.3 ps at edge 1 of lane 1
-bank 6 in R5).
+end pins instead, which includes those paths (28.8 ps at edge 1 of lane 0
+bank 6 in R12).
 
 
 Measured placement and timing
@@ -101,10 +101,10 @@ Measured placement and timing
 Setup is taken at SS and hold at FF, each in an OpenROAD session with only
 that corner loaded, on the layout's extracted parasitics and the sign-off
 constraints.  ``make bank-table`` writes the tables below and fails if a
-bank or a report section is missing or any edge misses.  In R5 every edge
-meets setup with at least 286.1 ps to spare (edge 1 of lane 1 bank 7).
+bank or a report section is missing or any edge misses.  In R12 every edge
+meets setup with at least 192.3 ps to spare (edge 1 of lane 1 bank 7).
 Hold at FF is tightest on edge 2, where the macro asks for 50 ps of hold
-on its address inputs, and keeps 8.8 ps at lane 1 banks 5 and 6.
+on its address inputs, and keeps 10.7 ps at lane 0 bank 2.
 
 .. include:: bank_table.rst
 
