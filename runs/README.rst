@@ -191,6 +191,21 @@ use propagated clocks.
      - 1.2's route 0 router markers in 1,609 s; signoff: 439 routing and 173 DRC markers (1.2), 1.0 and 1.1 clean
      - 8,577.6
      - ``r11_release.rst``
+   * - R12
+     - 491ea4e (release 2.0), development build folder, ``make signoff``'s
+       targets
+     - the flow from RTL with the counters and the mends of review rows 16
+       and 17, and the hold ECO on its layout, both signed off; own checks
+       on both
+     - +3.4 (hand-off, signoff, SS; flow's layout +8.7, -30.7 at global
+       route, -12.2 routed before the timing ECO)
+     - 0
+     - +9.7 at FF, +20.7 at TT (hand-off, signoff; flow's layout +2.0)
+     - 0
+     - 0 router markers in both routes (5,539 and 5,459 s), DRC and LVS
+       pass
+     - 8,465.8
+     - ``r12_release.rst``
 
 The whole sign-off run of R5 is recorded in ``signoff.csv`` (``signoff run
 --record``), which replaced R3's record.  The closure of each class of
@@ -204,7 +219,10 @@ added that configuration's rows to ``signoff.csv``; its record also holds
 the route attempts A to C and the first hold margin, which missed.  R9,
 the release run of 1.1, passed both record checks against those rows.
 R10's ``signoff run --record`` on attempt J added 1.2's rows, and R11,
-the release run of 1.2, passed all three record checks.
+the release run of 1.2, passed all three record checks.  R12's runs with
+``--record`` replaced the rows of ``rigaudon_vre`` and
+``rigaudon_vre-eco`` with release 2.0's figures; 1.2's rows stay for its
+commit.
 
 Bench figures come from ``signoff run signoff/rigaudon_vre.toml --only
 lock,design,bench`` on the same commits: 1.99 samples per cycle at

@@ -66,9 +66,10 @@ $(ECO_BUILD)/reports/final_%_summary.txt: $(call sum,$(FLOW_SCRIPTS)/final_timin
     constraints/func.sdc) $(ECO_BUILD)/final.odb
 	$(call eco_session,final_$*,$(FLOW_SCRIPTS)/final_timing.tcl,FLOW_CORNER=$*,$(FLOW_THREADS))
 
-# the ECO's cells at lane 1's bank 2
+# the ECO's cells at the macro that most of them drive
 $(ECO_BUILD)/reports/eco_final.png: $(call sum,$(ECO_DIR)/picture.tcl $(ECO_SHARED)) $(ECO_BUILD)/final.odb
 	$(call eco_session,picture,-gui $(ECO_DIR)/picture.tcl,QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$$USER,1)
+	@test -f $@ || { tail -3 $(ECO_BUILD)/logs/picture.log; echo "eco picture: FAIL (no $@; a GUI session exits 0 on errors)"; exit 1; }
 
 hold-eco: $(ECO_BUILD)/final.gds $(ECO_BUILD)/reports/final_ss_summary.txt $(ECO_BUILD)/reports/final_ff_summary.txt \
     $(ECO_BUILD)/reports/eco_final.png $(ECO_BUILD)/synth.v

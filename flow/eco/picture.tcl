@@ -1,4 +1,5 @@
-# Picture of the ECO's cells at lane 1's bank 2, highlighted in the placement of its layout (ECO_PICTURE, default reports/eco_final.png)
+# Picture of the ECO's cells at the macro that most of them drive, highlighted in the placement of its layout
+# (ECO_PICTURE, default reports/eco_final.png)
 # Highlights are drawn only with the GUI up, so this runs as 'openroad -gui' and must end in exit, also on
 # an error, or the session would wait for input.
 if {[catch {
@@ -9,19 +10,26 @@ if {[catch {
     read_db $build_dir/final.odb
     set cells [eco_cells]
     if {![llength $cells]} { error "no ECO cell in $build_dir/final.odb" }
-    # the cells at lane 1's bank 2, most of the ECO, placement only
-    set box {}
+    # the macro that most of the ECO's cells drive, and the box around those cells, placement only
+    set driven {}
     foreach inst $cells {
         gui::highlight_inst [$inst getName] 1
         foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-            if {[[$iterm getInst] getName] ne "u_lane1.u_bank2.u_ram"} continue
-            set bbox [$inst getBBox]
-            set box [expr {$box eq "" ? [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
-                : [list [expr {min([lindex $box 0], [$bbox xMin])}] [expr {min([lindex $box 1], [$bbox yMin])}] \
-                        [expr {max([lindex $box 2], [$bbox xMax])}] [expr {max([lindex $box 3], [$bbox yMax])}]]}]
+            if {[[[$iterm getInst] getMaster] isBlock]} { dict lappend driven [[$iterm getInst] getName] $inst }
         }
     }
-    if {$box eq ""} { error "no ECO cell drives u_lane1.u_bank2.u_ram" }
+    if {![dict size $driven]} { error "no ECO cell drives a macro" }
+    set macro ""
+    dict for {name drivers} $driven {
+        if {$macro eq "" || [llength $drivers] > [llength [dict get $driven $macro]]} { set macro $name }
+    }
+    set box {}
+    foreach inst [lsort -unique [dict get $driven $macro]] {
+        set bbox [$inst getBBox]
+        set box [expr {$box eq "" ? [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
+            : [list [expr {min([lindex $box 0], [$bbox xMin])}] [expr {min([lindex $box 1], [$bbox yMin])}] \
+                    [expr {max([lindex $box 2], [$bbox xMax])}] [expr {max([lindex $box 3], [$bbox yMax])}]]}]
+    }
     set options {}
     foreach {control visible} {"Nets/*" false "Instances/Physical/*" false "Misc/Scale bar" true} {
         lappend options -display_option [list $control $visible]
@@ -32,7 +40,7 @@ if {[catch {
     file mkdir [file dirname $picture]
     save_image -area $area -width 280 {*}$options $picture.tmp.png
     file rename -force $picture.tmp.png $picture
-    puts "eco picture: [llength $cells] cells highlighted in $picture"
+    puts "eco picture: [llength $cells] cells highlighted, around $macro, in $picture"
 } message]} {
     puts "eco picture: $message"
     exit 1
