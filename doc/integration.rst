@@ -11,14 +11,12 @@ the clock of its own side, so the SoC sees plain synchronous ports with the
 budgets below.  The ports and registers themselves are in
 :doc:`interface`.
 
-Measured figures come from run R5, the signed-off layout of RTL cf3c9b9,
-and are marked so.  Release 1.1 keeps R5's outline, pins, clock tree and
-cells and adds 94 delay cells (runs R8 and R9), and release 1.2, the
-hand-off, keeps 1.1's and adds the work counters and spare cells (runs
-R10 and R11), so the pin map below holds for both.  The scan chains of
-1.2 are longer by the new flops (see Scan).  The scripts run on any
-finished layout through ``make handoff-figures``, ``make view-compare``
-and ``make views`` (``FLOW_BUILD`` names the layout's build folder).
+Measured figures come from run R12, the hand-off layout of release 2.0
+(the hold ECO on the flow's layout, ``build/eco``), and are marked so.  A
+figure that comes from another layout or run names it.  The scripts run
+on any finished layout through ``make handoff-figures``, ``make
+view-compare`` and ``make views`` (``FLOW_BUILD`` names the layout's build
+folder).
 
 
 Pins
@@ -28,7 +26,7 @@ Signal pins sit on the die edge, on M4 and M6 on the west and east edges
 and on M5 and M7 on the north and south edges, alternating between the two
 layers within a group.  Positions count from the die's lower left corner.
 
-.. list-table:: Pin map, R5 (``scripts/handoff_figures.tcl``)
+.. list-table:: Pin map, R12 (``scripts/handoff_figures.tcl``)
    :header-rows: 1
 
    * - Edge
@@ -127,7 +125,7 @@ on ``clk`` and 420 ps on ``axi_clk``, at every sink, macros included.  The
 valid/ready paths between the blocks are not retimed, so any insertion
 beyond 350 ps comes straight out of the neighbours' share of the cycle.
 
-.. list-table:: Insertion delay from the ``clk`` pin, R5 (``scripts/handoff_figures.tcl``, sign-off constraints)
+.. list-table:: Insertion delay from the ``clk`` pin, R12 (``scripts/handoff_figures.tcl``, sign-off constraints)
    :header-rows: 1
 
    * - Clock
@@ -138,36 +136,36 @@ beyond 350 ps comes straight out of the neighbours' share of the cycle.
      - Limit (ps)
    * - ``clk``
      - SS
-     - 8,769
-     - 308.5
-     - 348.6
+     - 8,835
+     - 306.2
+     - 341.0
      - 350
    * - ``clk``
      - FF
-     - 8,769
-     - 216.5
-     - 244.9
+     - 8,835
+     - 216.6
+     - 242.9
      -
    * - ``axi_clk``
      - SS
-     - 170
-     - 350.6
-     - 357.3
+     - 183
+     - 363.5
+     - 370.6
      - 420
    * - ``axi_clk``
      - FF
-     - 170
-     - 244.4
-     - 250.1
+     - 183
+     - 258.5
+     - 263.0
      -
 
 These are late arrivals with 5% OCV, and they include the assumed
-``BUFx4`` driving the pin (10.9 ps at SS and 6.0 ps at FF up to the root
+``BUFx4`` driving the pin (11.0 ps at SS and 6.0 ps at FF up to the root
 buffer).  Without the driver and without OCV, the Liberty views state the
 tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk``:
-222.9 to 316.1 ps at SS and 163.0 to 225.7 ps at FF.  The latest sink
-keeps only 1.4 ps of its 350 ps limit at SS.  Sign-off puts the worst
-clock pin slew at 46.6 ps at TT, against 60 ps.
+225.8 to 308.9 ps at SS and 155.1 to 223.7 ps at FF.  The latest sink
+keeps 9.0 ps of its 350 ps limit at SS.  Sign-off puts the worst
+clock pin slew at 47.8 ps at TT, against 60 ps.
 
 ``axi_clk`` has one high phase of ``clk`` in every two periods, and the
 block tells the SoC which edges those are.  ``axi_clock_enable`` is a
@@ -188,12 +186,12 @@ master gate the ``axi_clock_enable`` of its own engine.  Engines whose
 ``rst_n`` is released asynchronously can come out of reset one ``clk``
 cycle apart, so their ``axi_clk`` phases need not agree.
 
-``axi_clock_enable`` leaves its register 30.5 um from the pin and reaches
-the pin 430.6 ps after the ``clk`` edge at the pin at SS (265.8 ps at FF,
-without OCV), which meets its 420 ps output budget with 329 ps to spare in
-R5's sign-off run.  Inside the block, the ``axi_clk`` registers see their
-clock 38.5 ps after the core registers at SS (mean 324.5 against
-286.0 ps), and the AXI4-Lite budgets count from their own mean.
+``axi_clock_enable`` leaves its register 8.1 um from the pin and reaches
+the pin 411.4 ps after the ``clk`` edge at the pin at SS (255.8 ps at FF,
+without OCV), which meets its 420 ps output budget with 347 ps to spare
+in R12's sign-off run.  Inside the block, the ``axi_clk`` registers see
+their clock 52.5 ps after the core registers at SS (mean 336.5 against
+284.0 ps), and the AXI4-Lite budgets count from their own mean.
 
 A core reset stops the divider within its minimum low time, and
 ``axi_clk`` and ``axi_clock_enable`` stay low until the reset is released.
@@ -303,13 +301,15 @@ minimum of 0 ns for hold.  Every input is assumed to be driven by a
 The load port gets the largest share of the core clock because its DMA
 sits across the die.
 
-In R5 the mean that the budgets count from is 286.0 ps at SS and 201.6 ps
-at FF on ``clk``, and 324.5 and 227.2 ps on ``axi_clk``.  The data
-registers sit close to their pins, and every port register's clock is
-within 25.8 ps of the mean (25.2 ps at SS), against sign-off's 30 ps.  The
-handshake inputs reach several registers each, across the block.
+In R12 the mean that the budgets count from is 284.0 ps at SS and
+201.9 ps at FF on ``clk``, and 336.5 and 240.4 ps on ``axi_clk``.  The
+data registers sit close to their pins.  Every port register's clock is
+within 38.2 ps of the mean on ``clk`` (36.9 ps at FF) and within 10.7 ps
+on ``axi_clk``, against sign-off's limit of 5% of the period (46.9 ps on
+``clk``).  The handshake inputs reach several registers each, across the
+block.
 
-.. list-table:: Port registers, R5 (``scripts/handoff_figures.tcl``, SS)
+.. list-table:: Port registers, R12 (``scripts/handoff_figures.tcl``, SS)
    :header-rows: 1
 
    * - Ports
@@ -318,63 +318,63 @@ handshake inputs reach several registers each, across the block.
      - Clock against the mean (ps)
    * - ``load_data``
      - 128
-     - 5.6 to 57.2
-     - 3.8 to 7.4
+     - 18.0 to 53.1
+     - -8.3 to -3.8
    * - ``load_valid``
      - 9
-     - 112.8 to 130.0
-     - -16.1 to 0.5
+     - 108.4 to 122.2
+     - -36.6 to 25.2
    * - ``setup_data``, ``setup_last``
-     - 65
-     - 17.5 to 72.3
-     - -14.5 to 5.4
+     - 66
+     - 3.3 to 82.1
+     - -36.6 to -5.2
    * - ``setup_valid``
-     - 12
-     - 71.3 to 178.2
-     - -16.0 to -7.8
+     - 13
+     - 78.0 to 178.5
+     - -38.2 to -16.9
    * - ``result_data``, ``result_last``
      - 65
-     - 14.1 to 91.7
-     - -12.6 to -7.9
+     - 7.8 to 85.3
+     - -20.2 to -14.4
    * - ``result_ready``
      - 3
-     - 94.9 to 263.0
-     - -23.7 to -14.6
+     - 86.9 to 258.5
+     - -35.1 to -32.4
    * - ``s_axi_*``
-     - 73
-     - 2.7 to 55.2
-     - -20.3 to 5.9 (``axi_clk``)
+     - 85
+     - 3.0 to 61.1
+     - -10.7 to 1.2 (``axi_clk``)
    * - ``axi_clock_enable``
      - 1
-     - 30.5
-     - -3.0
+     - 8.1
+     - -13.3
 
 Distances are from the pin to the register's origin, in x plus y.  The
 ready and valid outputs also count the reset synchronizer that gates them,
-which is why ``result_valid`` reaches 278 um.
+which is why ``result_valid`` reaches 284 um.
 
-In R5 the sign-off run meets setup at SS with 8.4 ps to spare (inside lane
-0's step unit) and hold at FF with 1.4 ps (the scan input of a lane 0
-register).  The tightest port path is ``setup_valid`` into the ray setup
-at SS, with 10.1 ps.
+In R12 the sign-off run meets setup at SS with 3.4 ps to spare (into
+lane 0's trilinear unit) and hold at FF with 9.7 ps (the scan input of a
+lane 1 register).  The tightest port path is ``load_valid`` into the
+chunk control at SS, with 14.0 ps.
 
 
 Power and supply
 ================
 
-.. list-table:: Power and static drop, R5 (``signoff`` power and ir)
+.. list-table:: Power and static drop, R12 (``signoff`` power and ir)
    :header-rows: 1
 
    * - Figure
      - Value
      - How
    * - Power at the workload
-     - 84.7 mW (73.6 internal, 8.7 switching, 2.4 leakage), of which
-       59.8 mW in the macros and 10.7 mW in the clock tree
+     - 84.8 mW (73.7 internal, 8.7 switching, 2.4 leakage), of which
+       59.8 mW in the macros and 11.0 mW in the clock tree
      - sign-off's power check at TT, func mode, with the activity of the
        testbench's workload run (``+test=workload``, 18.7 us)
    * - Static drop
-     - 1.50% on VDD (10.5 mV) and 1.34% on VSS (9.4 mV), limit 3%
+     - 1.50% on VDD (10.5 mV) and 1.62% on VSS (11.3 mV), limit 3%
      - sign-off's ir check, every M9 strap held at the supply
 
 Four engines draw about 339 mW at the workload.  The macro power is what
@@ -382,7 +382,7 @@ their Liberty views state (3.0 mW a bank, 5.9 mW a brick table), and the
 activity comes from a run without cell delays, so glitch power is left
 out.  The drop is the block's own, with every strap held at the supply.
 The SoC's grid drop adds to it, so for 3% at the cells the SoC has about
-1.5% left up to the straps.
+1.4% left up to the straps.
 
 
 Scan
@@ -394,7 +394,7 @@ registers is a scan flop, in eight chains from ``scan_in[i]`` to
 core and comes back down the east half, so both of its ends lie near its
 pins on the south edge.
 
-.. list-table:: Scan, R5 (``tests/scan/run.sh`` on the final netlist)
+.. list-table:: Scan, R12 (``tests/scan/run.sh`` on the final netlist)
    :header-rows: 1
 
    * - Item
@@ -402,48 +402,34 @@ pins on the south edge.
    * - Chains
      - 8, ``scan_in[7:0]`` to ``scan_out[7:0]``
    * - Lengths
-     - 1,115 (chain 0) and 1,114 (chains 1 to 7), 8,913 flops
+     - 1,124 (chains 0 to 5) and 1,123 (chains 6 and 7), 8,990 flops
    * - Shift
      - ``scan_en`` = 1 and ``test_mode`` = 1, ``clk`` at 10 ns
    * - Inversion
      - every scan flop inverts (``SDFH`` has only QN), so a chain inverts
        once for each flop
    * - Flush
-     - all eight chains pass, 2,294 cycles at 10 ns
+     - all eight chains pass, 2,312 cycles at 10 ns
 
 ``test_mode`` opens the divider's gate, so the AXI4-Lite registers shift on
 ``clk`` like the rest.  Both controls must be 0 in functional mode.
 
-In release 1.2 the 76 new flops join the chains as one stretch a chain,
-so the chains hold 1,124 (chains 0 to 4) and 1,123 flops (chains 5 to 7),
-8,989 in all, and a flush takes 2,312 cycles at 10 ns (R10, attempt J).
-The 48 spare flops are on no chain.
+The flow stitches every scan flop of release 2.0 into the chains, the
+work counters' flops included (``build/flow/logs/3_3_scan_stitch.log``),
+and the hold ECO adds only delay cells, so the hand-off's chains are the
+flow's.  The flow adds no spare cells, so no flop is left off the chains.
+Release 1.2's 528 spare cells are not part of release 2.0.
 
 
-Spare cells (release 1.2)
-=========================
+Work counters for the driver
+============================
 
-Release 1.2 leaves 528 spare cells in the layout for a later metal-only
-fix, about 1% of the block's cells.  They stand in 48 groups on an 8 x 6
-grid over the core, among the logic, about 35 um apart, so that any gate
-of the block has a group within about 35 um.  Each group has two ``INVx2`` and two ``BUFx2``
-for polarity and drive, a ``NAND2x1``, a ``NOR2x1``, an ``AOI21x1`` and an
-``OAI21x1`` for small logic changes, an ``XOR2x2`` for a parity or compare
-bit (the library has no two-input multiplexer), a ``SDFHx1`` for a state
-bit and a ``TIELOx1`` that ties every input low.  Their outputs are open,
-they are ``dont_touch``, and every name starts with ``spare_``.  A spare
-flop needs a clock from the nearest leaf of the tree when it is used.
-
-
-Work counters for the driver (release 1.2)
-==========================================
-
-Release 1.2 adds ``SAMPLES`` (0x030) and ``SKIPS`` (0x034), two read-only
-32-bit counts of the work of both lanes, and ``CTRL[1]``
+Releases 1.2 and 2.0 have ``SAMPLES`` (0x030) and ``SKIPS`` (0x034), two
+read-only 32-bit counts of the work of both lanes, and ``CTRL[1]``
 ``CLEAR_COUNTS`` (:doc:`interface`, Work counters).  Releases 1.0 and 1.1
-answer SLVERR at both addresses and ignore ``CTRL[1]``, and all three
-releases have the same ``ID``, so the driver must know which release the
-SoC carries.
+have no counters.  They answer SLVERR at both addresses and ignore
+``CTRL[1]``, and all releases have the same ``ID``, so the driver must
+know which release the SoC carries.
 
 A driver that rebalances tiles between the four engines should, for each
 engine:
@@ -462,43 +448,37 @@ slots a cycle, so they should be read and cleared more often than that.
 ``rst_n`` clears them, and ``axi_rst_n`` alone leaves them counting.  The
 counts are exact for a given workload wherever the skip decisions cannot
 depend on issue timing, and otherwise lie in the range that the model
-gives (``model/vre_model.py`` in the patched tree).
+gives (``model/vre_model.py``).
 
 
 Hand-off views
 ==============
 
-``make final`` writes the layout's views into the flow's build folder,
-and ``make views`` writes the abstract, the timing models and the applied
-constraints from that layout into ``build/handoff/views``.  The abstract
-and the two timing models are also committed under ``views/``.  ``make
-views`` refreshes those copies, while ``make signoff`` only builds the
-views, so that sign-off's rebuilt check compares the committed copies
-with the layout.  The committed ones were written from R5's layout, which
-R7 (release 1.0) rebuilt bit for bit.
+``make final`` writes a layout's views into its build folder, and the
+hand-off rules write the abstract, the timing models and the applied
+constraints from that layout into its ``handoff/views`` folder.
 
-The hand-off is release 1.2, the counters ECO on release 1.1's layout
-(``flow/counters``, run R11, ``runs/r11_release.rst``).  It is not signed
-off: routing and DRC stay open with the markers where the ECO's rerouted
-wires meet held ones (``signoff/pending``), and every other sign-off
-group passes.  Its layout files are in ``build/counters`` (``final.gds``,
-``final.v``, ``final.def``, ``final_SS.spef``, ``final_FF.spef``), its
-views in ``build/counters/handoff/views`` (``make counters-built-views``),
-and the committed copies of its abstract and timing models in
-``views/1.2`` (``make counters-views``).  Its outline and pins are 1.1's.
-A SoC that needs a signed-off layout now takes release 1.1 instead, which
-has no counters.
-
-Release 1.1 is the hold ECO on release 1.0's layout
-(``flow/eco``, run R9, ``runs/r9_release.rst``).  Its layout files are in
-``build/eco`` (``final.gds``, ``final.v``, ``final.def``,
+The hand-off is release 2.0, the hold ECO on the flow's layout
+(``flow/eco``, run R12, ``runs/r12_release.rst``).  Its layout files are
+in ``build/eco`` (``final.gds``, ``final.v``, ``final.def``,
 ``final_SS.spef``, ``final_FF.spef``), its views in
 ``build/eco/handoff/views`` (``make eco-built-views``), and the committed
-copies of its abstract and timing models in ``views/1.1`` (``make
-eco-views``).  Its outline, pins, clock tree and every cell of 1.0 stay
-where they were, so the abstract differs from 1.0's only in its
-obstructions.  The files of release 1.0 are those of ``build/flow`` and
-``views/``, and they stay buildable for a SoC that still uses them.
+copies of its abstract and timing models in ``views/`` (``make
+eco-views``).  ``make signoff`` only builds the views, so that sign-off's
+rebuilt check compares the committed copies with the layout.  The ECO
+keeps the flow's outline, pins, clock tree and every cell in place, so
+the abstract differs from that of ``build/flow`` only in its
+obstructions.
+
+Releases 1.0 (4e40e97), 1.1 (d4cb072) and 1.2 (c20c867) were built from
+RTL without the changes of review rows 16 and 17, and 1.0 and 1.1 without
+the counters.  Their shift mode was timed with constraints under which
+the registers behind clock gates had no clock, so their shift-mode hold
+was not judged at those registers.  Timed as the constraints now time
+it, release 1.1 misses hold at FF in shift mode by 4.0 ps at 84 paths from
+``scan_in`` to a chain's first flop, and release 1.2 by 3.5 ps at 81
+(run R10, ``runs/r10_counters_eco.rst``), so neither is signed off in
+shift mode.
 
 .. list-table::
    :header-rows: 1
@@ -547,17 +527,17 @@ capture clock with the late derate, the register's hold time, less the
 data delay with the early derate).  A table keeps its slope with load.
 Each moved arc is listed in ``hold_view_ff.txt`` beside the built views,
 and the model as ``write_timing_model`` gave it is kept there as
-``raw_ff.lib``.  On R7's layout (release 1.0) the moves took 15 to 125 ps
-off the clock-to-output arcs (125 ps at ``result_valid``, whose latest
-path runs through logic and earliest does not) and added 13 to 35 ps to
+``raw_ff.lib``.  On R12's hand-off layout the moves take 20 to 142 ps
+off the clock-to-output arcs (142 ps at ``result_valid``, whose latest
+path runs through logic and earliest does not) and add 13 to 44 ps to
 the input hold checks.  ``make view-hold-check`` compares every such arc
 of the built FF view with the routed figures and fails on one that is
 optimistic for hold by more than 0.01 ps; ``make view-hold-check-fault``
-runs it on ``raw_ff.lib``, where it must fail (on R7: 562 of 562 arcs
-optimistic, by up to 125 ps).  The FF view therefore serves hold at FF
+runs it on ``raw_ff.lib``, where it must fail (on R12: 562 of 562 arcs
+optimistic, by up to 142 ps).  The FF view therefore serves hold at FF
 only; setup belongs to the SS view.
 
-.. list-table:: Model arcs beside the block's routed timing, R5 (``scripts/view_compare.tcl``, ps, outputs at 5 fF)
+.. list-table:: Model arcs beside the block's routed timing, R12 (``scripts/view_compare.tcl``, ps, outputs at 5 fF)
    :header-rows: 1
 
    * - Arc
@@ -568,99 +548,105 @@ only; setup belongs to the SS view.
      - FF routed
      - FF with OCV
    * - ``load_data[121]`` setup
-     - -83.6
-     - -83.6
-     - -62.2
-     - -103.1
-     - -103.1
-     - -90.0
+     - -95.1
+     - -95.1
+     - -76.0
+     - -111.4
+     - -111.4
+     - -98.8
    * - ``load_data[121]`` hold
-     - 129.7
-     - 129.7
-     - 151.5
-     - 130.3
-     - 130.3
-     - 143.9
+     - 142.5
+     - 142.5
+     - 162.6
+     - 153.1
+     - 138.8
+     - 151.8
    * - ``result_data[39]`` clock to output, latest
-     - 439.3
-     - 424.6
-     - 445.8
-     - 272.0
-     - 265.7
-     - 279.0
+     - 484.9
+     - 471.3
+     - 494.9
+     - 258.1
+     - 282.0
+     - 296.1
    * - ``result_data[39]`` clock to output, earliest
-     - 439.3
-     - 399.6
-     - 379.7
-     - 272.0
-     - 253.6
-     - 241.0
+     - 484.9
+     - 448.1
+     - 425.7
+     - 258.1
+     - 270.7
+     - 257.2
    * - ``axi_clock_enable`` clock to output, latest
-     - 441.4
-     - 430.6
-     - 452.1
-     - 270.5
-     - 265.8
-     - 279.1
+     - 427.3
+     - 411.4
+     - 432.0
+     - 233.8
+     - 255.8
+     - 268.6
    * - ``axi_clock_enable`` clock to output, earliest
-     - 441.4
-     - 411.1
-     - 390.6
-     - 270.5
-     - 256.8
-     - 244.0
+     - 427.3
+     - 392.0
+     - 372.4
+     - 233.8
+     - 246.0
+     - 233.7
    * - ``clk`` tree, earliest sink
-     - 222.9
-     - 222.9
-     - 211.8
-     - 163.0
-     - 163.0
-     - 154.9
+     - 225.8
+     - 225.8
+     - 214.5
+     - 155.1
+     - 155.1
+     - 147.3
    * - ``clk`` tree, latest sink
-     - 316.1
-     - 316.1
-     - 332.0
-     - 225.7
-     - 225.7
-     - 236.9
+     - 308.9
+     - 308.9
+     - 324.3
+     - 223.7
+     - 223.7
+     - 234.9
 
 "Routed" is the block's own timing on the same constraints without OCV,
-and "with OCV" adds sign-off's 5% derates.  The input checks and the tree
-agree with routed timing to 0.1 ps.  The model's clock to output lies 5
-to 15 ps above the routed latest arrival, which is safe for setup.  For
-hold at the receiving block it was not, because the earliest routed
-arrival is 14 to 18 ps (FF) and 30 to 40 ps (SS) below the model's single
-value, and 27 to 60 ps with OCV, and the model's input checks carried no
-OCV either (14 ps off the hold requirement of ``load_data[121]`` at FF).
-The table above shows the models as ``write_timing_model`` wrote them on
-R5; the FF view is now moved to the "FF with OCV" figures, as described
-above, so hold at FF into the receivers of the ``result_*``,
-``load_ready``, ``setup_ready``, ``axi_clock_enable`` and ``s_axi_*``
-outputs may be timed on it.  Hold at SS or TT on the SS view stays
-optimistic in the same way and should use the flat netlist and
-parasitics.
+and "with OCV" adds sign-off's 5% derates.  The SS model is the view as
+``write_timing_model`` wrote it, and the FF model is the moved hold view,
+of which the table gives the later of the rise and fall values.  The
+input checks and the tree agree with routed timing to 0.1 ps, except the
+FF view's hold check, which is moved.  The SS model's clock to output
+lies 14 to 16 ps above the routed latest arrival, which is safe for
+setup.  For hold at the receiving block it is not, because the earliest
+routed arrival is 35 to 37 ps below the model's single value, and 55 to
+59 ps with OCV.  At FF, ``raw_ff.lib`` lies 17 to 18 ps above the
+earliest routed arrival at these two outputs, and 28 to 31 ps above it
+with OCV edge by edge, and its hold check at ``load_data[121]`` lies
+14 ps below the routed requirement with OCV (``hold_view_ff.txt``).
+
+The FF view's clock-to-output arcs equal the earliest routed arrival with
+OCV edge by edge, and its hold checks equal the routed requirement from
+the port pin, which leaves out the driver ahead of the port (1.3 ps above
+the table's figure at ``load_data[121]``).  Hold at FF into the receivers
+of the ``result_*``, ``load_ready``, ``setup_ready``,
+``axi_clock_enable`` and ``s_axi_*`` outputs may therefore be timed on
+it.  Hold at SS or TT on the SS view is optimistic as shown above and
+should use the flat netlist and parasitics.
 
 Open
 ====
 
-Release 1.0 (R5, rebuilt bit for bit by R6, R7, R9 and R11) and release
-1.1 (R9, first built as R8, rebuilt by R11) have no sign-off miss.
-Release 1.2 (R11, first built as R10 attempt J) is not signed off, and
-its routing and DRC markers are listed in ``signoff/pending``.  These
-items remain open:
+Both sign-off runs of R12 give ``SIGNOFF PASS``, for the flow's layout
+and for the hand-off, and the project's own checks pass on both.  A ``make
+signoff`` from a clean checkout of release 2.0's commit has not yet run.
+These items remain open:
 
-* The latest ``clk`` sink at SS is 348.7 ps in release 1.1 (348.6 ps in
-  1.0), which keeps only 1.3 ps against the 350 ps target.
-* Release 1.1 keeps at least 9.6 ps of hold at FF at every endpoint in
-  both modes, against the 4 to 6 ps by which a block's hold reads worse
-  in flat timing on this kit.  Release 1.0 keeps less than 6 ps at 26
-  endpoints (scan inputs and bank write data) and should not be timed
-  flat without that in mind.
-* 1.0's timing ECO stages can only swap Vt flavours; their sizing and
-  buffering path crashes at the first resize in the installed OpenROAD
-  (``runs/c5_routed_eco.rst``).  New cells after routing go through the
-  hold ECO's stages instead.
-* Mutants 98 and 99 survive sign-off's mutant check.  The memory watch,
-  which runs outside sign-off, catches both.
+* Release 2.0 keeps at least 9.7 ps of hold at FF at every endpoint in
+  both modes in R12's sign-off run, against the 4 to 6 ps by which a
+  block's hold reads worse in flat timing on this kit.  The flow's layout
+  before the hold ECO (``build/flow``) keeps 2.0 ps in its own sign-off
+  run and is not the hand-off.
+* The flow's timing ECO stages can only swap Vt flavours.  Their sizing
+  and buffering path crashes at the first resize in the installed
+  OpenROAD (``runs/c5_routed_eco.rst``), so new cells after routing go
+  through the hold ECO's stages instead.
+* Mutants 5, 34, 98, 99 and 106 survive sign-off's mutant check.  The
+  saturation bench catches 5 and 34 and the memory watch 98 and 99, both
+  run by ``make test`` outside sign-off, and 106 is equivalent
+  (``runs/mutants.rst``).
 * The SoC's own clock arrival at the four ``clk`` pins, the supply bumps
   and the package are not part of these figures.
