@@ -4,9 +4,9 @@ R12: release 2.0, one layout from the flow and its hold ECO
 
 R12 builds release 2.0: the flow from RTL that holds the work counters
 and two mends, the hold ECO on the flow's ``final.odb``, both sign-off
-runs and the project's own checks on both layouts.  It replaces release 1.2's functional ECO on 1.1's layout,
-whose routing and DRC markers stayed open (R10, R11), by one run of the
-flow.
+runs and the project's own checks on both layouts.  It replaces release
+1.2's functional ECO on 1.1's layout, whose routing and DRC markers stayed
+open (R10, R11), by one run of the flow.
 
 What changed
 ============
@@ -53,8 +53,9 @@ their ports.  OpenSTA passes no edge through an ICG whose enable or test
 enable is constant 1, so every register behind a gate had no clock in
 shift mode, and ``axi_clk`` started at the divider's gate with no source
 latency.  ``scan_en`` is now held at the scan flops' SE pins and
-``test_mode`` is left free.  On this run's clock-tree database, SE held at
-the flops with ``test_mode`` still at 1 read hold -144.5 ps at the shift
+``test_mode`` is left free.  On the clock-tree database of the first,
+stopped start of this run, SE held at the flops with ``test_mode`` still
+at 1 read hold -144.5 ps at the shift
 paths from the AXI4-Lite registers into the core, because ``axi_clk``
 lacked 222 ps of latency; with ``test_mode`` free the worst there is
 +24.7 ps.  The flow's shift check now fails on any unclocked register or
@@ -78,9 +79,11 @@ ECO's run beside ``make eco-checks``.  The stages' inputs are those of
 the ECO's picture (below) in that folder, but
 no ``make signoff`` has run from a clean checkout of it yet.
 
-Before the run that counts, the flow was started twice on earlier forms
-of the RTL and stopped at placement and in the detailed route, when
-simulation found the configuration-copy faults described above.
+Before the run that counts, the flow was started three times on earlier
+forms of the RTL and stopped in the global route, in synthesis and in the
+detailed route, each time when simulation found a fault of the earlier
+form (the configuration-copy faults and the flag's clearing described
+above).
 
 .. list-table::
    :header-rows: 1
