@@ -206,6 +206,18 @@ use propagated clocks.
        pass
      - 8,465.8
      - ``r12_release.rst``
+   * - R13
+     - f3983c7 (release 2.0's stages), clean clone, ``make signoff``
+     - both layouts and sign-off runs, bit for bit as R12; own checks on
+       both
+     - +3.4 (hand-off, signoff, SS; flow's layout +8.7)
+     - 0
+     - +9.7 at FF, +20.7 at TT (hand-off, signoff; flow's layout +2.0)
+     - 0
+     - 0 router markers in both routes (4,780 and 5,081 s), DRC and LVS
+       pass
+     - 8,465.8
+     - ``r13_clean_checkout.rst``
 
 The whole sign-off run of R5 is recorded in ``signoff.csv`` (``signoff run
 --record``), which replaced R3's record.  The closure of each class of
@@ -222,7 +234,8 @@ R10's ``signoff run --record`` on attempt J added 1.2's rows, and R11,
 the release run of 1.2, passed all three record checks.  R12's runs with
 ``--record`` replaced the rows of ``rigaudon_vre`` and
 ``rigaudon_vre-eco`` with release 2.0's figures; 1.2's rows stay for its
-commit.
+commit.  R13, ``make signoff`` from a clean clone, passed both record
+checks against R12's rows.
 
 Bench figures come from ``signoff run signoff/rigaudon_vre.toml --only
 lock,design,bench`` on the same commits: 1.99 samples per cycle at
